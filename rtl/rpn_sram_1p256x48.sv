@@ -1,0 +1,40 @@
+// ============================================================================
+// rpn_sram_1p256x48.sv  Single-port 256x48 SRAM with registered read data
+// ============================================================================
+module rpn_sram_1p256x48 (
+  input  logic              clk,
+  input  logic              enable,
+  input  logic              write,
+  input  logic [7:0]        address,
+  input  logic [47:0]       write_data,
+  output logic [47:0]       read_data
+);
+
+  logic [47:0] macro_dout;
+
+  // Read data is registered beside the macro pins, two cycles after the request
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({48{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ('0),
+    .A_BIST_DIN  ('0),
+    .A_BIST_BM   ('0)
+  );
+
+  always_ff @(posedge clk) begin
+    read_data <= macro_dout;
+  end
+
+endmodule
