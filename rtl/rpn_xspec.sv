@@ -1,0 +1,313 @@
+// ============================================================================
+// rpn_xspec.sv  Cross-spectrum accumulation into two interleaved banks
+// ============================================================================
+module rpn_xspec (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  // Control registers
+  input  logic [15:0] averages,
+  input  logic        restart,
+
+  // Spectrum engine
+  input  logic        record_taken,
+  output logic        xs_accept,
+  input  logic        un_valid,
+  input  logic [9:0]  un_bin,
+  input  logic [47:0] un_xk,
+  input  logic [47:0] un_xnk,
+  input  logic        un_first,
+  input  logic        un_last,
+
+  // Status
+  output logic        avg_done,
+  output logic        avg_busy,
+  output logic        spectrum_held,
+
+  // Readout
+  input  logic        frame_release,
+  input  logic        bank_read,
+  input  logic [9:0]  bank_bin,
+  output logic [63:0] bank_data
+);
+
+  // --------------------------------------------------------------------------
+  // Record bookkeeping
+  // --------------------------------------------------------------------------
+  logic [1:0]  pending;
+  logic [1:0]  discard;
+  logic [15:0] taken_count;
+  logic [15:0] target;
+  logic [4:0]  average_log;
+  logic [15:0] done_count;
+  logic        record_discard;
+  logic        record_write;
+  logic        held;
+  logic        closing_write;
+
+  logic        record_start;
+  logic        discard_now;
+  logic        write_now;
+  logic        bin_accepted;
+  logic        record_end;
+  logic        average_end;
+  logic [1:0]  pending_next;
+  logic [15:0] target_fill;
+  logic [15:0] target_span;
+  logic [4:0]  target_log;
+
+  assign record_start = un_valid && un_first;
+  assign discard_now  = record_start ? (restart || discard != 2'd0 || held) : (restart || record_discard);
+  assign write_now    = record_start ? (done_count == 16'd0) : record_write;
+  assign bin_accepted = un_valid && !discard_now;
+  assign record_end   = bin_accepted && un_last;
+  assign average_end  = record_end && (done_count + 16'd1 == target);
+
+  // Taken and not yet unloaded
+  always_comb begin
+    pending_next = pending;
+    if (record_taken && !record_start && pending != 2'd3) begin
+      pending_next = pending + 2'd1;
+    end else if (record_start && !record_taken && pending != 2'd0) begin
+      pending_next = pending - 2'd1;
+    end
+  end
+
+  // An AVERAGES of 0 counts as 1
+  assign target_fill = (averages == 16'd0) ? 16'd1 : averages;
+  assign target_span = target_fill - 16'd1;
+
+  // Product shift L = ceil(log2(AVERAGES))
+  always_comb begin
+    target_log = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (target_span[i]) begin
+        target_log = 5'(i + 1);
+      end
+    end
+  end
+
+  // Next state of the average
+  logic        held_next;
+  logic [15:0] taken_next;
+  logic [15:0] target_next;
+
+  assign held_next   = closing_write || (held && !frame_release);
+  assign taken_next  = (restart || closing_write) ? 16'd0
+                     : record_taken ? taken_count + 16'd1
+                     : taken_count;
+  assign target_next = (record_taken && taken_count == 16'd0) ? target_fill : target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending        <= 2'd0;
+      discard        <= 2'd0;
+      taken_count    <= 16'd0;
+      target         <= 16'd1;
+      average_log    <= 5'd0;
+      done_count     <= 16'd0;
+      record_discard <= 1'b0;
+      record_write   <= 1'b0;
+    end else begin
+      pending <= pending_next;
+
+      // Records taken before a restart are unloaded and dropped
+      if (restart) begin
+        discard <= pending_next;
+      end else if (record_start && discard != 2'd0) begin
+        discard <= discard - 2'd1;
+      end
+
+      if (un_valid) begin
+        record_discard <= discard_now;
+        record_write   <= write_now;
+      end
+
+      taken_count <= taken_next;
+      target      <= target_next;
+
+      if (restart) begin
+        done_count <= 16'd0;
+      end else if (record_end) begin
+        done_count <= average_end ? 16'd0 : done_count + 16'd1;
+      end
+
+      if (record_taken && taken_count == 16'd0) begin
+        average_log <= target_log;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Engine handshake and status
+  // --------------------------------------------------------------------------
+  logic done_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held       <= 1'b0;
+      xs_accept  <= 1'b0;
+      avg_busy   <= 1'b0;
+      done_first <= 1'b0;
+      avg_done   <= 1'b0;
+    end else begin
+      held      <= held_next;
+      xs_accept <= !held_next && !restart && taken_next < target_next;
+      avg_busy  <= taken_next != 16'd0;
+
+      // Held for two cycles, so one edge of the half-rate clock takes it
+      done_first <= closing_write;
+      avg_done   <= closing_write || done_first;
+    end
+  end
+
+  assign spectrum_held = held;
+
+  // --------------------------------------------------------------------------
+  // Datapath clock gate
+  // --------------------------------------------------------------------------
+  logic       gated_clk;
+  logic       gate_enable;
+  logic [5:0] stage_valid;
+
+  assign gate_enable = un_valid || restart || (|stage_valid);
+
+  rpn_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bin pipeline
+  // --------------------------------------------------------------------------
+  // Stage 0 holds the unload registers, stage 2 reads the bank, stage 4 adds
+  // the read data and stage 5 writes it back, three cycles after the read.
+  logic [4:0] stage_write;
+  logic [5:0] stage_closing;
+  logic [9:0] stage_bin [6];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid   <= 6'd0;
+      stage_write   <= 5'd0;
+      stage_closing <= 6'd0;
+    end else if (restart) begin
+      stage_valid   <= 6'd0;
+      stage_closing <= 6'd0;
+    end else begin
+      stage_valid   <= {stage_valid[4:0], bin_accepted};
+      stage_write   <= {stage_write[3:0], write_now};
+      stage_closing <= {stage_closing[4:0], average_end};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    stage_bin[0] <= un_bin;
+    for (int i = 1; i < 6; i++) begin
+      stage_bin[i] <= stage_bin[i-1];
+    end
+  end
+
+  assign closing_write = stage_valid[5] && stage_closing[5];
+
+  // --------------------------------------------------------------------------
+  // Product A conj(B)
+  // --------------------------------------------------------------------------
+  logic signed [32:0] word_re;
+  logic signed [32:0] word_im;
+
+  rpn_xspec_product u_product (
+    .clk         (gated_clk),
+    .average_log (average_log),
+    .xk          (un_xk),
+    .xnk         (un_xnk),
+    .word_re     (word_re),
+    .word_im     (word_im)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bank ports
+  // --------------------------------------------------------------------------
+  logic        sum_read;
+  logic        sum_write;
+  logic [63:0] sum_word;
+  logic [1:0]  sum_read_bank;
+  logic [1:0]  sum_write_bank;
+  logic [1:0]  readout_bank;
+  logic [1:0]  bank_enable;
+  logic [1:0]  bank_write;
+  logic [8:0]  bank_address [2];
+  logic [63:0] bank_read_data [2];
+
+  assign sum_read  = stage_valid[2] && !stage_write[2];
+  assign sum_write = stage_valid[5];
+
+  assign sum_read_bank  = {sum_read && stage_bin[2][0], sum_read && !stage_bin[2][0]};
+  assign sum_write_bank = {sum_write && stage_bin[5][0], sum_write && !stage_bin[5][0]};
+  assign readout_bank   = {bank_read && bank_bin[0], bank_read && !bank_bin[0]};
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    assign bank_enable[b]  = sum_read_bank[b] || sum_write_bank[b] || readout_bank[b];
+    assign bank_write[b]   = sum_write_bank[b];
+    assign bank_address[b] = sum_write_bank[b] ? stage_bin[5][9:1]
+                           : sum_read_bank[b]  ? stage_bin[2][9:1]
+                           : bank_bin[9:1];
+
+    rpn_sram_1p512x64 u_bank (
+      .clk        (clk),
+      .enable     (bank_enable[b]),
+      .write      (bank_write[b]),
+      .address    (bank_address[b]),
+      .write_data (sum_word),
+      .read_data  (bank_read_data[b])
+    );
+
+    // Write three cycles after the read keeps one bank to one access
+    /* verilator lint_off SYNCASYNCNET */
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(sum_read_bank[b] && sum_write_bank[b]));
+
+    // Readout owns the banks while the spectrum is held
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(readout_bank[b] && (sum_read_bank[b] || sum_write_bank[b])));
+    /* verilator lint_on SYNCASYNCNET */
+  end
+
+  // Read data mux, two cycles behind the request
+  logic read_select1;
+  logic read_select2;
+  logic [63:0] read_word;
+
+  always_ff @(posedge clk) begin
+    read_select1 <= sum_read ? stage_bin[2][0] : bank_bin[0];
+    read_select2 <= read_select1;
+  end
+
+  assign read_word = read_select2 ? bank_read_data[1] : bank_read_data[0];
+  assign bank_data = read_word;
+
+  // --------------------------------------------------------------------------
+  // Saturating accumulation
+  // --------------------------------------------------------------------------
+  // A record word is at most 2^(31-L) in size and an average has at most
+  // 2^L records, so a sum lies within -2^31 and +2^31. Only +2^31 needs the
+  // limit.
+  logic signed [32:0] total_re;
+  logic signed [32:0] total_im;
+  logic signed [31:0] clamped_re;
+  logic signed [31:0] clamped_im;
+
+  assign total_re = stage_write[4] ? word_re : {read_word[31], read_word[31:0]} + word_re;
+  assign total_im = stage_write[4] ? word_im : {read_word[63], read_word[63:32]} + word_im;
+
+  assign clamped_re = (total_re > 33'sh0_7FFF_FFFF) ? 32'sh7FFF_FFFF : total_re[31:0];
+  assign clamped_im = (total_im > 33'sh0_7FFF_FFFF) ? 32'sh7FFF_FFFF : total_im[31:0];
+
+  always_ff @(posedge gated_clk) begin
+    sum_word <= {clamped_im, clamped_re};
+  end
+
+endmodule
