@@ -15,7 +15,7 @@ package rpn_pkg;
   localparam int DELAY_FRAC     = 12;
 
   // Pipeline depths fixed by the units
-  localparam int CORDIC_LATENCY = 18;
+  localparam int CORDIC_LATENCY = 17;
 
   // Register addresses (byte offsets)
   localparam logic [11:0] ADDR_ID          = 12'h000;

@@ -1,0 +1,219 @@
+// ============================================================================
+// rpn_phase_path.sv  Phase difference, unwrap, gap fill, decimation
+// ============================================================================
+module rpn_phase_path (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // CORDIC pair of this path
+  input  logic        in_gate,
+  input  logic        in_record_start,
+  input  logic [15:0] stim_phase,
+  input  logic [15:0] dut_phase,
+
+  // Controls
+  input  logic        run,
+  input  logic        restart,
+  input  logic [8:0]  decimation,
+
+  // Alignment lane
+  output logic [15:0] ref_phase,
+
+  // Record words
+  output logic        word_valid,
+  output logic        word_last,
+  output logic [1:0]  word_tag,
+  output logic [10:0] word_index,
+  output logic [15:0] word_data,
+  output logic [8:0]  word_decimation,
+  output logic        record_abort,
+
+  // Long-gap descriptors
+  output logic        gap_valid,
+  output logic [1:0]  gap_tag,
+  output logic [15:0] gap_delta,
+  output logic [15:0] gap_span,
+  output logic [10:0] gap_first,
+  output logic [11:0] gap_count,
+  output logic [23:0] gap_sum_first,
+  output logic [23:0] gap_sum_second,
+  output logic [23:0] gap_sum_last,
+  output logic [8:0]  gap_decimation,
+  output logic        gap_lost
+);
+
+  // ==========================================================================
+  // Phase difference
+  // ==========================================================================
+  logic        gate_1;
+  logic        start_1;
+  logic [15:0] difference_1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_1  <= 1'b0;
+      start_1 <= 1'b0;
+    end else begin
+      gate_1  <= in_gate;
+      start_1 <= in_record_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    difference_1 <= dut_phase - stim_phase;
+  end
+
+  // ==========================================================================
+  // Unwrap step on gated samples
+  // ==========================================================================
+  logic [15:0] last_difference;
+  logic [15:0] step;
+
+  // The step is taken against the last gated sample, so the first sample of
+  // a pulse continues from the last one of the pulse before it.
+  assign step = difference_1 - last_difference;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_difference <= '0;
+    end else if (gate_1) begin
+      last_difference <= difference_1;
+    end
+  end
+
+  // ==========================================================================
+  // Reference phase for the lane
+  // ==========================================================================
+  logic [23:0] ref_estimate;
+  logic [23:0] ref_error;
+
+  // Error taken modulo one turn, so the average never jumps at the wrap
+  assign ref_error = {difference_1, 8'h00} - ref_estimate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_estimate <= '0;
+    end else if (gate_1) begin
+      ref_estimate <= ref_estimate + 24'($signed(ref_error) >>> 8);
+    end
+  end
+
+  assign ref_phase = ref_estimate[23:8];
+
+  // ==========================================================================
+  // Gap fill
+  // ==========================================================================
+  logic [31:0] fill_phase;
+  logic        fill_start;
+  logic        fill_held;
+  logic [15:0] fill_offset;
+  logic        fill_end;
+  logic [15:0] fill_delta;
+  logic [15:0] fill_span;
+  logic        fill_overflow;
+
+  rpn_gap_fill u_fill (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_gate       (gate_1),
+    .in_start      (start_1),
+    .in_step       (step),
+    .fill_phase    (fill_phase),
+    .fill_start    (fill_start),
+    .fill_held     (fill_held),
+    .fill_offset   (fill_offset),
+    .fill_end      (fill_end),
+    .fill_delta    (fill_delta),
+    .fill_span     (fill_span),
+    .fill_overflow (fill_overflow)
+  );
+
+  // ==========================================================================
+  // Record framing
+  // ==========================================================================
+  logic        sample_in_word;
+  logic        sample_first;
+  logic        sample_word_end;
+  logic        sample_record_end;
+  logic        sample_abort;
+  logic [10:0] sample_word;
+  logic [1:0]  sample_tag;
+  logic [8:0]  sample_decimation;
+  logic [3:0]  sample_shift;
+
+  rpn_phase_record u_record (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .fill_start        (fill_start),
+    .run               (run),
+    .restart           (restart),
+    .decimation        (decimation),
+    .sample_in_word    (sample_in_word),
+    .sample_first      (sample_first),
+    .sample_word_end   (sample_word_end),
+    .sample_record_end (sample_record_end),
+    .sample_abort      (sample_abort),
+    .sample_word       (sample_word),
+    .sample_tag        (sample_tag),
+    .sample_decimation (sample_decimation),
+    .sample_shift      (sample_shift)
+  );
+
+  // ==========================================================================
+  // Decimation and record words
+  // ==========================================================================
+  rpn_cic u_cic (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .sample_phase        (fill_phase),
+    .sample_in_word      (sample_in_word),
+    .sample_first        (sample_first),
+    .sample_word_end     (sample_word_end),
+    .sample_record_end   (sample_record_end),
+    .sample_abort        (sample_abort),
+    .sample_word         (sample_word),
+    .sample_tag          (sample_tag),
+    .sample_decimation   (sample_decimation),
+    .sample_shift        (sample_shift),
+    .word_valid          (word_valid),
+    .word_last           (word_last),
+    .word_tag            (word_tag),
+    .word_index          (word_index),
+    .word_data           (word_data),
+    .word_decimation     (word_decimation),
+    .record_abort        (record_abort)
+  );
+
+  // ==========================================================================
+  // Long-gap descriptors
+  // ==========================================================================
+  rpn_gap_track u_track (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .fill_held         (fill_held),
+    .fill_offset       (fill_offset),
+    .fill_end          (fill_end),
+    .fill_delta        (fill_delta),
+    .fill_span         (fill_span),
+    .fill_overflow     (fill_overflow),
+    .sample_in_word    (sample_in_word),
+    .sample_word_end   (sample_word_end),
+    .sample_record_end (sample_record_end),
+    .sample_abort      (sample_abort),
+    .sample_word       (sample_word),
+    .sample_tag        (sample_tag),
+    .sample_decimation (sample_decimation),
+    .gap_valid         (gap_valid),
+    .gap_tag           (gap_tag),
+    .gap_delta         (gap_delta),
+    .gap_span          (gap_span),
+    .gap_first         (gap_first),
+    .gap_count         (gap_count),
+    .gap_sum_first     (gap_sum_first),
+    .gap_sum_second    (gap_sum_second),
+    .gap_sum_last      (gap_sum_last),
+    .gap_decimation    (gap_decimation),
+    .gap_lost          (gap_lost)
+  );
+
+endmodule
