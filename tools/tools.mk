@@ -1,0 +1,15 @@
+# ==============================================================================
+# tools.mk  Tool commands for synthesis and layout
+# ==============================================================================
+
+# Synthesis: gatesyn script, arguments OUT_DIR SDC RTL_FILES
+SYNTHESIS      := gatesyn tools/synth.tcl
+
+# Layout: laypnr runs each stage's Tcl script and exits
+LAYOUT         := laypnr -exit
+
+# Pictures: OpenROAD's viewer, off screen
+PICTURE        := QT_QPA_PLATFORM=offscreen openroad -exit
+
+# Versions enter the stage stamps, so a new tool rebuilds every stage
+TOOL_VERSIONS  := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1)
