@@ -1,0 +1,19 @@
+# ==============================================================================
+# picture.tcl  Layout picture of a stage's DEF
+# ==============================================================================
+# Run in openroad: openroad -exit flow/picture.tcl with PICTURE_DEF and
+# PICTURE_PNG set, and QT_QPA_PLATFORM=offscreen.
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*_bm_bist.lef] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros only: the grid's straps and the rows would hide them
+save_image -resolution 3.5 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Rows/CoreSite false} -display_option {Tracks/Pref false} \
+    $::env(PICTURE_PNG)
