@@ -267,11 +267,11 @@ module rpn_xspec (
 
     // Write three cycles after the read keeps one bank to one access
     /* verilator lint_off SYNCASYNCNET */
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(sum_read_bank[b] && sum_write_bank[b]));
 
     // Readout owns the banks while the spectrum is held
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(readout_bank[b] && (sum_read_bank[b] || sum_write_bank[b])));
     /* verilator lint_on SYNCASYNCNET */
   end
