@@ -13,3 +13,6 @@ PICTURE        := QT_QPA_PLATFORM=offscreen openroad -exit
 
 # Versions enter the stage stamps, so a new tool rebuilds every stage
 TOOL_VERSIONS  := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1)
+
+# Four-state reset simulation in poppy, argument RTL folder (default rtl)
+XPROP          := tools/xprop.sh
