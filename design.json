@@ -86,10 +86,10 @@
     "top": "sirtaki_rpn_tb",
     "files": [
       "tb/rpn_tb_pkg.sv",
-      "tb/rpn_tb_axil_master.sv",
-      "tb/rpn_tb_pulse_monitor.sv",
       "tb/rpn_tb_reset_tracker.sv",
+      "tb/rpn_tb_axil_master.sv",
       "tb/rpn_tb_sample_source.sv",
+      "tb/rpn_tb_pulse_monitor.sv",
       "tb/rpn_tb_spec_sink.sv",
       "tb/sirtaki_rpn_tb.sv"
     ],
@@ -99,8 +99,23 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=status",
+      "+test=reset_core",
+      "+test=reset_read",
+      "+test=reset_axil",
+      "+test=hold",
+      "+test=case +case=whole",
+      "+test=case +case=gaps",
+      "+test=case +case=spectrum",
+      "+test=case +case=delays_low,delays_high",
+      "+test=case +case=phase,carrier",
+      "+test=case +case=drift"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rpn_model/chain.py",
