@@ -146,9 +146,14 @@ the affected units were written, so the fixes are part of the first RTL.
        clamp and 90 degrees gives no gain.
      - high
      - The stimulus reference is rotated by the path's averaged phase
-       difference while it waits through E1 to E5, with no added cycle.
+       difference while it waits through E1 to E5, with no added cycle. The
+       average starts from the first gated sample as a running mean and
+       lengthens to its time constant, and the lane holds its delay until
+       the average has taken 64 gated samples (ref_ready).
      - * bench cases ``phase`` and ``delays_high``
-       * tests/lane cases ``lane_phase_180`` and ``lane_phase_90``
+       * tests/lane cases ``lane_phase_180``, ``lane_phase_90``,
+         ``lane_cold_180``, ``lane_cold_90`` and ``lane_acquire``
+       * tests/phase case ``acquire_d2``
        * model/check_model.py check ``phase``
    * - S2
      - Gaps longer than 32 samples were held and then ramped, which turns a
@@ -156,8 +161,8 @@ the affected units were written, so the fixes are part of the first RTL.
      - high
      - The held value is decimated, and the ramp correction is added to the
        stored gap words through the record buffer's second port. When the
-       gap runs past the record end or ends too close to it, the correction
-       is lost. The words then stay held and DDE is raised. The
+       gap runs past the record end or ends too close to it, the words at
+       the end of the record stay held without an event. The
        specification, section 3.2.9, states the held fraction.
      - * bench case ``drift``
        * tests/phase cases ``drift_d2``, ``drift_d7``, ``drift_d256``,
@@ -168,9 +173,11 @@ the affected units were written, so the fixes are part of the first RTL.
        leading edge, so the loop settles half a sample early.
      - high
      - The detector is Re{y[n] conj(x'[n-1]) - y[n-1] conj(x'[n])}, whose
-       gated sum is zero when aligned.
+       gated sum is zero when aligned. Under a constant carrier the delay is
+       then held only by an unbiased reference, so the reference average is
+       rounded and the loop waits for ref_ready.
      - * bench case ``carrier``
-       * tests/lane case ``lane_no_drift``
+       * tests/lane cases ``lane_no_drift`` and ``lane_carrier_offset``
        * model/check_model.py check ``no_drift``
    * - S4
      - The next average can overwrite a spectrum that is still being read

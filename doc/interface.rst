@@ -475,9 +475,13 @@ gives 0. tuser is 0 on every beat of a whole frame.
 
 A beat once shown is held with its data until the host takes it. A frame that
 a core reset cuts short ends with one extra beat of zeros with tlast and tuser
-set (section 4.2). A held spectrum blocks the next one: while MAV is 1 every
-record that the engine finishes is dropped and raises DDE. MAV falls when the
-handshake of the frame's tlast beat has returned to the core clock.
+set (section 4.2). A held spectrum blocks the next one: a record whose
+transform finishes while MAV is 1 is discarded whole, counted in DROPPED and
+raises DDE. MAV falls when the handshake of the frame's tlast beat has
+returned to the core clock. At the smallest decimation of any B the next
+transform finishes at least 3,000 clk cycles after an average ends, while a
+frame that the host takes without a stall returns MAV after about 1,300, so
+only a host that stalls the stream longer loses records.
 
 8 Control interface
 ===================
@@ -694,13 +698,19 @@ included) raises EXE.
      - 1
      - LOOP_ENABLE
      - 1: the loops update on gated samples; 0: both lanes load DELAY_INIT
-       in every cycle and their lock flags are cleared
+       in every cycle and their lock flags are cleared. After LOOP_ENABLE
+       rises, each lane holds its delay and keeps its lock flag cleared until
+       its path has averaged 64 gated samples into the reference phase
+       (the specification's section on the alignment lane)
    * -
      - 2
      - RESTART
      - write 1: one-shot, reads 0. Abandons the record being collected,
        discards records taken but not yet accumulated and starts a new
-       average. A held spectrum stays held.
+       average. A held spectrum stays held. The discarded records count in
+       DROPPED only if their transform finishes while MAV is 1. RESTART
+       also restarts the reference phase, and the lanes hold their delays
+       as after a rising edge of LOOP_ENABLE.
    * - DECIMATION
      - 8:0
      - D
@@ -709,7 +719,7 @@ included) raises EXE.
      - 15:0
      - N
      - 1 to 65,535 records per average, taken when the first record of an
-       average is taken
+       average reaches the accumulator
    * - LOOP
      - 3:0
      - SHIFT
@@ -751,7 +761,10 @@ included) raises EXE.
    * - DROPPED
      - 31:0
      - COUNT
-     - records dropped by the spectrum engine, wraps
+     - records dropped by the spectrum engine, wraps. A record is dropped
+       when it ends while the engine is busy or before the twiddle tables
+       are written, and discarded after its transform while MAV is 1
+       (section 7). A discarded record is counted in RECORDS as well
    * - PULSES
      - 31:0
      - COUNT
@@ -776,7 +789,8 @@ included) raises EXE.
    * -
      - 19
      - AVERAGE
-     - an average is in progress (at least one of its records taken)
+     - an average is in progress (at least one of its records has reached
+       the accumulator)
    * -
      - 20
      - HELD
@@ -878,9 +892,14 @@ cleared only by a read of ESR, by \*CLS and by s_axil_aresetn.
    * - QYE
      - a read of OPC or CLS
    * - DDE
-     - a record dropped by the spectrum engine (busy, twiddles not ready, or
-       a spectrum held for readout), or a gap correction of the record buffer
-       that could not finish in time
+     - a record dropped by the spectrum engine (engine busy or twiddles not
+       ready when the record ends, or transform finished while a spectrum is
+       held for readout), or a lost gap correction: a long gap that ends
+       while the corrections of two earlier gaps are still pending, or a gap
+       longer than 65,534 samples. A gap that runs past the record end, and
+       one that ends too close to it for its correction to finish, leave
+       words held at the end of the record and raise nothing (the
+       specification's section on the limits of the gap fill)
    * - EXE
      - a write of a value out of range
    * - CME
@@ -905,9 +924,10 @@ cycle. If no average is in progress, OPC is set at the handshake edge.
 Otherwise \*OPC is kept pending, and OPC is set at the first s_axil_aclk edge
 at which no average is in progress, whether the average finished, was
 abandoned by RESTART or was cleared by rst_n. Note that an average begins
-only when its first record is taken, so \*OPC written just after RUN is set
-completes at once. A second \*OPC while one is pending changes nothing, and
-\*CLS cancels a pending \*OPC.
+only when its first record reaches the accumulator, one engine period after
+the record ends, so \*OPC written just after RUN is set completes at once. A
+second \*OPC while one is pending changes nothing, and \*CLS cancels a
+pending \*OPC.
 
 10.5 Clear status
 -----------------
@@ -956,5 +976,7 @@ register, flag or resource. An edge here is a rising edge of s_axil_aclk.
      - one event (the ESR bits are sticky)
    * - a read of a counter in the cycle it counts
      - the value before the count
-   * - a finished record while a spectrum is held
-     - the record is dropped and DDE is raised
+   * - a record that ends while a spectrum is held
+     - the record is transformed. If its transform finishes while the
+       spectrum is still held, it is discarded, counted in DROPPED and DDE
+       is raised, otherwise it is accumulated

@@ -2,12 +2,8 @@
 .. spec_fft.rst  Spectrum engine
 .. ============================================================================
 
-===============
-Spectrum engine
-===============
-
-1 Function
-==========
+3.3 Spectrum engine
+-------------------
 
 The spectrum engine ``rpn_fft`` transforms one packed record of 2,048 words
 into its 2,048-point spectrum. Word n of the record holds path A in its low
@@ -15,7 +11,7 @@ half and path B in its high half, and the engine transforms
 x[n] = a[n] + j b[n]. It is a memory-based radix-2 decimation-in-frequency
 FFT with ``BUTTERFLIES`` (B, 1 to 4) butterfly units, 24-bit complex data and
 16-bit twiddle factors. The result is the discrete Fourier transform divided
-by 16, rounded as section 4 states, and is delivered as pairs X[k] and
+by 16, rounded as section 3.3.3 states, and is delivered as pairs X[k] and
 X[(2048 - k) mod 2048] for k = 0 to 1023, which is what the cross-spectrum
 unit needs to separate the two paths.
 
@@ -27,8 +23,8 @@ record set alternates from record to record, and eleven stages end in the set
 that stage 1 wrote. A finished spectrum therefore stays in the set that the
 next record's stage 1 does not touch, and its unload runs beside that stage.
 
-2 Ports
-=======
+3.3.1 Ports
+~~~~~~~~~~~
 
 All ports are on clk, and every output is driven by a register. The ports are
 listed in the table below.
@@ -72,7 +68,8 @@ listed in the table below.
    * - xs_accept
      - in
      - 1
-     - the cross-spectrum unit can take the unload of one more record
+     - the cross-spectrum unit can accumulate an unload now, looked at when
+       an unload is due
    * - un_valid
      - out
      - 1
@@ -92,7 +89,8 @@ listed in the table below.
    * - un_first, un_last
      - out
      - 1
-     - bin 0 and bin 1023 of one record's unload
+     - bin 0 and bin 1023 of one record's unload. Both high without
+       ``un_valid`` mark a discarded record
    * - record_taken
      - out
      - 1
@@ -100,7 +98,8 @@ listed in the table below.
    * - record_dropped
      - out
      - 1
-     - strobe: the record of the previous cycle's record_done is dropped
+     - strobe: a record is dropped at its record_done or discarded at its
+       unload (section 3.3.2.1)
    * - twiddle_ready
      - out
      - 1
@@ -114,28 +113,39 @@ listed in the table below.
      - 16
      - engine cycles of the last record, for the ENGINE register
 
-3 Records and timing
-====================
+3.3.2 Records and timing
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-3.1 Acceptance
---------------
+3.3.2.1 Acceptance
+^^^^^^^^^^^^^^^^^^
 
-A record is taken when ``record_done`` is high while ``engine_busy`` is low,
-``twiddle_ready`` is high and ``xs_accept`` is high. Any other record is
-dropped. Exactly one of ``record_taken`` and ``record_dropped`` is high in the
-cycle after each ``record_done``, and the dropped strobe feeds the
-device-dependent error event. The engine is busy from that cycle until the
-last butterfly of stage 11 has been requested. The transform then still
-drains for eight cycles, but a new record's stage 1 writes the other set and
-may start at once.
+A record is taken when ``record_done`` is high while ``engine_busy`` is low
+and ``twiddle_ready`` is high. Any other record is dropped. In the cycle after
+each ``record_done`` either ``record_taken`` or ``record_dropped`` is high.
+The engine is busy from that cycle until the last butterfly of stage 11 has
+been requested. The transform then still drains for eight cycles, but a new
+record's stage 1 writes the other set and may start at once.
 
-``xs_accept`` is looked at only in the cycle of ``record_done``. The unload of
-a taken record follows about one record period later and cannot be held off,
-so the cross-spectrum unit must keep ``xs_accept`` low whenever it could not
-take an unload that starts later.
+The cross-spectrum unit is asked only when the finished spectrum needs its
+banks, which is when the unload is due (section 3.3.2.3). With ``xs_accept``
+high the unload runs. With ``xs_accept`` low the spectrum is discarded whole:
+no bin is sent, ``record_dropped`` is high in the next cycle, and the engine
+goes on with the next record, whose stage 2 then need not wait for an unload.
+When a discard and a drop at ``record_done`` fall in the same cycle, the
+discard strobes one cycle later, so that each dropped record gives exactly one
+strobe. A discard strobe may meet ``record_taken``. Both kinds of drop feed
+the dropped-record count and the device-dependent error event.
 
-3.2 Stage 1 reads
------------------
+The readout owns the cross-spectrum banks from the end of an average until
+the frame's last handshake has returned to clk, about 1,300 cycles for a
+frame that the host takes without a stall. Records 2,048 D cycles apart are
+decided 2,048 D cycles apart, so the first decision after an average ends
+comes about 2,048 D - 1,030 cycles later. At the minimum decimation of any B
+that is at least 3,060 cycles, and no record is discarded. Only a host that
+stalls the result stream past that decision loses records.
+
+3.3.2.2 Stage 1 reads
+^^^^^^^^^^^^^^^^^^^^^
 
 Stage 1 requests its first words in the cycle after ``record_done``. With two
 or more units it takes words 2c, 2c + 1, 2c + 1024 and 2c + 1025 at macro
@@ -144,18 +154,23 @@ one unit it takes words c and c + 1024 in cycle c + 1. Word w is thus read no
 later than cycle w + 1, while the writer of the next record reaches word w at
 cycle 2(w + 1) at the earliest, so the reads always stay ahead of it.
 
-3.3 Unload
-----------
+3.3.2.3 Unload
+^^^^^^^^^^^^^^
 
-The unload of a spectrum starts as soon as its transform has finished,
-whether or not a next record has arrived. It sends one bin per cycle for 1,024
+The unload of a spectrum is due as soon as its transform has finished,
+whether or not a next record has arrived. The engine looks at ``xs_accept``
+in that cycle, four cycles after ``engine_busy`` falls and one cycle before
+the first unload issue. An accepted unload sends one bin per cycle for 1,024
 consecutive cycles, bins 0 to 1023 in order, with ``un_first`` on bin 0 and
 ``un_last`` on bin 1023. Bin 0 appears on the port 11 cycles after
-``engine_busy`` falls. ``un_xk`` and ``un_xnk`` carry no meaning in cycles
-without ``un_valid``.
+``engine_busy`` falls, seven cycles after the decision. A discarded spectrum
+shows instead one cycle with ``un_first`` and ``un_last`` high and
+``un_valid`` low, in the cycle in which its bin 0 would have appeared, so
+that every taken record ends on the port in order. ``un_bin``, ``un_xk`` and
+``un_xnk`` carry no meaning in cycles without ``un_valid``.
 
-3.4 Record period
------------------
+3.3.2.4 Record period
+^^^^^^^^^^^^^^^^^^^^^
 
 A stage of S butterfly cycles takes S + 8 cycles, because the next stage
 starts only after the last write has landed. Stage 1 takes S1 = 1024 / min(B, 2)
@@ -166,7 +181,8 @@ cycle in which the next record can be taken is
 
    P = max(S1 + 9, 1032) + 9 (S + 8) + S.
 
-A record with no unload beside it takes S1 + 9 + 9 (S + 8) + S cycles.
+A record with no unload beside it, as after a discarded spectrum, takes
+S1 + 9 + 9 (S + 8) + S cycles.
 ``engine_cycles`` holds the measured period of the last record, from its
 ``record_done`` to the cycle in which the engine freed, until the next record
 frees the engine. The periods of each B are given in the table below,
@@ -213,11 +229,11 @@ the engine busy.
      - 12,364
      - 6
 
-4 Arithmetic
-============
+3.3.3 Arithmetic
+~~~~~~~~~~~~~~~~
 
-4.1 Transform
--------------
+3.3.3.1 Transform
+^^^^^^^^^^^^^^^^^
 
 Record word n is read as x[n] = a[n] + j b[n] with a = word[15:0] and
 b = word[31:16], both sign-extended to 24 bits. Stage s (1 to 11) pairs the
@@ -230,8 +246,8 @@ where a and b are the old x[n] and x[n + h]. The scaling shift q is 1 in
 stages 8 to 11 and 0 in the others. After stage 11, X[k] lies in word
 bitrev11(k), and X[k] is the transform of x divided by 16.
 
-4.2 Rounding
-------------
+3.3.3.2 Rounding
+^^^^^^^^^^^^^^^^
 
 A twiddle factor is held as W^e = (c - j s) / 2^15 with c and s integers
 between -32,768 and 32,768. The butterfly forms its results exactly and
@@ -248,8 +264,8 @@ its results equal the engine's bit for bit. The hardware forms the complex
 product as c (dr + di) - di (c - s) and c (dr + di) - dr (c + s), which gives
 the same integers with three real products instead of four.
 
-4.3 Range and accuracy
-----------------------
+3.3.3.3 Range and accuracy
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An input word has a magnitude of at most 2^15.5, and a stage at most doubles
 it. Without scaling the magnitude after stage s is therefore at most
@@ -263,11 +279,11 @@ On full-scale random records the result differs from the exact transform
 divided by 16 by 2.1 LSB rms, and by 7.4 LSB at most over eight records. This
 is about 0.75 LSB rms of white noise at the 16-bit input.
 
-5 Twiddle factors
-=================
+3.3.4 Twiddle factors
+~~~~~~~~~~~~~~~~~~~~~
 
-5.1 Tables
-----------
+3.3.4.1 Tables
+^^^^^^^^^^^^^^
 
 Two single-port 256x32 tables hold the same octant. Entry r (0 to 255) holds
 {sin, cos} as unsigned 16-bit values, cos = round(2^15 cos(2 pi r / 2048))
@@ -310,8 +326,8 @@ fold onto the same entry, so one table read serves both. With B = 2 each unit
 has a table of its own, because stage 1 needs two unrelated exponents per
 cycle, and with B = 1 only table 0 is built.
 
-5.2 Generation
---------------
+3.3.4.2 Generation
+^^^^^^^^^^^^^^^^^^
 
 After reset a sequential CORDIC in rotation mode computes every entry and
 writes it into both tables. It starts from x = 5,094,007 (2^23 divided by the
@@ -322,11 +338,11 @@ no twiddle is more than 0.4994 LSB from the exact one. The tables are full,
 and ``twiddle_ready`` is high, from the 6,402nd clock edge after the reset
 ends (51 us). Every record before that is dropped.
 
-6 Schedule
-==========
+3.3.5 Schedule
+~~~~~~~~~~~~~~
 
-6.1 Bank mapping
-----------------
+3.3.5.1 Bank mapping
+^^^^^^^^^^^^^^^^^^^^
 
 Word n (bits n10 to n0) lies at address n[7:0] of bank (b2 b1 b0) with
 
@@ -339,8 +355,8 @@ bitrev11(k) and bitrev11(2048 - k), in different banks for every k from 1 to
 1023. Stage s writes the record set when s is odd and the other set when s is
 even.
 
-6.2 Butterflies per cycle
--------------------------
+3.3.5.2 Butterflies per cycle
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Stage s pairs words on bit p = 11 - s. For stages 2 to 11 the words of one
 cycle differ in the bits next to p, bits p - 1 to p + 1 (bits 0 to 2 for
@@ -377,8 +393,8 @@ Stage 1 takes the butterflies n = 2c and 2c + 1 in cycle c, on units 0 and 2
 with three or four units and on units 0 and 1 with two. With one unit it
 takes butterfly n = c in cycle c.
 
-6.3 Pipeline
-------------
+3.3.5.3 Pipeline
+^^^^^^^^^^^^^^^^
 
 A cycle of butterflies is timed from the cycle R in which it requests its
 operands from the banks or from the record buffer. Stages 2 to 11 and the
@@ -418,29 +434,31 @@ word of the stage before. The unload starts nine cycles after the last
 request of stage 11 for the same reason, and stage 2 of the next record waits
 until the last unload request.
 
-7 Clock gating and reset
-========================
+3.3.6 Clock gating and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine runs on a clock from ``rpn_clock_gate``, enabled while a record,
-an unload, the twiddle generation or a ``record_done`` is pending anywhere in
-the unit. An idle engine therefore gets no clock edges, and ``test_mode``
+an unload, a discard mark, the twiddle generation or a ``record_done`` is
+pending anywhere in the unit. An idle engine therefore gets no clock edges, and ``test_mode``
 holds the gate open. The control registers have an asynchronous reset from
 ``rst_n``. A reset abandons a record in the engine and its unload, clears
 every strobe and valid, and starts the twiddle generation again, so that
 records are dropped until ``twiddle_ready`` rises. The bank contents are not
 cleared, and no word is read before the current record has written it.
 
-8 Verification
-==============
+3.3.7 Verification
+~~~~~~~~~~~~~~~~~~
 
-8.1 Model and schedule check
-----------------------------
+3.3.7.1 Model and schedule check
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``model/rpn_model/fft.py`` is the bit-exact model. It gives the transform of
 one record, the unload order, the twiddle tables as the CORDIC writes them,
 the bank mapping, the schedule of every B and the record periods. Its class
-``Engine`` tells for each ``record_done`` whether the record is taken and in
-which cycle its unload begins, for records at any spacing.
+``Engine`` tells for each ``record_done`` whether the record is taken, in
+which cycle its unload is decided, whether the given ``xs_accept`` discards
+it, and in which cycle its unload or discard mark reaches the port, for
+records at any spacing.
 ``model/check_fft_schedule.py`` checks for B = 1 to 4 that every stage covers
 each butterfly once, that no cycle reads or writes one bank twice, that the
 stage 1 reads use four different record buffer macros, that units sharing a
@@ -449,13 +467,13 @@ within half an LSB of exp(-2 pi j e / 2048). It then follows four records
 through the banks cycle by cycle, with the unload beside the next stage 1, and
 checks that no bank sees two accesses in a cycle, that every read finds the
 word of the stage before, that every stage 1 read precedes the writer of the
-next record, and that the periods equal those of section 3.4. It exits
+next record, and that the periods equal those of section 3.3.2.4. It exits
 non-zero on any failure. With the bank columns of the plain residue mapping
 (``--columns 1,2,4,1,2,4,1,2,4,1,2``) it fails on the unload, because bins 16,
 48, 80 and others then share a bank with their mirror bin.
 
-8.2 Unit testbench
-------------------
+3.3.7.2 Unit testbench
+^^^^^^^^^^^^^^^^^^^^^^
 
 ``tests/fft/run.sh`` builds ``tests/fft/rpn_fft_tb.sv`` with the kit's SRAM
 models for each B and compares every unloaded bin with
@@ -476,21 +494,31 @@ writer may use. The runs and checks are listed in the table below.
    * - stream
      - Seven records (impulse, tones at bins 256, 512 and 768, full scale at
        bins 0 and 1024, random at full scale and at 40 LSB rms) follow each
-       other 2,048 D cycles apart, at the smallest D of the B. Every bin
-       equals the model, and the first record's period equals the single
-       record period.
+       other 2,048 D cycles apart, at the smallest D that the engine allows
+       (6 at B = 1, one below the specification's minimum). A stand-in for
+       the cross-spectrum unit closes an average every two records and keeps
+       ``xs_accept`` low for 1,400 cycles of readout after it. No record is
+       dropped, every bin equals the model, and the first record's period
+       equals the single record period.
    * - back to back
      - Four records complete as the engine frees. The period between takes
-       and ``engine_cycles`` equal P.
-   * - drops
-     - A record while the engine is busy and one while ``xs_accept`` is low
-       are dropped, and the records in flight are unaffected.
+       and ``engine_cycles`` equal P. A record while the engine is busy is
+       dropped.
+   * - discard
+     - A record offered while ``xs_accept`` is low is taken. Its unload
+       finds ``xs_accept`` still low and is discarded in the cycle in which
+       a record taken as the engine freed keeps a third one out, so that
+       ``record_dropped`` is high in two consecutive cycles. The record in
+       flight is unloaded correctly.
    * - dense
-     - Eight records come closer than P. Which of them are taken, and the
-       cycle in which each unload begins, equal the model's ``Engine``.
+     - Eight records come closer than P, with ``xs_accept`` low for 80
+       cycles around the second unload decision. Which of them are taken
+       and discarded, and the cycle in which each unload or discard mark
+       reaches the port, equal the model's ``Engine``.
    * - unload
      - Bins 0 to 1023 come in consecutive cycles with their first and last
-       marks, starting 11 cycles after ``engine_busy`` falls.
+       marks, starting 11 cycles after ``engine_busy`` falls. A discard mark
+       has both marks and no valid, in the same cycle.
    * - reset
      - A reset in the middle of an unload clears every strobe, valid and
        level output. A record in the first cycle after the reset is dropped,
@@ -500,12 +528,15 @@ writer may use. The runs and checks are listed in the table below.
 
 Assertions in the bank crossbar stop the simulation when two requests meet on
 one bank. The bench passes at B = 1, 2, 3 and 4, with 18,932 bins compared
-at B = 2 to 4 and 16,884 at B = 1. It failed as intended on one changed expected bin, and the assertion
-fired when the n5 term was left out of the bank mapping.
+at B = 2 to 4 and 16,884 at B = 1. It failed as intended on one changed
+expected bin, and the assertion fired when the n5 term was left out of the
+bank mapping. The discard part failed when the delayed strobe was removed
+(one strobe for two drops), and when ``xs_accept`` was again read at
+``record_done`` (the record offered while it was low was dropped).
 ``tests/fft/lint.sh`` lints the unit at every B without a warning.
 
-8.3 Synthesis figures
----------------------
+3.3.7.3 Synthesis figures
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A trial synthesis of the unit alone at the slow corner (1.08 V, 125 C) with
 an 8.0 ns clock gave the figures in the table below. The cell counts include

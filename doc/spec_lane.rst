@@ -70,6 +70,10 @@ Every output is driven by a register. The ports are listed in the table below.
      - in
      - 16
      - rotation of the stimulus reference, 2^16 = one turn
+   * - ref_ready
+     - in
+     - 1
+     - ref_phase has settled, 0 holds the delay (section 3.1.7)
    * - out_valid, out_gate
      - out
      - 1
@@ -285,20 +289,34 @@ table below gives.
 
 .. list-table:: Delay register update at E8
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 20 20 20 40
 
    * - loop_enable
+     - ref_ready
      - Gate at E8
      - New delay
    * - 0
      - any
+     - any
      - delay_init, limited to 0x8000
    * - 1
+     - 1
      - 1
      - delay + step, limited to 0x0000 and 0x8000
    * - 1
      - 0
+     - any
      - unchanged
+   * - 1
+     - 1
+     - 0
+     - unchanged
+
+ref_ready here is the lane's input register, which takes the port in every
+cycle. The phase path holds ref_ready at 0 until its reference average has
+taken 64 gated samples after LOOP_ENABLE rises or after RESTART, because a
+reference that is still far off can turn the sign of the detector. A change
+of ref_ready at the port governs the update at the second edge after it.
 
 Reset sets the delay register to 0x4000 and clears every other register.
 
@@ -314,13 +332,13 @@ because an update first acts on the error of the slot eight cycles later.
 ~~~~~~~~~~
 
 The lock test averages the detector error over blocks of 16 gated samples.
-At E7 the error word floor(f / 256) is registered. While loop_enable is 1,
-each gated sample at E8 adds it to a block sum S. When the sixteenth sample
+At E7 the error word floor(f / 256) is registered. While loop_enable and
+ref_ready are 1, each gated sample at E8 adds it to a block sum S. When the sixteenth sample
 of a block arrives, the lock flag is set if floor(M / 16) < lock_level and
 cleared otherwise, where M = S for S >= 0 and M = -S - 1 for S < 0, and a new
 block starts. lock_level is thus a limit on the mean error in units of 256.
-With loop_enable at 0 the flag and the block are cleared. Blocks run on across
-pulse gaps, because only gated samples are counted.
+With loop_enable or ref_ready at 0 the flag and the block are cleared. Blocks
+run on across pulse gaps, because only gated samples are counted.
 
 3.1.9 Latency
 ~~~~~~~~~~~~~
@@ -350,12 +368,17 @@ clk cycles from the edge that loads the E0 port register.
    * - gate at E0 to update_gate
      - 17
      -
+   * - gated slot at E0 that completes the reference count to the lane's
+       ref_ready register, in the top level
+     - 35
+     - 15 in the lane, 17 in the CORDIC, 2 in the phase path and 1 here
 
 3.1.10 Loop behaviour
 ~~~~~~~~~~~~~~~~~~~~~
 
 The reference model gives the figures below on the lane's test cases. Each
-case runs 2,500 cycles with loop_shift = 2 and lock_level = 256. The signals
+case runs 2,500 cycles with loop_shift = 2 and lock_level = 256, and all but
+the acquired cases get the DUT phase as ref_phase with ref_ready at 1. The signals
 are six tones within 0.055 of the sample rate, 3,500 LSB each, in 400-sample
 pulses every 500 samples with 30 LSB of noise on the DUT channel, except where
 the note says otherwise. Reached is the first cycle after loop_enable rises at
@@ -437,6 +460,35 @@ cycles, in units of 1/4096 sample.
      - 11.8
      - 15
      - constant carrier, aligned start
+   * - lane_cold_180
+     - 5.70
+     - 2638
+     - -5.6
+     - 15.0
+     - 589
+     - DUT phase 180 degrees, acquired, 5,000 cycles
+   * - lane_cold_90
+     - 2.40
+     - 1610
+     - -3.2
+     - 10.7
+     - 297
+     - DUT phase 90 degrees, acquired, 5,000 cycles
+   * - lane_carrier_offset
+     - 4.50
+     - 0
+     - -19.3
+     - 5.5
+     - 105
+     - carrier 0.02 off centre, acquired, aligned start, loop_shift = 4,
+       8,000 cycles
+   * - lane_acquire
+     - 3.50
+     - 123
+     - -8.2
+     - 48.1
+     - 169
+     - loop off from 900 to 1,100, reference restarted at 1,700
 
 In lane_no_drift a constant carrier of 16,000 LSB is pulsed 160 samples in
 every 200 with 8-sample raised-cosine edges, and the register starts at the
@@ -444,11 +496,42 @@ aligned value. Over twelve pulses it stays within 58/4096 sample of it, and
 the mean of the second half of the run differs from that of the first by
 under 2/4096 sample.
 
-A tenth case, lane_controls, changes the controls at random, leaves 5% of the
-slots invalid and drives extreme samples, so it reaches the saturation and
-clamp limits and every quarter turn of the rotation. The lane's own tests
-replay all ten cases on the RTL and compare every output and every loop
-register in every cycle with the model.
+The four acquired cases take ref_phase and ref_ready from models of the
+path's two CORDICs and phase path, fed by the lane's own outputs as in the top
+level, from reset on. Their gate leaves out the first and last 16 samples of
+each pulse, where the phase is mostly noise, as a pulse generator does in use.
+
+From a cold start the delay and the reference settle together. While the DUT
+channel is off by t samples, the measured phase difference is off by about
+2 pi f t, where f is the signal's mean frequency, and the detector error that
+this causes works against the timing error. The pair therefore settles at
+the pace of the reference average, not at the loop's own rate, and the more
+slowly the closer the signal is to a single carrier. lane_cold_180 reaches
+its target after 2,638 cycles, against 153 in lane_phase_180, which gets the
+DUT phase as its reference. The delay never runs into a clamp.
+
+Under a constant carrier the detector sees only the phase difference, which
+the reference follows, so the delay is not observable and stays put only
+because the reference is free of bias. A constant offset of b radians between
+ref_phase and the measured phase difference walks the delay by about
+b / (2 pi f) samples in every time constant of the reference. This is why
+the reference average of the phase path is rounded (section 3.2.3). In
+lane_carrier_offset the register stays within 37/4096 sample of its start
+over 8,000 cycles. Receiver noise still moves it in a random walk, whose size
+grows with the loop gain.
+
+lane_acquire spends 220 cycles with loop_enable at 1 and ref_ready at 0, and
+the delay does not change in any of them. A fourteenth case, lane_controls,
+changes the controls and ref_ready at random, leaves 5% of the slots invalid
+and drives extreme samples, so it reaches the saturation and clamp limits
+and every quarter turn of the rotation. The lane's own tests replay all
+fourteen cases on the RTL and compare every output and every loop register
+in every cycle with the model. The bench also checks on the RTL alone that
+the delay does not change while loop_enable is 1 and ref_ready is 0. The
+generator holds the acquired cases to their rules: a mean offset within
+1/64 sample and the lock flag set at the end for lane_cold_180 and
+lane_cold_90, an excursion of at most 64/4096 sample for
+lane_carrier_offset, and no update before ref_ready for lane_acquire.
 
 3.1.11 Model and ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,7 +545,7 @@ and flag.
 
 ``AlignLane(eco=True)`` models the ECO revision. A counter at E8 counts the
 gated samples since the gate was last 0, up to 16, whatever the state of
-loop_enable. On a gated sample with a count of 0 to 3 the delay is held, and
+loop_enable and ref_ready. On a gated sample with a count of 0 to 3 the delay is held, and
 with a count of 4 to 15 it takes floor(step / 2). After that the full step
 applies. Any sample at E8 whose gate is 0 clears the counter. The lock test
 and update_gate are the same in both revisions.

@@ -96,10 +96,18 @@ are driven by registers. The ports are listed in the table below.
      - in
      - 1, 1, 9
      - RUN, the RESTART pulse and DECIMATION (2 to 256)
+   * - loop_enable
+     - in
+     - 1
+     - LOOP_ENABLE, the reference average restarts while it is 0
    * - ref_phase
      - out
      - 16
      - averaged phase difference for the lane (section 3.2.3)
+   * - ref_ready
+     - out
+     - 1
+     - ref_phase has settled and the lane may update its delay
    * - word_valid, word_last
      - out
      - 1
@@ -143,7 +151,7 @@ are driven by registers. The ports are listed in the table below.
    * - gap_lost
      - out
      - 1
-     - a gap correction of this record cannot be made (section 3.2.9)
+     - a gap longer than 65,534 samples has ended (section 3.2.9)
 
 3.2.3 Phase difference, unwrap and reference phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,16 +169,32 @@ The unwrapped phase u is kept modulo 2^32 in units of 2^-16 turn. All later
 arithmetic is linear and uses differences within one record only, so the
 wrap of u is never seen.
 
-ref_phase is a running average of d over on-pulse samples. A 24-bit estimate
-e, in units of 2^-24 turn, is updated on each on-pulse sample as
+ref_phase is an average of d over on-pulse samples that starts again at
+every restart of the reference. With n the number of an on-pulse sample
+since the restart (n = 1 for the first), a 24-bit estimate e, in units of
+2^-24 turn, is updated as
 
-   e <- e + floor(wrap24(256 d - e) / 256)
+   e <- e + floor(wrap24(256 d + b - e) / 2^k),   k = min(floor(log2 n), 8)
 
-where wrap24 takes its argument modulo 2^24 as a signed value. The error is
-taken modulo one turn, so the average follows d across the wrap. The time
-constant is 256 on-pulse samples, and ref_phase is the upper 16 bits of e. An
-on-pulse sample at the phase path inputs in cycle c updates ref_phase in
-cycle c + 2. After reset ref_phase is 0.
+where wrap24 takes its argument modulo 2^24 as a signed value, b = 128 for
+k = 0 and b = 127 + 2^(k-1) otherwise. ref_phase is the upper 16 bits of e.
+The first sample loads e with 256 d + 128. The shift grows by one each time
+n reaches a power of two, so the estimate follows the running mean of the
+samples so far, and from n = 256 on it keeps a time constant of 256 on-pulse
+samples. The error is taken modulo one turn, so the average follows d across
+the wrap. The estimate carries half an output LSB and each step is rounded
+to nearest, which makes ref_phase the rounded average without bias. Any
+constant offset of ref_phase would make the alignment loop walk steadily
+under a constant carrier (section 3.1.10).
+
+ref_ready rises with the update by on-pulse sample n = 64 and tells the lane
+that it may update its delay. A restart sets n back to 1 and clears
+ref_ready. It happens in every cycle in which restart is 1 or loop_enable is
+0, so the average starts afresh when LOOP_ENABLE rises and after RESTART. The
+on-pulse sample whose update falls in a restart cycle is not averaged, and e
+keeps its value until the next on-pulse sample loads it. An on-pulse sample
+at the phase path inputs in cycle c updates ref_phase and ref_ready in cycle
+c + 2. After reset n is 1, ref_phase is 0 and ref_ready is 0.
 
 3.2.4 Gap fill
 ~~~~~~~~~~~~~~
@@ -346,7 +370,7 @@ FFT's stage 1 expects. The ports are listed in the table below.
    * - gap_lost
      - out
      - 1
-     - a gap correction was lost, held for two cycles (DDE)
+     - a correction was lost (section 3.2.9), held for two cycles (DDE)
 
 A word at the inputs in cycle t is written in cycle t + 1. With T_w the cycle
 in which word 2,047 is written, record_done is 1 for one cycle at T_d, the
@@ -354,7 +378,7 @@ first cycle from T_w on in which no correction of the record is left, but no
 later than T_w + D - 2. The next record's writer then writes word w no
 earlier than T_d + 2(w + 1), and the FFT must read word w of the record in
 the cycles T_d + 1 to T_d + 2(w + 1). Corrections left at T_d - 1 are
-abandoned, and gap_lost is raised.
+abandoned, and their words stay held.
 
 Each macro port serves the users in the table below.
 
@@ -441,14 +465,25 @@ following:
   the sweep reads add their cycles to this figure. They occur only while
   the FFT's stage 1 reads the previous record.
 
-Where a condition fails, the record is still delivered on time. Words whose
-correction was not made keep the held phase, a straight piece at u_a, and
-gap_lost is 1 for two cycles, which the status unit counts as DDE. When a
-sweep is cut at record_done, the words before the cut are corrected and the
-rest are held. An abandoned record takes its pending corrections with it and
-raises nothing. With 1,125-sample gaps and 125-sample pulses, 14% to 22% of
-the words of a record stay held at D = 2, 3% to 7% at D = 7, and 0.1% at
-D = 256, nearly all of them in the last pulse periods of the record.
+Where a condition fails, the record is still delivered on time, and words
+whose correction was not made keep the held phase, a straight piece at u_a.
+When a sweep is cut at record_done, the words before the cut are corrected
+and the rest are held. An abandoned record takes its pending corrections
+with it.
+
+gap_lost is 1 for two cycles, which the status unit counts as DDE, only for
+the losses that can leave held words anywhere in a record:
+
+* a descriptor dropped because another one waits, and
+* a gap longer than 65,534 samples.
+
+A gap that runs past the record end and a sweep cut at record_done raise
+nothing. Both leave held words only in the last pulse periods of the record,
+and both occur in most records of an ordinary pulsed measurement. With
+1,125-sample gaps between 125-sample pulses at D = 2, 11 of 12 records in
+the model end inside a gap, and the sweep of the last correction is cut in 7
+of them. With that pattern 14% to 22% of the words of a record stay held at
+D = 2, 3% to 7% at D = 7, and 0.1% at D = 256.
 
 3.2.10 Timing summary
 ~~~~~~~~~~~~~~~~~~~~~
@@ -462,7 +497,7 @@ cycle c shows its effects. Each CORDIC adds 17 cycles before that.
 
    * - Event
      - Cycle
-   * - ref_phase updated by an on-pulse sample
+   * - ref_phase and ref_ready updated by an on-pulse sample
      - c + 2
    * - sample at the head of the look-ahead
      - c + 34
@@ -481,7 +516,7 @@ cycle c shows its effects. Each CORDIC adds 17 cycles before that.
 ~~~~~~~~~~~~
 
 rst_n clears the marks in the CORDICs, the unwrap reference and the unwrapped
-phase, ref_phase, the line's gates and marks, the framing (no record is
+phase, ref_phase, the reference count and ref_ready, the line's gates and marks, the framing (no record is
 collected), the descriptor counts, the writer, the sweep and record_done. The
 CORDIC data registers, the line's steps, the sums and the macros are not
 cleared, and nothing reads them before valid data has reached them. None of
@@ -501,8 +536,8 @@ and the record buffer with the kit's functional SRAM models. It rebuilds the
 stimulus of each case in ``tests/cases/phase_*.params.hex`` with the same
 integer steps as the generator, reads every record after record_done as a
 four-word (B = 4) or two-word (B = 1) stage 1 does, and compares every word
-read, every record_done and gap_lost cycle and ref_phase at fixed intervals
-with the model's. The generator also holds each record against the exact
+read, every record_done and gap_lost cycle, every change of ref_ready and
+ref_phase at fixed intervals with the model's. The generator also holds each record against the exact
 straight-line fill of the true phase difference. Words whose gaps were all
 corrected must lie within 64 LSB of it, and words left held within 64 LSB of
 the held fill. The cases are listed in the table below.
@@ -532,7 +567,12 @@ the held fill. The cases are listed in the table below.
      - 2
      - a 2,000-sample gap across the record end, RESTART, RUN low and RUN
        again, with two-word reads
+   * - acquire_d2
+     - 2
+     - LOOP_ENABLE rising twice and a RESTART, ref_phase compared in every
+       cycle
 
-``tests/phase/run.sh`` builds the bench and replays every case, then replays
-one with a flipped bit in an expected word, which must fail.
+``tests/phase/run.sh`` builds the bench and replays every case. It then
+replays one case with a flipped bit in an expected word and acquire_d2 with
+one ref_ready change moved by a cycle, and both runs must fail.
 ``tests/phase/lint.sh`` lints the three units with all warnings on.

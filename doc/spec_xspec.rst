@@ -2,12 +2,8 @@
 .. spec_xspec.rst  Cross-spectrum unit and result readout
 .. ============================================================================
 
-==================================
-Cross-spectrum unit and readout
-==================================
-
-1 Function
-==========
+3.4 Cross-spectrum unit and readout
+-----------------------------------
 
 The cross-spectrum unit ``rpn_xspec`` takes the spectrum engine's unload of
 one record, separates the spectra of the two receive paths and accumulates
@@ -28,8 +24,8 @@ master sends them as one frame of 1,024 beats. The banks return to the
 cross-spectrum unit when the handshake of the frame's last beat has been
 seen back in the clk domain.
 
-2 Ports
-=======
+3.4.1 Ports
+~~~~~~~~~~~
 
 Both units run on clk, and the readout also on rd_clk. Their reset inputs
 are the internal resets of the domains, from ``rpn_reset_sync``. The ports
@@ -66,15 +62,16 @@ of ``rpn_xspec`` are listed below.
    * - record_taken
      - in
      - 1
-     - strobe: the engine has taken a record for this unit
+     - strobe: the engine has taken a record
    * - xs_accept
      - out
      - 1
-     - the unit can take the unload of one more record
+     - an unload that begins now can be accumulated
    * - un_valid, un_first, un_last
      - in
      - 1
-     - unload bin valid, bin 0, bin 1023
+     - unload bin valid, bin 0, bin 1023. un_first and un_last without
+       un_valid mark a discarded record
    * - un_bin
      - in
      - 10
@@ -90,7 +87,7 @@ of ``rpn_xspec`` are listed below.
    * - avg_busy
      - out
      - 1
-     - records of an unfinished average have been taken
+     - an unfinished average has accepted at least one unload
    * - spectrum_held
      - out
      - 1
@@ -172,11 +169,11 @@ straight to the block's pins.
      - 1
      - host ready
 
-3 Accumulation
-==============
+3.4.2 Accumulation
+~~~~~~~~~~~~~~~~~~
 
-3.1 Record word
----------------
+3.4.2.1 Record word
+^^^^^^^^^^^^^^^^^^^
 
 The unit forms 4 A conj(B) = (X + conj Y)(j conj(X - conj Y)) exactly, from
 three real products of 25 by 26 bits. Each part is then rounded to the
@@ -195,11 +192,11 @@ saturates.
 The first record of an average writes sat32(w) to the banks, and each later
 record writes sat32(acc + w), where sat32 limits to 2^31 - 1. A sum cannot
 fall below -2^31, so no lower limit is needed. The banks are not cleared
-otherwise. AVERAGES and L are taken when the engine
-takes the first record of an average.
+otherwise. AVERAGES and L are taken when the first unload of an average
+begins.
 
-3.2 Pipeline and bank timing
-----------------------------
+3.4.2.2 Pipeline and bank timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A bin enters the unit in cycle 0, the cycle in which it is on the unload
 ports. The stages below follow it, and a read of bank k[0] in cycle 3 is
@@ -233,41 +230,52 @@ later. An assertion in ``rpn_xspec`` fails if either bank is asked for a
 read and a write in one cycle, or if the readout reads a bank that the
 accumulation is using.
 
-3.3 Records and averages
-------------------------
+3.4.2.3 Records and averages
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The engine takes a record when xs_accept is high, signals it with
-record_taken, and unloads the records that it has taken in order. Each
-record taken must be unloaded once, also across a restart, because the
-unit counts them. The unit
-counts the records taken for the current average, and xs_accept is 1 while
-that count is below AVERAGES and no spectrum is held. When the last bin of
-the last record has been written (cycle 6 of bin 1023), spectrum_held rises
-and avg_done is high for two cycles, so that one edge of the half-rate
-control clock takes it. From then until the readout releases the banks,
-xs_accept is 0 and the engine drops whole records, which raises the
-dropped-record event. avg_busy is high from the first record taken until
-the average is complete, restarted or reset.
+The engine takes records without asking the unit and signals each with
+record_taken. It looks at xs_accept when the record's unload is due, one
+engine pass later. xs_accept is 1 while no spectrum is held and the records
+begun in the current average are fewer than AVERAGES, so it means that an
+unload can be accumulated now. The engine then unloads the record.
+Otherwise it discards the record whole, marks it on the port with un_first
+and un_last high and un_valid low, and raises the dropped-record event.
+Every taken record thus reaches the port in order, as an unload or as a
+mark, and the unit counts the records that the engine holds from
+record_taken to that point.
 
-The restart pulse drops the partial average. Records that the engine has
-taken but not finished unloading are dropped as they arrive, including the
-one being unloaded, and the next record taken starts a new average. A
-spectrum already held is not affected. An unload that arrives while a
-spectrum is held is dropped without a bank access.
+An average counts the unloads that the unit accepts, from the first bin on,
+so a discarded record does not count toward it. The first accepted unload
+of an average takes AVERAGES and L. When the last bin of its last record
+has been written (cycle 6 of bin 1023), spectrum_held rises and avg_done is
+high for two cycles, so that one edge of the half-rate control clock takes
+it. From the first bin of that last record until the readout releases the
+banks, xs_accept is 0, so the engine never starts an unload while the
+readout owns the banks. avg_busy is high from the first bin of an average
+until the average is complete, restarted or reset.
 
-3.4 Clock gate
---------------
+The restart pulse drops the partial average, including the rest of an
+unload in progress. The records that the engine holds at the restart were
+collected before it. They are dropped without a bank access as they reach
+the port, or discarded by the engine if a spectrum is held by then, and the
+next record after them starts a new average. A spectrum already held is not
+affected. The unit also drops an unload without a bank access if one ever
+begins while a spectrum is held, and an assertion stops the simulation if
+it does.
+
+3.4.2.4 Clock gate
+^^^^^^^^^^^^^^^^^^
 
 The unload registers and the whole datapath run on a clock from
 ``rpn_clock_gate``, enabled while a bin is on the unload ports or in the
 pipeline and during a restart. test_mode holds it open. The banks and the
 control counters run on clk.
 
-4 Readout
-=========
+3.4.3 Readout
+~~~~~~~~~~~~~
 
-4.1 Scaling
------------
+3.4.3.1 Scaling
+^^^^^^^^^^^^^^^
 
 Each part of a bank word is scaled as
 
@@ -279,8 +287,8 @@ for every accumulator. SCALE and SHIFT are taken when a frame starts at bin
 average of N records is acc x 2^(15+L) / N, so SCALE / 2^SHIFT carries the
 factor 2^L / N, which lies between 1 and 2, and the duty-cycle correction.
 
-4.2 Frame
----------
+3.4.3.2 Frame
+^^^^^^^^^^^^^
 
 A frame holds bins 0 to 1023 in order, one beat each, with tlast on bin
 1023 and tuser 0. The clk side starts reading the banks in the cycle after
@@ -293,10 +301,10 @@ A beat, once valid, is held with its data until tready takes it. After the
 handshake of the last beat has crossed back to clk, frame_release is high
 for one cycle and spectrum_held falls in the next cycle. A tready stall of
 any length therefore keeps the frame whole and holds the banks, and records
-completed meanwhile are dropped by the engine.
+whose unload falls due meanwhile are discarded by the engine.
 
-5 Clock crossing
-================
+3.4.4 Clock crossing
+~~~~~~~~~~~~~~~~~~~~
 
 The FIFO has 16 words of 65 bits ({last, im, re}) in flip-flops, written on
 clk through one clock gate a slot and read on rd_clk through a 16-way
@@ -304,7 +312,7 @@ multiplexer. The write and read pointers are five-bit counters with Gray
 copies, and each Gray bit crosses through ``rpn_sync``. A word is read only
 after the synchronized write pointer shows it, so the words are held data
 qualified by that synchronizer. The return of a frame crosses as a toggle
-of the read side, and the reset handshake (section 6) as two request and
+of the read side, and the reset handshake (section 3.4.5) as two request and
 two answer levels.
 
 The crossing paths start and end at the registers listed below (names below
@@ -337,11 +345,11 @@ the ``rpn_readout`` instance). They are bounded by set_max_delay
      - u_fifo.u_sync_read_request.first_stage,
        u_fifo.u_sync_read_answer.first_stage, u_fifo.u_sync_sent.first_stage
 
-6 Resets
-========
+3.4.5 Resets
+~~~~~~~~~~~~
 
-6.1 Behaviour
--------------
+3.4.5.1 Behaviour
+^^^^^^^^^^^^^^^^^
 
 Each reset clears its own domain at once: rst_n the accumulation, the
 counters, spectrum_held and the clk side of the readout, rd_rst_n the
@@ -378,8 +386,8 @@ reference model states the same rules.
    * - both together
      - The frame is cut and the spectrum is lost. No closing beat is sent.
 
-6.2 Minimum length
-------------------
+3.4.5.2 Minimum length
+^^^^^^^^^^^^^^^^^^^^^^
 
 Each reset must last until the handshake has cleared both pointers, with
 both clocks running. The steps are counted below at their worst case, each
@@ -424,50 +432,75 @@ cycles more while the request and answer fall. The unload port accepts a
 record in the first cycle after rst_n. After rd_rst_n ends, the first beat
 of the repeated frame was valid 130 ns later in the bench.
 
-7 Verification
-==============
+3.4.6 Verification
+~~~~~~~~~~~~~~~~~~
 
 The reference model is ``model/rpn_model/xspec.py`` (record words,
 accumulation and the record and average sequence) and
 ``model/rpn_model/readout.py`` (scaling and the frame rule). The unit
 bench in tests/xspec drives both units with a stand-in for the engine and a
 host, from vectors that tests/xspec/gen_xspec_cases.py writes with the
-model. Every run starts from a random register state with both resets at
-their minimum length, takes a random rd_clk phase, and compares every beat
-of the stream with the model. The bench also checks the AXI4-Stream rules,
-that no record is taken while a spectrum is held, and at the end of each
-reset that the handshake has cleared both pointers. The runs are listed
-below.
+model. The stand-in has the engine's timing at B = 1 or B = 4: records
+complete 2,048 D cycles apart at the specification's minimum decimation
+(D = 7 and D = 2), each is taken when the engine is free, and its unload is
+due one single-record period later (11,349 and 3,157 cycles after the
+record ends), where xs_accept decides between the unload and the discard
+mark. The generator follows each run in clk cycles with the model's record
+and average sequence at both ends of an estimate of the host timing, and
+fails if the outcome differs between them. Every case runs at both B.
+
+Every run starts from a random register state with both resets at their
+minimum length, takes a random rd_clk phase, and compares every beat of the
+stream with the model. The bench also checks the AXI4-Stream rules, that
+xs_accept is low in every unload decision while a spectrum is held and high
+in every other one, that the number of dropped records equals the model's,
+and at the end of each reset that the handshake has cleared both pointers.
+The runs are listed below with the records dropped at B = 1 and B = 4.
 
 .. list-table:: Unit bench runs
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 70 12
 
    * - Run
      - Content
+     - Dropped
    * - accumulate
-     - averages of 3, 1, 2, 5 and 2 records; bank contents after each
-       average against the model; saturation in the banks and at readout,
-       and SHIFT 63
+     - averages of 3, 1, 2, 5 and 2 records back to back; bank contents
+       after each average against the model; saturation in the banks and
+       at readout, and SHIFT 63
+     - 0, 0
    * - hold_30us
-     - tready low for 30 us at beat 500 while the next average would be
-       ready; the frame stays whole and records are dropped
+     - tready low for 30 us at beat 500 of the first frame. At B = 4 the
+       next unload falls due in the stall and is discarded, at B = 1 it
+       comes after it. The frame stays whole
+     - 0, 1
+   * - hold_120us
+     - tready low for 120 us at beat 500, which covers the next unload at
+       B = 1 and four of them at B = 4. The frame stays whole
+     - 1, 4
    * - restart
-     - a restart in the middle of an unload, and one while a taken record
-       waits for its unload
+     - a restart 500 cycles into the second unload, and one 10 cycles after
+       the fifth record is taken, while it waits for its unload
+     - 0, 0
    * - reset_core, reset_read, reset_both
      - the reset at beat 700, 300 and 500 with tready low, followed by an
        unload or a tready in the first cycle after the reset
+     - 0, 0
    * - sweep_core, sweep_read, sweep_both
      - forty resets of minimum length each, placed at 4.1 ns steps from 0
        to 160 ns after one beat frees a FIFO slot, so that they fall in
        each cycle of the word's transfer between the clocks
+     - 0, 0
 
 The bench checks were seen to fail on bad inputs: an unload with a one-cycle
 gap fails the bank assertion, a changed word of an expected frame fails the
 stream compare, and resets of 6 clk or 5 rd_clk cycles fail the handshake
-check. The runs also pass in the four-state simulator from an unknown
-start. The units have not yet run in the top-level testbench, at gate level
+check. An expected drop count of 0 for hold_30us at B = 4 fails the drop
+check. With xs_accept left high while a spectrum is held, the decision check
+and the assertion against an unload during the hold fail, and without the
+count of records held by the engine at a restart, the restart runs fail the
+stream compare. The runs also pass in the four-state simulator from an
+unknown start. The units have not yet run in the top-level testbench, at gate level
 or after layout.
 
 Synthesis of each unit alone at the slow corner (1.08 V, 125 C) gives the

@@ -142,7 +142,7 @@ def timeline(butterflies, columns, failures):
         unload_end = unload_start + fft.HALF - 1
 
         # The engine timing class must agree with the bank timeline
-        if engine.ready != ready or unload_port != unload_start + fft.UNLOAD_AT:
+        if engine.ready != ready or unload_port["port"] != unload_start + fft.UNLOAD_AT:
             failures.add(butterflies, f"record {record}: engine timing differs from the bank timeline")
         if engine.offer(ready - 1) is not None:
             failures.add(butterflies, f"record {record}: engine free before its last request")

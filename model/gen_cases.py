@@ -104,8 +104,8 @@ def register_delay(dut_delay):
 
 
 def case_workload():
-    decimation = 2
-    records = 6
+    decimation = 7
+    records = 4
     record_start = 1000
     end = record_start + records * 2048 * decimation
     lines_a = record_tones((40, 150, 333), (0.02, 0.01, 0.006), (0.3, 1.1, 2.0), decimation)
@@ -125,7 +125,7 @@ def case_workload():
 
 
 def case_whole():
-    decimation = 2
+    decimation = 7
     records = 2
     record_start = 2400
     end = record_start + records * 2048 * decimation
@@ -143,7 +143,7 @@ def case_whole():
 
 
 def case_gaps():
-    decimation = 2
+    decimation = 7
     records = 2
     record_start = 2400
     end = record_start + records * 2048 * decimation
@@ -169,7 +169,7 @@ def case_gaps():
 
 
 def case_spectrum():
-    decimation = 2
+    decimation = 7
     records = 3
     record_start = 600
     end = record_start + records * 2048 * decimation
@@ -196,7 +196,7 @@ def case_spectrum():
 
 
 def case_delays(name):
-    decimation = 2
+    decimation = 7
     records = 1
     record_start = 3500
     end = record_start + records * 2048 * decimation
@@ -221,7 +221,7 @@ def case_delays(name):
 
 
 def case_phase():
-    decimation = 2
+    decimation = 7
     records = 1
     record_start = 3500
     end = record_start + records * 2048 * decimation
@@ -256,7 +256,7 @@ def case_drift():
 
 
 def case_carrier():
-    decimation = 2
+    decimation = 7
     records = 1
     record_start = 1300
     end = record_start + records * 2048 * decimation
@@ -330,7 +330,7 @@ def simulate(name):
     problems = []
     if len(results.record_done_cycles) != case.records:
         problems.append(f"{len(results.record_done_cycles)} records completed, {case.records} planned")
-    if results.transformed % settings.averages:
+    if (results.transformed - results.discarded) % settings.averages:
         problems.append("the last average is incomplete")
     if not results.timing_settled:
         problems.append("a take-or-drop decision changes within the timing estimate")

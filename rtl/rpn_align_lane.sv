@@ -13,6 +13,7 @@ module rpn_align_lane (
   input  logic [15:0] delay_init,
   input  logic [15:0] lock_level,
   input  logic [15:0] ref_phase,
+  input  logic        ref_ready,
   output logic        out_valid,
   output logic        out_gate,
   output logic [31:0] out_stim,
@@ -44,6 +45,7 @@ module rpn_align_lane (
   logic [STIM_LINE-1:0][3:0]  mark_line;
   logic [DUT_LINE-1:0][31:0]  dut_line;
   logic [15:0]                ref_phase_q;
+  logic                       ref_ready_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -51,11 +53,13 @@ module rpn_align_lane (
       mark_line   <= '0;
       dut_line    <= '0;
       ref_phase_q <= '0;
+      ref_ready_q <= 1'b0;
     end else begin
       stim_line   <= {stim_line[STIM_LINE-2:0], stim};
       mark_line   <= {mark_line[STIM_LINE-2:0], {record_start, pulse_start, gate, smp_valid}};
       dut_line    <= {dut_line[DUT_LINE-2:0], dut};
       ref_phase_q <= ref_phase;
+      ref_ready_q <= ref_ready;
     end
   end
 
@@ -194,6 +198,9 @@ module rpn_align_lane (
   // ==========================================================================
   // E8 delay update
   // ==========================================================================
+  // Until the path's reference phase has settled the delay is held and the
+  // lock test stays cleared, because a reference that is still far off can
+  // turn the detector's sign.
   logic signed [16:0] delay_sum;
   logic [15:0]        delay_stepped;
   logic [15:0]        delay_start;
@@ -216,7 +223,7 @@ module rpn_align_lane (
   always_comb begin
     if (!loop_enable) begin
       delay_next = delay_start;
-    end else if (gate_e7) begin
+    end else if (gate_e7 && ref_ready_q) begin
       delay_next = delay_stepped;
     end else begin
       delay_next = delay_q;
@@ -246,7 +253,7 @@ module rpn_align_lane (
     end else begin
       delay_q       <= delay_next;
       update_gate_q <= gate_e7;
-      if (!loop_enable) begin
+      if (!loop_enable || !ref_ready_q) begin
         lock_sum     <= '0;
         lock_samples <= '0;
         lock_q       <= 1'b0;

@@ -47,7 +47,7 @@ module rpn_fft #(
   logic [PORTS-1:0] write_valid;
 
   assign clock_enable = control_active || memory_active || twiddle_active || !twiddle_ready
-                     || read_valid != '0 || output_valid != '0 || write_valid != '0 || un_valid;
+                     || read_valid != '0 || output_valid != '0 || write_valid != '0 || un_valid || un_first;
 
   rpn_clock_gate u_clock_gate (
     .clk         (clk),
@@ -92,6 +92,7 @@ module rpn_fft #(
   logic       late_set;
   logic       unload_valid;
   logic [9:0] unload_bin;
+  logic       unload_skip;
 
   rpn_fft_control #(
     .BUTTERFLIES (BUTTERFLIES)
@@ -124,6 +125,7 @@ module rpn_fft #(
     .late_set       (late_set),
     .unload_valid   (unload_valid),
     .unload_bin     (unload_bin),
+    .unload_skip    (unload_skip),
     .active         (control_active)
   );
 
@@ -364,6 +366,7 @@ module rpn_fft #(
   // --------------------------------------------------------------------------
   // Unload port
   // --------------------------------------------------------------------------
+  // A discarded record shows first and last without valid, in place of bin 0
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       un_valid <= 1'b0;
@@ -373,8 +376,8 @@ module rpn_fft #(
     end else begin
       un_valid <= unload_valid;
       un_bin   <= unload_bin;
-      un_first <= unload_valid && unload_bin == 10'd0;
-      un_last  <= unload_valid && unload_bin == 10'd1023;
+      un_first <= (unload_valid && unload_bin == 10'd0) || unload_skip;
+      un_last  <= (unload_valid && unload_bin == 10'd1023) || unload_skip;
     end
   end
 

@@ -32,6 +32,7 @@ module rpn_fft_control #(
   output logic         late_set,
   output logic         unload_valid,
   output logic [9:0]   unload_bin,
+  output logic         unload_skip,
   output logic         active
 );
 
@@ -50,8 +51,12 @@ module rpn_fft_control #(
   logic take;
   logic record_set;
   logic busy_clear;
+  logic done_drop;
+  logic discard;
+  logic discard_owed;
 
-  assign take        = record_done && !busy && twiddle_ready && xs_accept;
+  assign take        = record_done && !busy && twiddle_ready;
+  assign done_drop   = record_done && !take;
   assign engine_busy = busy;
 
   logic [15:0] cycle_count;
@@ -62,11 +67,17 @@ module rpn_fft_control #(
       record_set     <= 1'b0;
       record_taken   <= 1'b0;
       record_dropped <= 1'b0;
+      discard_owed   <= 1'b0;
       cycle_count    <= 16'd0;
       engine_cycles  <= 16'd0;
     end else begin
-      record_taken   <= take;
-      record_dropped <= record_done && !take;
+      record_taken <= take;
+
+      // A discard that meets a drop at record_done strobes one cycle later,
+      // so that every dropped record is counted.
+      record_dropped <= done_drop || discard || discard_owed;
+      discard_owed   <= done_drop && (discard || discard_owed);
+
       if (take) begin
         busy        <= 1'b1;
         record_set  <= !record_set;
@@ -135,6 +146,7 @@ module rpn_fft_control #(
   logic       unload_set;
   logic       issue_last;
 
+  logic       unload_due;
   logic       start_unload;
   logic       start_stage;
   logic       go_unload;
@@ -143,7 +155,10 @@ module rpn_fft_control #(
   logic       go_last;
 
   always_comb begin
-    start_unload = unload_pending && !unload_active && issue_hold == 4'd0;
+    // The banks are claimed here, so a refused unload is discarded whole
+    unload_due   = unload_pending && !unload_active && issue_hold == 4'd0;
+    start_unload = unload_due && xs_accept;
+    discard      = unload_due && !xs_accept;
     start_stage  = !stage_active && pending_stage != 4'd0 && issue_hold == 4'd0
                 && !unload_pending && !unload_active
                 && (pending_stage != 4'd2 || (!first_active && first_hold == 3'd0));
@@ -180,6 +195,9 @@ module rpn_fft_control #(
       end
       if (take) begin
         pending_stage <= 4'd2;
+      end
+      if (discard) begin
+        unload_pending <= 1'b0;
       end
 
       issue_valid  <= go_unload || go_stage;
@@ -306,11 +324,24 @@ module rpn_fft_control #(
   assign unload_valid = unload_delay[2];
   assign unload_bin   = unload_delay_bin[2];
 
+  // Discard mark, in the cycle of the bin 0 that it replaces
+  logic [6:1] skip_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_delay <= 6'd0;
+    end else begin
+      skip_delay <= {skip_delay[5:1], discard};
+    end
+  end
+
+  assign unload_skip = skip_delay[6];
+
   // --------------------------------------------------------------------------
   // Activity for the unit clock gate
   // --------------------------------------------------------------------------
-  assign active = record_done || busy || record_taken || record_dropped
-               || first_active || first_hold != 3'd0 || rb_rd_en != 4'd0
+  assign active = record_done || busy || record_taken || record_dropped || discard_owed
+               || skip_delay != 6'd0 || first_active || first_hold != 3'd0 || rb_rd_en != 4'd0
                || pending_stage != 4'd0 || stage_active || issue_hold != 4'd0
                || unload_pending || unload_active || issue_valid
                || lead_valid != 3'd0 || delay_valid != '0 || unload_delay != 2'd0;

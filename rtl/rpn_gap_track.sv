@@ -61,14 +61,11 @@ module rpn_gap_track (
   always_comb begin
     descriptor_now = 1'b0;
     lost_now       = 1'b0;
-    if (sample_in_word && !sample_abort) begin
-      if (fill_end) begin
-        descriptor_now = (count_after != 12'h0) && !fill_overflow;
-        lost_now       = (count_after != 12'h0) && fill_overflow;
-      end else if (sample_record_end) begin
-        // The gap runs on past the record, whose words stay held
-        lost_now = fill_held && (count_after != 12'h0);
-      end
+    // A gap that runs on past the record end raises no event. That
+    // record's words stay held, a stated limit of the fill.
+    if (sample_in_word && !sample_abort && fill_end) begin
+      descriptor_now = (count_after != 12'h0) && !fill_overflow;
+      lost_now       = (count_after != 12'h0) && fill_overflow;
     end
   end
 

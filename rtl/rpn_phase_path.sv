@@ -15,9 +15,11 @@ module rpn_phase_path (
   input  logic        run,
   input  logic        restart,
   input  logic [8:0]  decimation,
+  input  logic        loop_enable,
 
   // Alignment lane
   output logic [15:0] ref_phase,
+  output logic        ref_ready,
 
   // Record words
   output logic        word_valid,
@@ -84,21 +86,75 @@ module rpn_phase_path (
   // ==========================================================================
   // Reference phase for the lane
   // ==========================================================================
+  // Gated sample n after a restart is weighted by 2^-floor(log2 n), which
+  // follows the running mean up to n = 256 and then keeps that time
+  // constant. The average restarts while LOOP_ENABLE is 0. The shift is
+  // registered with the count, so the path from the subtractor to the
+  // estimate sees only a register select. The estimate carries half an
+  // output LSB and every step is rounded, because under a constant carrier
+  // any bias of ref_phase walks the delay loop away steadily.
+  localparam logic [8:0] REF_COUNT_MAX = 9'd256;
+  localparam logic [8:0] REF_READY     = 9'd64;
+
+  logic        ref_restart;
+  logic [8:0]  ref_count;
+  logic [8:0]  ref_count_next;
+  logic [3:0]  ref_shift;
+  logic [3:0]  ref_shift_next;
+  logic [7:0]  ref_bias;
   logic [23:0] ref_estimate;
   logic [23:0] ref_error;
+  logic [23:0] ref_delta;
+  logic        ref_ready_q;
+
+  assign ref_restart    = restart || !loop_enable;
+  assign ref_count_next = (ref_count == REF_COUNT_MAX) ? ref_count : ref_count + 9'd1;
+
+  always_comb begin
+    ref_shift_next = 4'd0;
+    for (int position = 1; position < 9; position++) begin
+      if (ref_count_next[position]) begin
+        ref_shift_next = 4'(position);
+      end
+    end
+  end
+
+  // Rounding offset, half an output LSB plus half a step less one
+  always_comb begin
+    ref_bias = 8'd128;
+    for (int position = 1; position < 9; position++) begin
+      if (ref_shift == 4'(position)) begin
+        ref_bias = 8'(127 + (1 << (position - 1)));
+      end
+    end
+  end
 
   // Error taken modulo one turn, so the average never jumps at the wrap
-  assign ref_error = {difference_1, 8'h00} - ref_estimate;
+  assign ref_error = {difference_1, ref_bias} - ref_estimate;
+  assign ref_delta = 24'($signed(ref_error) >>> ref_shift);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ref_count    <= 9'd1;
+      ref_shift    <= 4'd0;
       ref_estimate <= '0;
+      ref_ready_q  <= 1'b0;
+    end else if (ref_restart) begin
+      ref_count   <= 9'd1;
+      ref_shift   <= 4'd0;
+      ref_ready_q <= 1'b0;
     end else if (gate_1) begin
-      ref_estimate <= ref_estimate + 24'($signed(ref_error) >>> 8);
+      ref_estimate <= ref_estimate + ref_delta;
+      ref_count    <= ref_count_next;
+      ref_shift    <= ref_shift_next;
+      if (ref_count == REF_READY) begin
+        ref_ready_q <= 1'b1;
+      end
     end
   end
 
   assign ref_phase = ref_estimate[23:8];
+  assign ref_ready = ref_ready_q;
 
   // ==========================================================================
   // Gap fill

@@ -243,11 +243,13 @@ module rpn_record_buf (
   // ==========================================================================
   // Lost corrections
   // ==========================================================================
+  // A sweep cut at record_done raises no event. Its words stay held in the
+  // record's last pulse periods, like those of a gap across the record end.
   logic lost_now;
   logic lost_1;
   logic lost_2;
 
-  assign lost_now = gap_lost_in || overflow || deadline_kill;
+  assign lost_now = gap_lost_in || overflow;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

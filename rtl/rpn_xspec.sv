@@ -35,41 +35,50 @@ module rpn_xspec (
   // --------------------------------------------------------------------------
   // Record bookkeeping
   // --------------------------------------------------------------------------
+  // Every record that the engine takes ends on the unload port, either as an
+  // unload or as the discard mark (first and last without valid).
   logic [1:0]  pending;
-  logic [1:0]  discard;
-  logic [15:0] taken_count;
+  logic [1:0]  stale;
+  logic [15:0] started;
   logic [15:0] target;
   logic [4:0]  average_log;
-  logic [15:0] done_count;
   logic        record_discard;
   logic        record_write;
+  logic        record_closing;
   logic        held;
   logic        closing_write;
 
+  logic        record_arrives;
   logic        record_start;
+  logic        record_accepted;
   logic        discard_now;
   logic        write_now;
+  logic        closing_now;
   logic        bin_accepted;
   logic        record_end;
   logic        average_end;
   logic [1:0]  pending_next;
   logic [15:0] target_fill;
   logic [15:0] target_span;
+  logic [15:0] target_now;
   logic [4:0]  target_log;
 
-  assign record_start = un_valid && un_first;
-  assign discard_now  = record_start ? (restart || discard != 2'd0 || held) : (restart || record_discard);
-  assign write_now    = record_start ? (done_count == 16'd0) : record_write;
-  assign bin_accepted = un_valid && !discard_now;
-  assign record_end   = bin_accepted && un_last;
-  assign average_end  = record_end && (done_count + 16'd1 == target);
+  assign record_arrives = un_first;
+  assign record_start    = un_valid && un_first;
+  assign record_accepted = record_start && !restart && stale == 2'd0 && !held && started < target_now;
+  assign discard_now     = record_start ? !record_accepted : (restart || record_discard);
+  assign write_now       = record_start ? (started == 16'd0) : record_write;
+  assign closing_now     = record_start ? (started + 16'd1 == target_now) : record_closing;
+  assign bin_accepted    = un_valid && !discard_now;
+  assign record_end      = bin_accepted && un_last;
+  assign average_end     = record_end && closing_now;
 
-  // Taken and not yet unloaded
+  // Taken and not yet on the unload port
   always_comb begin
     pending_next = pending;
-    if (record_taken && !record_start && pending != 2'd3) begin
+    if (record_taken && !record_arrives && pending != 2'd3) begin
       pending_next = pending + 2'd1;
-    end else if (record_start && !record_taken && pending != 2'd0) begin
+    end else if (record_arrives && !record_taken && pending != 2'd0) begin
       pending_next = pending - 2'd1;
     end
   end
@@ -77,6 +86,7 @@ module rpn_xspec (
   // An AVERAGES of 0 counts as 1
   assign target_fill = (averages == 16'd0) ? 16'd1 : averages;
   assign target_span = target_fill - 16'd1;
+  assign target_now  = (started == 16'd0) ? target_fill : target;
 
   // Product shift L = ceil(log2(AVERAGES))
   always_comb begin
@@ -90,50 +100,45 @@ module rpn_xspec (
 
   // Next state of the average
   logic        held_next;
-  logic [15:0] taken_next;
+  logic [15:0] started_next;
   logic [15:0] target_next;
 
-  assign held_next   = closing_write || (held && !frame_release);
-  assign taken_next  = (restart || closing_write) ? 16'd0
-                     : record_taken ? taken_count + 16'd1
-                     : taken_count;
-  assign target_next = (record_taken && taken_count == 16'd0) ? target_fill : target;
+  assign held_next    = closing_write || (held && !frame_release);
+  assign started_next = (restart || closing_write) ? 16'd0
+                      : record_accepted ? started + 16'd1
+                      : started;
+  assign target_next  = record_accepted ? target_now : target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending        <= 2'd0;
-      discard        <= 2'd0;
-      taken_count    <= 16'd0;
+      stale          <= 2'd0;
+      started        <= 16'd0;
       target         <= 16'd1;
       average_log    <= 5'd0;
-      done_count     <= 16'd0;
       record_discard <= 1'b0;
       record_write   <= 1'b0;
+      record_closing <= 1'b0;
     end else begin
       pending <= pending_next;
 
-      // Records taken before a restart are unloaded and dropped
+      // Records taken before a restart are dropped as they reach the port
       if (restart) begin
-        discard <= pending_next;
-      end else if (record_start && discard != 2'd0) begin
-        discard <= discard - 2'd1;
+        stale <= pending_next;
+      end else if (record_arrives && stale != 2'd0) begin
+        stale <= stale - 2'd1;
       end
 
       if (un_valid) begin
         record_discard <= discard_now;
         record_write   <= write_now;
+        record_closing <= closing_now;
       end
 
-      taken_count <= taken_next;
-      target      <= target_next;
+      started <= started_next;
+      target  <= target_next;
 
-      if (restart) begin
-        done_count <= 16'd0;
-      end else if (record_end) begin
-        done_count <= average_end ? 16'd0 : done_count + 16'd1;
-      end
-
-      if (record_taken && taken_count == 16'd0) begin
+      if (record_accepted && started == 16'd0) begin
         average_log <= target_log;
       end
     end
@@ -153,8 +158,8 @@ module rpn_xspec (
       avg_done   <= 1'b0;
     end else begin
       held      <= held_next;
-      xs_accept <= !held_next && !restart && taken_next < target_next;
-      avg_busy  <= taken_next != 16'd0;
+      xs_accept <= !held_next && started_next < target_next;
+      avg_busy  <= started_next != 16'd0;
 
       // Held for two cycles, so one edge of the half-rate clock takes it
       done_first <= closing_write;
@@ -275,6 +280,12 @@ module rpn_xspec (
       !(readout_bank[b] && (sum_read_bank[b] || sum_write_bank[b])));
     /* verilator lint_on SYNCASYNCNET */
   end
+
+  // No unload begins while readout owns the banks
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(record_start && held));
+  /* verilator lint_on SYNCASYNCNET */
 
   // Read data mux, two cycles behind the request
   logic read_select1;

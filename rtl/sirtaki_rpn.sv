@@ -4,7 +4,7 @@
 module sirtaki_rpn
   import rpn_pkg::*;
 #(
-  parameter int BUTTERFLIES = 4
+  parameter int BUTTERFLIES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -301,6 +301,7 @@ module sirtaki_rpn
   logic        lane_a_record_start;
   logic        lane_a_update_gate;
   logic [15:0] ref_phase_a;
+  logic        ref_ready_a;
 
   logic        lane_b_valid;
   logic        lane_b_gate;
@@ -309,6 +310,7 @@ module sirtaki_rpn
   logic        lane_b_pulse_start;
   logic        lane_b_record_start;
   logic [15:0] ref_phase_b;
+  logic        ref_ready_b;
 
   rpn_align_lane u_lane_a (
     .clk              (clk),
@@ -324,6 +326,7 @@ module sirtaki_rpn
     .delay_init       (delay_init_a),
     .lock_level       (lock_level),
     .ref_phase        (ref_phase_a),
+    .ref_ready        (ref_ready_a),
     .out_valid        (lane_a_valid),
     .out_gate         (lane_a_gate),
     .out_stim         (lane_a_stim),
@@ -350,6 +353,7 @@ module sirtaki_rpn
     .delay_init       (delay_init_b),
     .lock_level       (lock_level),
     .ref_phase        (ref_phase_b),
+    .ref_ready        (ref_ready_b),
     .out_valid        (lane_b_valid),
     .out_gate         (lane_b_gate),
     .out_stim         (lane_b_stim),
@@ -492,7 +496,9 @@ module sirtaki_rpn
     .run             (run),
     .restart         (restart),
     .decimation      (decimation),
+    .loop_enable     (loop_enable),
     .ref_phase       (ref_phase_a),
+    .ref_ready       (ref_ready_a),
     .word_valid      (word_valid),
     .word_last       (word_last),
     .word_tag        (word_tag),
@@ -526,7 +532,9 @@ module sirtaki_rpn
     .run             (run),
     .restart         (restart),
     .decimation      (decimation),
+    .loop_enable     (loop_enable),
     .ref_phase       (ref_phase_b),
+    .ref_ready       (ref_ready_b),
     .word_valid      (),
     .word_last       (),
     .word_tag        (),

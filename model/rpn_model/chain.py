@@ -36,7 +36,7 @@ class Settings:
     scale_shift: int = 0
     run: int = 1
     loop_enable: int = 1
-    butterflies: int = 4
+    butterflies: int = 1
 
     @property
     def control(self):
@@ -60,6 +60,7 @@ class Results:
     taken: list = field(default_factory=list)
     transformed: int = 0
     dropped: int = 0
+    discarded: int = 0
     gap_lost: int = 0
     pulses: int = 0
     frames: list = field(default_factory=list)
@@ -113,7 +114,8 @@ class FrontEnd:
         for index, unit in enumerate(self.paths):
             stim, dut = converted[index]
             paths.append(unit.step(stim["out_gate"], stim["out_record_start"], stim["out_phase"],
-                                   dut["out_phase"], run, 0, settings.decimation))
+                                   dut["out_phase"], run, 0, settings.decimation,
+                                   settings.loop_enable))
 
         # Record buffer: framing and gap geometry from path A
         path_a, path_b = paths
@@ -157,6 +159,7 @@ class FrontEnd:
                 "delay_init": delay_init[index],
                 "lock_level": settings.lock_level,
                 "ref_phase": paths[index]["ref_phase"],
+                "ref_ready": paths[index]["ref_ready"],
             })
 
         # Port registers: a slot without tvalid carries zeros with the gate off
@@ -244,13 +247,15 @@ UNLOAD_TAIL = 12
 class BackEnd:
     """Spectrum engine, cross-spectrum averaging and readout scaling.
 
-    The transform and the products are bit-exact; only the take-or-drop
-    decision at each record_done depends on time. The engine is busy until
-    its last stage has issued, stage 2 of a record waits for the unload of
-    the one before, and a finished average is held from the end of its
-    unload for readout_hold cycles, the time the host takes to drain the
-    frame. skew moves every estimated time, so that a caller can show that
-    the decisions do not hang on the estimate.
+    The transform and the products are bit-exact; only the timing decisions
+    are estimated. A record is taken at record_done when the engine is free.
+    Its unload is decided one cycle before the unload's first issue, and the
+    spectrum is discarded when the cross-spectrum unit does not accept it
+    then. The engine is busy until its last stage has issued, stage 2 of a
+    record waits for the unload of the one before, and a finished average is
+    held from the end of its unload for readout_hold cycles, the time the
+    host takes to drain the frame. skew moves every estimated time, so that a
+    caller can show that the decisions do not hang on the estimate.
     """
 
     def __init__(self, settings, readout_hold, skew=0):
@@ -262,36 +267,52 @@ class BackEnd:
         self.cross = xspec.CrossSpectrum(settings.averages)
         self.busy_until = -1
         self.unload_end = -1
+        self.decision = None
+        self.discarded = 0
         self.events = []
         self.held = []
 
+    def _schedule(self, when, kind, payload):
+        self.events.append((when, kind, payload))
+        self.events.sort(key=lambda event: event[0])
+
     def advance(self, cycle):
-        """Unloads and releases that happen before this cycle."""
+        """Decisions, unloads and releases that happen before this cycle."""
         while self.events and self.events[0][0] < cycle:
             when, kind, payload = self.events.pop(0)
             if kind == "release":
                 self.cross.release()
-                continue
-            spectrum = fft.transform(payload["words"], self.twiddles)
-            held = self.cross.unload(*xspec.unload_pairs(*spectrum))
-            if held is not None:
-                self.held.append(held)
-                self.events.append((when + self.readout_hold, "release", None))
-                self.events.sort(key=lambda event: event[0])
+            elif kind == "decide":
+                self.decision = None
+                if self.cross.accepts():
+                    self.unload_end = when + SPECTRUM_BINS
+                    self._schedule(self.unload_end + UNLOAD_TAIL, "unload", payload)
+                else:
+                    self.cross.discard()
+                    self.discarded += 1
+            else:
+                spectrum = fft.transform(payload["words"], self.twiddles)
+                held = self.cross.unload(*xspec.unload_pairs(*spectrum))
+                if held is not None:
+                    self.held.append(held)
+                    self._schedule(when + self.readout_hold, "release", None)
 
     def offer(self, cycle):
         """A record finished at this cycle: returns its slot if the engine takes it."""
         self.advance(cycle)
-        if cycle <= self.busy_until or not self.cross.accepts():
+        if cycle <= self.busy_until:
             return None
+
+        # The unload before is decided a few cycles after the engine frees
+        if self.decision is not None:
+            self.advance(self.decision + 1)
         self.cross.take()
         stage2 = max(cycle + STAGE1_WAIT, self.unload_end + 1) + self.skew
         last_issue = stage2 + (fft.STAGES - 1) * self.steps + (fft.STAGES - 2) * ISSUE_GAP - 1
         self.busy_until = last_issue + SLOT_LEAD
-        self.unload_end = last_issue + 1 + ISSUE_GAP + SPECTRUM_BINS - 1
+        self.decision = last_issue + ISSUE_GAP
         slot = {"words": None}
-        self.events.append((self.unload_end + UNLOAD_TAIL, "unload", slot))
-        self.events.sort(key=lambda event: event[0])
+        self._schedule(self.decision, "decide", slot)
         return slot
 
     def finish(self):
@@ -382,8 +403,10 @@ def run(settings, stimulus, tail=0, hold_range=(1300, 3000), skew=100, trace=Fal
     held = backs[0].finish()
     other = backs[1].finish()
     results.timing_settled &= len(held) == len(other)
+    results.timing_settled &= backs[0].discarded == backs[1].discarded
     results.transformed = sum(results.taken)
-    results.dropped = len(results.taken) - results.transformed
+    results.discarded = backs[0].discarded
+    results.dropped = len(results.taken) - results.transformed + results.discarded
     results.accumulators = held
     results.frames = [readout.frame_words(acc_re, acc_im, settings.scale, settings.scale_shift)
                       for acc_re, acc_im in held]

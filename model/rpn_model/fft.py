@@ -26,6 +26,11 @@ STAGE_GAP = 8
 # First unload bin on the port, in cycles after the engine frees
 UNLOAD_DELAY = STAGE_GAP + UNLOAD_AT
 
+# The unload is decided one cycle before its first issue, four cycles before
+# its first request and seven before bin 0 reaches the port
+DECISION_AHEAD = 4
+DECISION_LEAD = DECISION_AHEAD + UNLOAD_AT
+
 # Cycles from the first edge out of reset until twiddle_ready is high
 TWIDDLE_CYCLES = 6402
 
@@ -202,14 +207,17 @@ def record_cycles(butterflies, back_to_back=True):
 
 
 class Engine:
-    """Record acceptance and unload timing, cycle for cycle.
+    """Record acceptance, unload decisions and unload timing, cycle for cycle.
 
     Cycles count record_done cycles. A record is taken when the engine is
-    free; twiddle_ready and xs_accept are the caller's to check.
+    free; twiddle_ready is the caller's to check. When a spectrum's unload is
+    due, accept(cycle) gives xs_accept in that cycle, and a refused spectrum
+    is discarded without an unload.
     """
 
-    def __init__(self, butterflies):
+    def __init__(self, butterflies, accept=None):
         self.butterflies = butterflies
+        self.accept = accept if accept is not None else (lambda cycle: True)
         self.ready = 0
         self.unload_last = None
 
@@ -217,7 +225,11 @@ class Engine:
         return cycle < self.ready
 
     def offer(self, cycle):
-        """record_done in this cycle: returns the unload's first port cycle, or None."""
+        """record_done in this cycle: None when dropped, else the record's unload.
+
+        The unload is a dict with the decision cycle, the port cycle of bin 0
+        or of the discard mark, and whether xs_accept let it through.
+        """
         if self.busy(cycle):
             return None
         steps = stage_steps(2, self.butterflies)
@@ -227,8 +239,11 @@ class Engine:
         last = stage2 + (STAGES - 2) * (steps + STAGE_GAP) + steps - 1
         self.ready = last + 1
         unload_first = last + STAGE_GAP + 1
-        self.unload_last = unload_first + HALF - 1
-        return unload_first + UNLOAD_AT
+        decision = unload_first - DECISION_AHEAD
+        accepted = bool(self.accept(decision))
+        if accepted:
+            self.unload_last = unload_first + HALF - 1
+        return {"decision": decision, "port": unload_first + UNLOAD_AT, "accepted": accepted}
 
 
 # ============================================================================

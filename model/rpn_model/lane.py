@@ -248,7 +248,8 @@ class AlignLane:
     """One alignment lane, advanced one clock edge per step() call."""
 
     INPUTS = ("smp_valid", "stim", "dut", "gate", "pulse_start", "record_start",
-              "loop_enable", "loop_shift", "delay_init", "lock_level", "ref_phase")
+              "loop_enable", "loop_shift", "delay_init", "lock_level", "ref_phase",
+              "ref_ready")
 
     def __init__(self, eco=False):
         self.eco = eco
@@ -258,6 +259,7 @@ class AlignLane:
         zero_mu = booth_digits(0, MU_DIGITS)
         zero_ref = booth_digits(0, REF_DIGITS)
         self.ref_phase_q = 0
+        self.ref_ready_q = 0
         # Line entry k holds the word that entered k + 1 edges ago
         self.stim_line = [0] * STIM_LINE
         self.mark_line = [(0, 0, 0, 0)] * STIM_LINE
@@ -315,6 +317,7 @@ class AlignLane:
         delay_init = int(inputs.get("delay_init", DELAY_RESET)) & 0xFFFF
         lock_level = int(inputs.get("lock_level", 0)) & 0xFFFF
         ref_phase = int(inputs.get("ref_phase", 0)) & 0xFFFF
+        ref_ready = int(inputs.get("ref_ready", 0)) & 1
 
         # Lines
         stim_line = [stim] + self.stim_line[:STIM_LINE - 1]
@@ -393,6 +396,10 @@ class AlignLane:
             lock_sum = 0
             lock_samples = 0
             lock_q = 0
+        elif not self.ref_ready_q:
+            lock_sum = 0
+            lock_samples = 0
+            lock_q = 0
         elif self.gate_e7:
             delay_q = clamp_delay(self.delay_q + step)
             total = check_range(self.lock_sum + self.error_e7, LOCK_SUM_BITS, "lock sum")
@@ -407,6 +414,7 @@ class AlignLane:
 
         # Commit
         self.ref_phase_q = ref_phase
+        self.ref_ready_q = ref_ready
         self.stim_line = stim_line
         self.mark_line = mark_line
         self.dut_line = dut_line

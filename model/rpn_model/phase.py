@@ -16,6 +16,10 @@ MODE_LONG = 2
 
 RAMP_HALF = 1 << 20
 
+REF_SHIFT = 8
+REF_COUNT_MAX = 1 << REF_SHIFT
+REF_READY = 64
+
 M16 = 0xFFFF
 M24 = 0xFFFFFF
 M32 = 0xFFFFFFFF
@@ -58,6 +62,8 @@ class PhasePath:
         self.difference_1 = 0
         self.last_difference = 0
         self.ref_estimate = 0
+        self.ref_count = 1
+        self.ref_ready = 0
 
         # Line and look-ahead
         self.line_gate = 0
@@ -118,8 +124,8 @@ class PhasePath:
     # One clock cycle
     # ========================================================================
     def step(self, in_gate, in_record_start, stim_phase, dut_phase,
-             run, restart, decimation):
-        outputs = {"ref_phase": self.ref_estimate >> 8}
+             run, restart, decimation, loop_enable):
+        outputs = {"ref_phase": self.ref_estimate >> 8, "ref_ready": self.ref_ready}
         outputs.update(self.out_word)
         outputs.update(self.out_gap)
 
@@ -129,10 +135,21 @@ class PhasePath:
         self._integrate(frame)
         self._track(frame)
 
-        # Difference, unwrap step and reference
+        # Reference: running mean, then a fixed time constant
+        if (restart & 1) or not (loop_enable & 1):
+            self.ref_count = 1
+            self.ref_ready = 0
+        elif self.gate_1:
+            shift = self.ref_count.bit_length() - 1
+            bias = 128 if shift == 0 else 127 + (1 << (shift - 1))
+            error = ((self.difference_1 << 8) + bias - self.ref_estimate) & M24
+            self.ref_estimate = (self.ref_estimate + (signed(error, 24) >> shift)) & M24
+            if self.ref_count == REF_READY:
+                self.ref_ready = 1
+            self.ref_count = min(self.ref_count + 1, REF_COUNT_MAX)
+
+        # Difference and unwrap step
         if self.gate_1:
-            error = ((self.difference_1 << 8) - self.ref_estimate) & M24
-            self.ref_estimate = (self.ref_estimate + (signed(error, 24) >> 8)) & M24
             self.last_difference = self.difference_1
         self.gate_1 = in_gate & 1
         self.start_1 = in_record_start & 1
@@ -332,12 +349,9 @@ class PhasePath:
 
         descriptor_now = 0
         lost_now = 0
-        if frame["in_word"] and not frame["abort"]:
-            if fill["end"]:
-                descriptor_now = 1 if (count_after and not fill["overflow"]) else 0
-                lost_now = 1 if (count_after and fill["overflow"]) else 0
-            elif frame["record_end"]:
-                lost_now = 1 if (fill["held"] and count_after) else 0
+        if frame["in_word"] and not frame["abort"] and fill["end"]:
+            descriptor_now = 1 if (count_after and not fill["overflow"]) else 0
+            lost_now = 1 if (count_after and fill["overflow"]) else 0
 
         gap = dict(self.out_gap)
         gap["gap_valid"] = descriptor_now

@@ -362,7 +362,7 @@ class RecordBuf:
         self.close_kill_tag = close_tag
         self.abort_kill = record_abort & 1
         self.abort_kill_tag = word_tag
-        lost_now = gap_lost_in or overflow or deadline_kill
+        lost_now = gap_lost_in or overflow
         self.lost_2 = self.lost_1
         self.lost_1 = 1 if lost_now else 0
         return outputs

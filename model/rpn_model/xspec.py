@@ -113,11 +113,13 @@ def accumulate(records, averages):
 class CrossSpectrum:
     """Record and average sequence of the unit, for a chain model.
 
-    take() is the engine taking a record (xs_accept sampled high), unload()
-    its 1,024 bins. The first record of an average writes, the others add.
-    A finished average is held until release(), and no record is accepted
-    meanwhile. restart() drops the partial average and the records already
-    taken; reset() is the clk-domain reset.
+    take() is the engine taking a record, whatever xs_accept shows. Every
+    taken record then reaches the unit in order, as unload() with its 1,024
+    bins when the engine found xs_accept high (accepts()) as the unload was
+    due, or as discard() when it found it low. The first record of an average
+    writes, the others add. A finished average is held until release(), and
+    xs_accept is low meanwhile. restart() drops the partial average and the
+    records already taken; reset() is the clk-domain reset.
     """
 
     def __init__(self, averages=1):
@@ -125,9 +127,9 @@ class CrossSpectrum:
         self.reset()
 
     def reset(self):
-        self.pending = []
-        self.taken = 0
-        self.done = 0
+        self.pending = 0
+        self.stale = 0
+        self.started = 0
         self.target = 1
         self.log = 0
         self.acc_re = None
@@ -135,38 +137,44 @@ class CrossSpectrum:
         self.held = None
 
     def accepts(self):
-        return self.held is None and self.taken < self.target
+        return self.held is None and self.started < self.target
 
     def take(self):
-        assert self.accepts()
-        if self.taken == 0:
-            self.target = max(int(self.averages), 1)
-            self.log = average_log(self.target)
-        self.taken += 1
-        self.pending.append(True)
+        self.pending += 1
 
     def restart(self):
-        self.pending = [False] * len(self.pending)
-        self.taken = 0
-        self.done = 0
+        self.stale = self.pending
+        self.started = 0
+
+    def _arrive(self):
+        """The oldest taken record reaches the port; True if taken before a restart."""
+        self.pending = max(self.pending - 1, 0)
+        if self.stale:
+            self.stale -= 1
+            return True
+        return False
+
+    def discard(self):
+        self._arrive()
 
     def unload(self, x_re, x_im, y_re, y_im):
         """Bins of the oldest taken record; returns the held accumulators or None."""
-        kept = self.pending.pop(0) if self.pending else True
-        if not kept or self.held is not None:
+        if self._arrive() or not self.accepts():
             return None
+        if self.started == 0:
+            self.target = max(int(self.averages), 1)
+            self.log = average_log(self.target)
         word_re, word_im = record_words(x_re, x_im, y_re, y_im, self.log)
-        if self.done == 0:
+        if self.started == 0:
             self.acc_re = saturate32(word_re)
             self.acc_im = saturate32(word_im)
         else:
             self.acc_re = saturate32(self.acc_re + word_re)
             self.acc_im = saturate32(self.acc_im + word_im)
-        self.done += 1
-        if self.done == self.target:
+        self.started += 1
+        if self.started == self.target:
             self.held = (self.acc_re.copy(), self.acc_im.copy())
-            self.done = 0
-            self.taken = 0
+            self.started = 0
             return self.held
         return None
 

@@ -80,23 +80,40 @@ def main():
     timing_lines.append("// unload delay after the engine frees, twiddle generation after reset")
     timing_lines.append(f"{fft.UNLOAD_DELAY:08x}")
     timing_lines.append(f"{fft.TWIDDLE_CYCLES:08x}")
+    timing_lines.append("// unload decision after the engine frees, and ahead of the port")
+    timing_lines.append(f"{fft.UNLOAD_DELAY - fft.DECISION_LEAD:08x}")
+    timing_lines.append(f"{fft.DECISION_LEAD:08x}")
 
-    # Records closer than the back-to-back period: spacing, taken mask, and
-    # the unload's first port cycle after each record_done (0 when dropped)
+    # Records closer than the back-to-back period, with xs_accept low over the
+    # second unload decision: spacing, the low window, taken and discarded
+    # masks, and the port cycle of each unload or discard mark after its
+    # record_done (0 when dropped)
     for butterflies in (1, 2, 3, 4):
         single = fft.record_cycles(butterflies, False)
         full = fft.record_cycles(butterflies)
         spacing = (single + full) // 2 if full > single else full - 500
+        decisions = []
         engine = fft.Engine(butterflies)
-        mask = 0
+        for number in range(DENSE_RECORDS):
+            unload = engine.offer(number * spacing)
+            if unload is not None:
+                decisions.append(unload["decision"])
+        low_from = decisions[1] - 40
+        low_to = decisions[1] + 40
+        engine = fft.Engine(butterflies, accept=lambda cycle: not low_from <= cycle < low_to)
+        taken = 0
+        discarded = 0
         delays = []
         for number in range(DENSE_RECORDS):
-            port = engine.offer(number * spacing)
-            if port is not None:
-                mask |= 1 << number
-            delays.append(0 if port is None else port - number * spacing)
-        timing_lines.append(f"// B = {butterflies}: spacing, taken mask, unload delays")
-        timing_lines += [f"{spacing:08x}", f"{mask:08x}"] + [f"{delay:08x}" for delay in delays]
+            unload = engine.offer(number * spacing)
+            if unload is not None:
+                taken |= 1 << number
+                if not unload["accepted"]:
+                    discarded |= 1 << number
+            delays.append(0 if unload is None else unload["port"] - number * spacing)
+        timing_lines.append(f"// B = {butterflies}: spacing, xs_accept low from and to, taken, discarded, port delays")
+        timing_lines += [f"{value:08x}" for value in (spacing, low_from, low_to, taken, discarded)]
+        timing_lines += [f"{delay:08x}" for delay in delays]
 
     CASES.mkdir(parents=True, exist_ok=True)
     (CASES / "fft_records.hex").write_text("\n".join(record_lines) + "\n")

@@ -12,7 +12,8 @@ module rpn_fft_tb;
   localparam int BINS        = 1024;
   localparam int RANDOM_FULL = 5;
   localparam int DENSE       = 8;
-  localparam int WATCHDOG    = 600000;
+  localparam int READOUT     = 1400;
+  localparam int WATCHDOG    = 700000;
 
   // --------------------------------------------------------------------------
   // Clock, reset and the unit
@@ -27,7 +28,7 @@ module rpn_fft_tb;
   logic [3:0]   rb_rd_en;
   logic [35:0]  rb_rd_addr;
   logic [127:0] rb_rd_data;
-  logic         xs_accept = 1'b1;
+  logic         xs_accept;
   logic         un_valid;
   logic [9:0]   un_bin;
   logic [47:0]  un_xk;
@@ -70,7 +71,7 @@ module rpn_fft_tb;
   logic [31:0] records  [CASES * RECORD];
   logic [95:0] spectra  [CASES * BINS];
   logic [31:0] twiddles [256];
-  logic [31:0] timing   [50];
+  logic [31:0] timing   [64];
 
   initial begin
     $readmemh("tests/cases/fft_records.hex", records);
@@ -85,6 +86,31 @@ module rpn_fft_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
+
+  // --------------------------------------------------------------------------
+  // xs_accept: a level, a window of cycles, and a cross-spectrum stand-in
+  // --------------------------------------------------------------------------
+  // The stand-in closes an average every second unload and holds the banks
+  // for one frame's readout after it.
+  logic        accept_level = 1'b1;
+  int unsigned low_start = 0;
+  int unsigned low_end = 0;
+  bit          standin = 1'b0;
+  int          standin_unloads = 0;
+  int          readout_left = 0;
+
+  always @(posedge clk) begin
+    if (standin && un_valid && un_last) begin
+      standin_unloads <= standin_unloads + 1;
+      if (standin_unloads % 2 == 1) begin
+        readout_left <= READOUT;
+      end
+    end else if (readout_left != 0) begin
+      readout_left <= readout_left - 1;
+    end
+  end
+
+  assign xs_accept = accept_level && !(cycle >= low_start && cycle < low_end) && readout_left == 0;
 
   // --------------------------------------------------------------------------
   // Record buffer: four macros {w[10], w[0]}, read data two cycles later
@@ -145,10 +171,6 @@ module rpn_fft_tb;
     if (record_dropped) begin
       dropped_count <= dropped_count + 1;
     end
-    if (record_taken && record_dropped) begin
-      $display("ERROR cycle %0d: record taken and dropped together", cycle);
-      errors++;
-    end
   end
 
   task automatic offer(input int number);
@@ -170,11 +192,11 @@ module rpn_fft_tb;
     if (busy_before && !engine_busy) begin
       freed_cycle <= cycle;
     end
-    if (un_valid && un_first && cycle - freed_cycle != timing[8]) begin
+    if (un_first && cycle - freed_cycle != timing[8]) begin
       $display("ERROR cycle %0d: unload began %0d cycles after the engine freed, model %0d", cycle, cycle - freed_cycle, timing[8]);
       errors++;
     end
-    if (un_valid && un_first && unload_due.size() != 0) begin
+    if (un_first && unload_due.size() != 0) begin
       if (cycle != unload_due[0]) begin
         $display("ERROR cycle %0d: unload began at cycle %0d, model %0d", cycle, cycle, unload_due[0]);
         errors++;
@@ -189,6 +211,7 @@ module rpn_fft_tb;
   int unload_case = -1;
   int expected_bin = 0;
   int unloaded = 0;
+  int discarded = 0;
   int compared_bins = 0;
 
   always @(posedge clk) begin
@@ -230,6 +253,19 @@ module rpn_fft_tb;
       $display("ERROR cycle %0d: unload broken off at bin %0d", cycle, expected_bin);
       errors++;
       expected_bin = 0;
+    end else if (un_first || un_last) begin
+      // Discard mark of the oldest taken record
+      if (!(un_first && un_last)) begin
+        $display("ERROR cycle %0d: first %0d last %0d without a bin", cycle, un_first, un_last);
+        errors++;
+      end
+      if (taken_cases.size() == 0) begin
+        $display("ERROR cycle %0d: discard mark without a taken record", cycle);
+        errors++;
+      end else begin
+        void'(taken_cases.pop_front());
+      end
+      discarded++;
     end
   end
 
@@ -277,6 +313,12 @@ module rpn_fft_tb;
     end
   endtask
 
+  task automatic wait_finished();
+    while (unloaded + discarded < taken_count) begin
+      tick();
+    end
+  endtask
+
   event check_tables;
   int   table_mismatches = 0;
 
@@ -303,6 +345,9 @@ module rpn_fft_tb;
   int expected_period;
   int single_period;
   int dense_taken;
+  int dense_discarded;
+  int dropped_before;
+  int dense_base;
 
   initial begin
     expected_period = int'(timing[BUTTERFLIES - 1]);
@@ -325,7 +370,9 @@ module rpn_fft_tb;
     if (spacing < 2 * RECORD) begin
       spacing = 2 * RECORD;
     end
-    $display("- stream: %0d records, %0d cycles apart", CASES, spacing);
+    $display("- stream: %0d records, %0d cycles apart, averages of two", CASES, spacing);
+    standin = 1'b1;
+    dropped_before = dropped_count;
     load_record(0);
     for (int number = 0; number < CASES; number++) begin
       int start;
@@ -353,6 +400,13 @@ module rpn_fft_tb;
       while (cycle < start + spacing) tick();
     end
     wait_unloaded(CASES);
+    while (readout_left != 0) tick();
+    standin = 1'b0;
+    $display("- stream: %0d dropped", dropped_count - dropped_before);
+    if (dropped_count != dropped_before || discarded != 0) begin
+      $display("ERROR: a record was dropped in the stream");
+      errors++;
+    end
 
     // Back to back: each record completes as the engine frees
     $display("- back to back");
@@ -380,28 +434,52 @@ module rpn_fft_tb;
       errors++;
     end
 
-    // xspec refuses
+    // A record is taken while xs_accept is low. Its unload finds xs_accept
+    // still low and is discarded, in the cycle in which the next record,
+    // taken as the engine freed, keeps a third one out. Both drops strobe.
     wait_unloaded(CASES + 4);
-    xs_accept = 1'b0;
-    tick();
+    $display("- discard");
+    accept_level = 1'b0;
+    load_record(RANDOM_FULL);
+    offer(RANDOM_FULL);
+    #1;
+    if (record_taken !== 1'b1) begin
+      $display("ERROR cycle %0d: record not taken while xs_accept is low", cycle);
+      errors++;
+    end
+    wait_ready();
+    load_record(2);
+    offer(2);
+    repeat (int'(timing[10]) - 1) tick();
     offered_case = -1;
     record_done = 1'b1;
-    expect_strobe("record while xs_accept is 0", 1'b0, 1'b1);
+    expect_strobe("discard beside a busy drop", 1'b0, 1'b1);
     record_done = 1'b0;
-    xs_accept = 1'b1;
+    expect_strobe("second strobe", 1'b0, 1'b1);
+    accept_level = 1'b1;
+    expect_strobe("after both drops", 1'b0, 1'b0);
+    wait_unloaded(CASES + 5);
+    if (discarded != 1) begin
+      $display("ERROR: %0d discard marks, 1 expected", discarded);
+      errors++;
+    end
 
     // Records closer than the back-to-back period, against the model's timing
-    wait_unloaded(CASES + 4);
+    wait_finished();
     repeat (20) tick();
-    spacing = int'(timing[10 + 10 * (BUTTERFLIES - 1)]);
-    $display("- dense: %0d records, %0d cycles apart", DENSE, spacing);
+    spacing = int'(timing[12 + 13 * (BUTTERFLIES - 1)]);
+    $display("- dense: %0d records, %0d cycles apart, xs_accept low over one decision", DENSE, spacing);
+    dense_base = cycle;
+    low_start = dense_base + timing[13 + 13 * (BUTTERFLIES - 1)];
+    low_end   = dense_base + timing[14 + 13 * (BUTTERFLIES - 1)];
+    dense_discarded = $countones(timing[16 + 13 * (BUTTERFLIES - 1)]);
     for (int number = 0; number < DENSE; number++) begin
       int start;
       int unsigned due;
       logic expected;
       start = cycle;
-      expected = timing[11 + 10 * (BUTTERFLIES - 1)][number];
-      due = start + timing[12 + 10 * (BUTTERFLIES - 1) + number];
+      expected = timing[15 + 13 * (BUTTERFLIES - 1)][number];
+      due = start + timing[17 + 13 * (BUTTERFLIES - 1) + number];
       if (!engine_busy) begin
         load_record(number % CASES);
       end
@@ -417,8 +495,12 @@ module rpn_fft_tb;
       while (cycle < start + spacing) tick();
     end
     wait_ready();
-    dense_taken = taken_count - CASES - 4;
-    wait_unloaded(taken_count);
+    dense_taken = taken_count - CASES - 6;
+    wait_finished();
+    if (discarded != 1 + dense_discarded) begin
+      $display("ERROR: %0d dense records discarded, model %0d", discarded - 1, dense_discarded);
+      errors++;
+    end
 
     // Reset in the middle of an unload
     wait_ready();
@@ -443,7 +525,8 @@ module rpn_fft_tb;
     wait_twiddles(1);
     load_record(2);
     offer(2);
-    wait_unloaded(CASES + 5 + dense_taken);
+    repeat (2) tick();
+    wait_unloaded(taken_count - discarded - 1);
 
     // Idle engine stops its clock; test_mode runs it
     repeat (50) tick();
@@ -481,9 +564,10 @@ module rpn_fft_tb;
     end
 
     // Totals
-    $display("- taken %0d, dropped %0d, unloaded %0d records, %0d bins compared", taken_count, dropped_count, unloaded, compared_bins);
-    if (taken_count != CASES + 6 + dense_taken || dropped_count != 4 + DENSE - dense_taken
-        || unloaded != taken_count - 1 || taken_cases.size() != 0) begin
+    $display("- taken %0d, dropped %0d, discarded %0d, unloaded %0d records, %0d bins compared",
+             taken_count, dropped_count, discarded, unloaded, compared_bins);
+    if (taken_count != CASES + 8 + dense_taken || dropped_count != 5 + DENSE - dense_taken + dense_discarded
+        || discarded != 1 + dense_discarded || unloaded != taken_count - discarded - 1 || taken_cases.size() != 0) begin
       $display("ERROR: record counts differ from the sequence");
       errors++;
     end

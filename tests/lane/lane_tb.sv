@@ -18,6 +18,7 @@ module lane_tb;
   logic [15:0] delay_init;
   logic [15:0] lock_level;
   logic [15:0] ref_phase;
+  logic        ref_ready;
   logic        out_valid;
   logic        out_gate;
   logic [31:0] out_stim;
@@ -40,6 +41,7 @@ module lane_tb;
     .delay_init       (delay_init),
     .lock_level       (lock_level),
     .ref_phase        (ref_phase),
+    .ref_ready        (ref_ready),
     .out_valid        (out_valid),
     .out_gate         (out_gate),
     .out_stim         (out_stim),
@@ -63,6 +65,7 @@ module lane_tb;
   // ==========================================================================
   int mismatches;
   int cycle;
+  int waiting_cycles;
 
   task automatic expect_value(input string name, input logic [63:0] seen, input logic [63:0] wanted);
     if (seen !== wanted) begin
@@ -107,9 +110,13 @@ module lane_tb;
     logic [31:0] control_init;
     logic [31:0] control_level;
     logic [31:0] control_phase;
+    logic [31:0] control_ready;
+    logic        waiting;
+    logic [15:0] delay_before;
 
     mismatches = 0;
     cycle = 0;
+    waiting_cycles = 0;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "FAIL no +vectors=FILE given");
     end
@@ -130,6 +137,7 @@ module lane_tb;
     delay_init   = 16'h4000;
     lock_level   = '0;
     ref_phase    = '0;
+    ref_ready    = 1'b0;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
 
@@ -140,9 +148,9 @@ module lane_tb;
 
       // Control settings, held until the next c line
       if (line[0] == "c") begin
-        fields = $sscanf(line, "c %h %h %h %h %h", control_enable, control_shift, control_init,
-                         control_level, control_phase);
-        if (fields != 5) begin
+        fields = $sscanf(line, "c %h %h %h %h %h %h", control_enable, control_shift, control_init,
+                         control_level, control_phase, control_ready);
+        if (fields != 6) begin
           $fatal(1, "FAIL unreadable line: %s", line);
         end
         loop_enable = control_enable[0];
@@ -150,6 +158,7 @@ module lane_tb;
         delay_init  = control_init[15:0];
         lock_level  = control_level[15:0];
         ref_phase   = control_phase[15:0];
+        ref_ready   = control_ready[0];
         continue;
       end
 
@@ -168,9 +177,20 @@ module lane_tb;
       record_start = in_flags[3];
       stim         = in_stim;
       dut          = in_dut;
+      waiting      = loop_enable && !u_lane.ref_ready_q;
+      delay_before = u_lane.delay_q;
       @(posedge clk);
       #1;
       cycle++;
+
+      // No delay update while the reference has not settled
+      if (waiting) begin
+        waiting_cycles++;
+        if (delay !== delay_before) begin
+          mismatches++;
+          $display("MISMATCH cycle %0d: delay %h -> %h before ref_ready", cycle, delay_before, delay);
+        end
+      end
 
       // Outputs
       expect_value("out_valid", 64'({out_valid}), 64'(out_flags[0]));
@@ -211,7 +231,8 @@ module lane_tb;
       $display("FAIL %s: %0d mismatches in %0d cycles", path, mismatches, cycle);
       $fatal(1);
     end
-    $display("PASS %s: %0d cycles, outputs and loop registers match", path, cycle);
+    $display("PASS %s: %0d cycles, outputs and loop registers match, delay held in %0d cycles before ref_ready",
+             path, cycle, waiting_cycles);
     $finish;
   end
 

@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=${1:-$root/tests/cases}
-build=$root/build/lane/bench
+build=${BUILD_DIR:-$root/build/lane}/bench
 mkdir -p "$build"
 
 # Build

@@ -47,6 +47,9 @@ P_SEGMENTS = 15
 P_RESTARTS = 16
 P_INTERVAL = 17
 P_RUN_ON_2 = 18
+P_LOOP_ON = 19
+P_LOOP_OFF = 20
+P_LOOP_ON_2 = 21
 P_SEGMENT_BASE = 32
 P_RESTART_BASE = 96
 PARAM_WORDS = 128
@@ -87,6 +90,14 @@ CASES = {
                        segments=[(100, 2000), (80, 40), (60, 300)],
                        drift=(20000, 12000), noise=(12, 12), records=3,
                        restarts=[6000], run_off=11000, run_on_2=11800),
+    # Reference acquisition: LOOP_ENABLE rising twice and a RESTART, with
+    # ref_phase compared in every cycle
+    "acquire_d2": dict(decimation=2, read_words=4, quiet=150, run_on=20,
+                       segments=[(40, 60), (100, 900), (30, 20)],
+                       drift=(60000, -45000), noise=(12, 13), records=2,
+                       offset=(0x9C000000, 0x41000000),
+                       loop_on=300, loop_off=3000, loop_on_2=3500,
+                       restarts=[5200], interval=1, extra=3000),
 }
 
 
@@ -183,9 +194,13 @@ def stimulus(params, table):
     for index in range(params[P_RESTARTS]):
         start = params[P_RESTART_BASE + index]
         restart[start:start + 2] = 1
+    loop_enable = ((time >= params[P_LOOP_ON]) & (time < params[P_LOOP_OFF])).astype(np.int64)
+    if params[P_LOOP_ON_2] != NEVER:
+        loop_enable |= (time >= params[P_LOOP_ON_2]).astype(np.int64)
 
     return {"gate": gate, "pulse_start": pulse_start, "valid": valid,
-            "channels": channels, "truth": truth, "run": run, "restart": restart}
+            "channels": channels, "truth": truth, "run": run, "restart": restart,
+            "loop_enable": loop_enable}
 
 
 # ============================================================================
@@ -262,6 +277,8 @@ def run_chain(params, stim):
     pending_reads = {}
     lost = []
     checkpoints = []
+    ready_events = []
+    ready_before = 0
     sample_records = []
 
     for time in range(cycles):
@@ -275,9 +292,12 @@ def run_chain(params, stim):
             inputs = {name: 0 for name in phases}
         run = int(stim["run"][time])
         restart = int(stim["restart"][time])
+        loop_enable = int(stim["loop_enable"][time])
 
-        out_a = path_a.step(gate, mark, inputs["a_stim"], inputs["a_dut"], run, restart, decimation)
-        out_b = path_b.step(gate, mark, inputs["b_stim"], inputs["b_dut"], run, restart, decimation)
+        out_a = path_a.step(gate, mark, inputs["a_stim"], inputs["a_dut"], run, restart, decimation,
+                            loop_enable)
+        out_b = path_b.step(gate, mark, inputs["b_stim"], inputs["b_dut"], run, restart, decimation,
+                            loop_enable)
         assert out_a["word_valid"] == out_b["word_valid"]
         assert out_a["word_index"] == out_b["word_index"]
         assert out_a["gap_valid"] == out_b["gap_valid"]
@@ -312,6 +332,10 @@ def run_chain(params, stim):
             lost.append(time)
         if time % interval == 0:
             checkpoints.append((out_b["ref_phase"] << 16) | out_a["ref_phase"])
+        ready = (out_b["ref_ready"] << 1) | out_a["ref_ready"]
+        if ready != ready_before:
+            ready_events.append((time << 2) | ready)
+            ready_before = ready
 
     for entry in records:
         if None in entry["words"]:
@@ -322,7 +346,7 @@ def run_chain(params, stim):
         index = sum(1 for entry in records if entry["done"] < time)
         if index < len(records):
             by_record[index].append((tag, word))
-    return records, lost, checkpoints, by_record
+    return records, lost, checkpoints, ready_events, by_record
 
 
 # ============================================================================
@@ -413,6 +437,9 @@ def params_for(case):
     params[P_RUN_ON] = case["run_on"]
     params[P_RUN_OFF] = case.get("run_off", NEVER)
     params[P_RUN_ON_2] = case.get("run_on_2", NEVER)
+    params[P_LOOP_ON] = case.get("loop_on", 0)
+    params[P_LOOP_OFF] = case.get("loop_off", NEVER)
+    params[P_LOOP_ON_2] = case.get("loop_on_2", NEVER)
     params[P_SEED] = case.get("seed", 0x2545F491)
     params[P_STIM_STEP_A] = case.get("stim_step", (0x0A3D70A3, 0x051EB851))[0]
     params[P_STIM_STEP_B] = case.get("stim_step", (0x0A3D70A3, 0x051EB851))[1]
@@ -432,7 +459,7 @@ def params_for(case):
     params[P_RESTARTS] = len(restarts)
     for index, cycle in enumerate(restarts):
         params[P_RESTART_BASE + index] = cycle
-    extra = 6000 if "run_on_2" in case else 0
+    extra = case.get("extra", 6000 if "run_on_2" in case else 0)
     params[P_CYCLES] = quiet + records * RECORD_WORDS * decimation + 2000 + extra
     return params
 
@@ -445,15 +472,16 @@ def write_hex(path, header, values, digits):
             handle.write(f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n")
 
 
-def write_case(folder, name, params, records, lost, checkpoints):
+def write_case(folder, name, params, records, lost, checkpoints, ready_events):
     write_hex(folder / f"phase_{name}.params.hex", f"phase_{name} stimulus parameters",
               params, 8)
-    values = [len(records), len(lost), len(checkpoints), params[P_INTERVAL]]
+    values = [len(records), len(lost), len(checkpoints), params[P_INTERVAL], len(ready_events)]
     for entry in records:
         values.append(entry["done"])
         values.extend(entry["words"])
     values.extend(lost)
     values.extend(checkpoints)
+    values.extend(ready_events)
     write_hex(folder / f"phase_{name}.expect.hex", f"phase_{name} expected records and events",
               values, 8)
 
@@ -474,15 +502,16 @@ def main():
     for name in arguments.cases:
         params = params_for(CASES[name])
         stim = stimulus(params, table)
-        records, lost, checkpoints, sweep_log = run_chain(params, stim)
+        records, lost, checkpoints, ready_events, sweep_log = run_chain(params, stim)
         print(f"phase_{name}: {params[P_CYCLES]} cycles, {len(records)} records, "
               f"done at {[entry['done'] for entry in records]}, "
-              f"{len(lost)} gap_lost cycles")
+              f"{len(lost)} gap_lost cycles, ref_ready changes "
+              f"{[(event >> 2, event & 3) for event in ready_events]}")
         if "restarts" not in CASES[name]:
             if linear_check(name, params, stim, records, sweep_log) > 64:
                 print(f"  {name}: record words are off the linear fill")
                 status = 1
-        write_case(folder, name, params, records, lost, checkpoints)
+        write_case(folder, name, params, records, lost, checkpoints, ready_events)
     return status
 
 

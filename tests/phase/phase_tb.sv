@@ -31,6 +31,9 @@ module phase_tb;
   localparam int P_RESTARTS     = 16;
   localparam int P_INTERVAL     = 17;
   localparam int P_RUN_ON_2     = 18;
+  localparam int P_LOOP_ON      = 19;
+  localparam int P_LOOP_OFF     = 20;
+  localparam int P_LOOP_ON_2    = 21;
   localparam int P_SEGMENT_BASE = 32;
   localparam int P_RESTART_BASE = 96;
 
@@ -65,6 +68,7 @@ module phase_tb;
   logic [15:0] b_dut_q;
   logic        run;
   logic        restart;
+  logic        loop_enable;
   logic [8:0]  decimation;
 
   logic [15:0] a_stim_phase;
@@ -112,6 +116,8 @@ module phase_tb;
 
   logic [15:0] ref_phase_a;
   logic [15:0] ref_phase_b;
+  logic        ref_ready_a;
+  logic        ref_ready_b;
   logic        word_valid;
   logic        word_last;
   logic [1:0]  word_tag;
@@ -155,8 +161,8 @@ module phase_tb;
     .clk (clk), .rst_n (rst_n),
     .in_gate (a_gate), .in_record_start (a_mark),
     .stim_phase (a_stim_phase), .dut_phase (a_dut_phase),
-    .run (run), .restart (restart), .decimation (decimation),
-    .ref_phase (ref_phase_a),
+    .run (run), .restart (restart), .decimation (decimation), .loop_enable (loop_enable),
+    .ref_phase (ref_phase_a), .ref_ready (ref_ready_a),
     .word_valid (word_valid), .word_last (word_last), .word_tag (word_tag),
     .word_index (word_index), .word_data (word_a), .word_decimation (word_decimation),
     .record_abort (record_abort),
@@ -171,8 +177,8 @@ module phase_tb;
     .clk (clk), .rst_n (rst_n),
     .in_gate (b_gate), .in_record_start (b_mark),
     .stim_phase (b_stim_phase), .dut_phase (b_dut_phase),
-    .run (run), .restart (restart), .decimation (decimation),
-    .ref_phase (ref_phase_b),
+    .run (run), .restart (restart), .decimation (decimation), .loop_enable (loop_enable),
+    .ref_phase (ref_phase_b), .ref_ready (ref_ready_b),
     .word_valid (b_word_valid), .word_last (b_word_last), .word_tag (b_word_tag),
     .word_index (b_word_index), .word_data (word_b), .word_decimation (b_word_decimation),
     .record_abort (b_record_abort),
@@ -317,6 +323,8 @@ module phase_tb;
 
     run = ((cycle >= int'(params[P_RUN_ON])) && (params[P_RUN_OFF] == NEVER || cycle < int'(params[P_RUN_OFF])))
           || (params[P_RUN_ON_2] != NEVER && cycle >= int'(params[P_RUN_ON_2]));
+    loop_enable = ((cycle >= int'(params[P_LOOP_ON])) && (params[P_LOOP_OFF] == NEVER || cycle < int'(params[P_LOOP_OFF])))
+                  || (params[P_LOOP_ON_2] != NEVER && cycle >= int'(params[P_LOOP_ON_2]));
     restart = 1'b0;
     for (int index = 0; index < int'(params[P_RESTARTS]); index++) begin
       if (cycle >= int'(params[P_RESTART_BASE + index]) && cycle < int'(params[P_RESTART_BASE + index]) + 2) begin
@@ -386,14 +394,21 @@ module phase_tb;
   int records_expected;
   int lost_expected;
   int checkpoints_expected;
+  int ready_expected;
   int interval;
   int record_seen;
   int lost_seen;
   int checkpoint_seen;
+  int ready_seen;
   int record_base;
+  logic [1:0] ready_before;
 
   function automatic int lost_base();
-    return 4 + records_expected * (1 + RECORD_WORDS);
+    return 5 + records_expected * (1 + RECORD_WORDS);
+  endfunction
+
+  function automatic int ready_base();
+    return lost_base() + lost_expected + checkpoints_expected;
   endfunction
 
   task automatic report(input string message);
@@ -422,7 +437,7 @@ module phase_tb;
       if (record_seen >= records_expected) begin
         report($sformatf("cycle %0d: record_done beyond the model's %0d records", cycle, records_expected));
       end else begin
-        record_base = 4 + record_seen * (1 + RECORD_WORDS);
+        record_base = 5 + record_seen * (1 + RECORD_WORDS);
         if (expected[record_base] != 32'(cycle)) begin
           report($sformatf("cycle %0d: record_done, model at %0d", cycle, expected[record_base]));
         end
@@ -447,6 +462,20 @@ module phase_tb;
                          expected[lost_base() + lost_expected + checkpoint_seen]));
       end
       checkpoint_seen++;
+    end
+
+    // Every change of either ref_ready, at its exact cycle
+    if ({ref_ready_b, ref_ready_a} != ready_before) begin
+      if (ready_seen >= ready_expected) begin
+        report($sformatf("cycle %0d: ref_ready %b%b beyond the model's changes", cycle, ref_ready_b,
+                         ref_ready_a));
+      end else if (expected[ready_base() + ready_seen] != {30'(cycle), ref_ready_b, ref_ready_a}) begin
+        report($sformatf("cycle %0d: ref_ready %b%b, model %0d at cycle %0d", cycle, ref_ready_b,
+                         ref_ready_a, expected[ready_base() + ready_seen][1:0],
+                         expected[ready_base() + ready_seen] >> 2));
+      end
+      ready_seen++;
+      ready_before = {ref_ready_b, ref_ready_a};
     end
 
     // Both paths frame and describe alike
@@ -496,6 +525,13 @@ module phase_tb;
     lost_expected        = int'(expected[1]);
     checkpoints_expected = int'(expected[2]);
     interval             = int'(expected[3]);
+    ready_expected       = int'(expected[4]);
+
+    // A ref_ready change moved by one cycle, to see that compare fail too
+    if ($value$plusargs("corrupt_ready=%d", corrupt)) begin
+      expected[ready_base() + corrupt] = expected[ready_base() + corrupt] ^ 32'h4;
+    end
+
     random_state         = params[P_SEED];
     stim_angle_a         = '0;
     stim_angle_b         = '0;
@@ -507,28 +543,31 @@ module phase_tb;
     record_seen          = 0;
     lost_seen            = 0;
     checkpoint_seen      = 0;
-    record_base          = 4;
+    ready_seen           = 0;
+    ready_before         = 2'b00;
+    record_base          = 5;
     reading              = 1'b0;
     read_cycle           = 0;
     read_count[0]        = 0;
     read_count[1]        = 0;
     read_count[2]        = 0;
 
-    in_valid   = 1'b0;
-    in_gate    = 1'b0;
-    in_mark    = 1'b0;
-    a_stim_i   = '0;
-    a_stim_q   = '0;
-    a_dut_i    = '0;
-    a_dut_q    = '0;
-    b_stim_i   = '0;
-    b_stim_q   = '0;
-    b_dut_i    = '0;
-    b_dut_q    = '0;
-    run        = 1'b0;
-    restart    = 1'b0;
-    rb_rd_en   = '0;
-    rb_rd_addr = '0;
+    in_valid    = 1'b0;
+    in_gate     = 1'b0;
+    in_mark     = 1'b0;
+    a_stim_i    = '0;
+    a_stim_q    = '0;
+    a_dut_i     = '0;
+    a_dut_q     = '0;
+    b_stim_i    = '0;
+    b_stim_q    = '0;
+    b_dut_i     = '0;
+    b_dut_q     = '0;
+    run         = 1'b0;
+    restart     = 1'b0;
+    loop_enable = 1'b0;
+    rb_rd_en    = '0;
+    rb_rd_addr  = '0;
 
     repeat (4) @(posedge clk);
     @(negedge clk);
@@ -547,9 +586,15 @@ module phase_tb;
     if (lost_seen != lost_expected) begin
       report($sformatf("%0d gap_lost cycles, model %0d", lost_seen, lost_expected));
     end
+    if (checkpoint_seen != checkpoints_expected) begin
+      report($sformatf("%0d ref_phase checkpoints, model %0d", checkpoint_seen, checkpoints_expected));
+    end
+    if (ready_seen != ready_expected) begin
+      report($sformatf("%0d ref_ready changes, model %0d", ready_seen, ready_expected));
+    end
     if (errors == 0) begin
-      $display("PASS %s: %0d cycles, %0d records, %0d gap_lost cycles", case_name, cycles,
-               record_seen, lost_seen);
+      $display("PASS %s: %0d cycles, %0d records, %0d gap_lost cycles, %0d ref_ready changes",
+               case_name, cycles, record_seen, lost_seen, ready_seen);
     end else begin
       $display("FAIL %s: %0d mismatches", case_name, errors);
     end

@@ -3,12 +3,12 @@
 # run.sh  Build the phase chain bench and replay every phase case
 # ============================================================================
 # Usage: tests/phase/run.sh [CASE_FOLDER]
-# The last run corrupts one expected word and must fail.
+# The last two runs corrupt one expected word or ref_ready change and must fail.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=${1:-$root/tests/cases}
-build=$root/build/phase/bench
+build=${BUILD_DIR:-$root/build/phase}/bench
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
@@ -61,8 +61,18 @@ else
   failed=$((failed + 1))
 fi
 
+# The compare must catch a ref_ready change moved by one cycle
+result=$("$build/Vphase_tb" +case="$cases/phase_acquire_d2" +sine="$cases/phase_sine.hex" +corrupt_ready=1 2>&1)
+if echo "$result" | grep -q "^FAIL "; then
+  echo "PASS self-check: a moved ref_ready change fails the compare"
+else
+  echo "$result" | tail -3
+  echo "FAIL self-check: a moved ref_ready change passed"
+  failed=$((failed + 1))
+fi
+
 if [ "$failed" -ne 0 ]; then
-  echo "PHASE FAIL: $failed of $((count + 1)) runs"
+  echo "PHASE FAIL: $failed of $((count + 2)) runs"
   exit 1
 fi
-echo "PHASE PASS: $count cases and the self-check"
+echo "PHASE PASS: $count cases and both self-checks"

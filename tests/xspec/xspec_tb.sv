@@ -14,14 +14,17 @@ module xspec_tb;
   string   case_name;
   int      action_count = 0;
   int      segment_count = 0;
-  int      record_period = 1200;
-  int      unload_delay = 40;
+  int      butterflies = 4;
+  int      record_period = 4096;
+  int      engine_cycles = 3153;
+  int      decide_delay = 3157;
+  int      decide_lead = 7;
+  int      expected_drops = 0;
   int      core_reset_cycles = 12;
   int      read_reset_cycles = 11;
   int      rd_phase_ps = 0;
   int      config_total = 1;
   bit      check_banks = 1'b0;
-  bit      expect_drops = 1'b0;
   bit      verbose = 1'b0;
 
   localparam int RECORDS    = 8;
@@ -154,16 +157,24 @@ module xspec_tb;
   // --------------------------------------------------------------------------
   // Spectrum engine stand-in
   // --------------------------------------------------------------------------
-  // A record completes every record_period cycles and is taken when
-  // xs_accept is high. Taken records are unloaded in order, 1,024 bins on
-  // consecutive cycles, unload_delay cycles after they are taken.
-  int  taken_queue [$];
+  // A record completes every record_period cycles and is taken when the
+  // engine is free. Its unload is due decide_delay cycles later: with
+  // xs_accept high its 1,024 bins follow on consecutive cycles from
+  // decide_lead cycles on, otherwise it is discarded and only the mark
+  // (first and last without valid) comes then. Unloads carry the vector
+  // records in the order in which they begin.
+  int  decide_at [$];
+  int  core_cycle = 0;
+  int  free_at = 0;
   int  next_record = 0;
   int  period_count = 0;
-  int  unload_wait = 0;
+  int  start_wait = 0;
+  bit  start_accepted = 1'b0;
   int  unload_index = -1;
   int  unload_count = 0;
+  int  unloads_started = 0;
   int  records_dropped = 0;
+  int  records_discarded = 0;
   int  records_taken = 0;
   bit  core_was_reset = 1'b1;
   bit  core_reset_seen = 1'b0;
@@ -182,6 +193,13 @@ module xspec_tb;
     un_last  = (bin == BINS - 1);
   endtask
 
+  task automatic begin_unload();
+    unload_index = next_record;
+    next_record  = (next_record + 1) % RECORDS;
+    unload_count = 0;
+    unloads_started++;
+  endtask
+
   task automatic apply_config();
     logic [47:0] entry;
     entry       = config_data[(config_index < config_total) ? config_index : config_total - 1];
@@ -194,46 +212,66 @@ module xspec_tb;
     forever begin
       @(posedge clk);
       #1;
+      core_cycle++;
       record_taken = 1'b0;
       un_valid     = 1'b0;
       un_first     = 1'b0;
       un_last      = 1'b0;
       if (!rst_n || !core_reset_seen) begin
         core_reset_seen = core_reset_seen || !rst_n;
-        taken_queue.delete();
+        decide_at.delete();
+        start_wait     = 0;
         unload_index   = -1;
         period_count   = 0;
+        free_at        = 0;
         core_was_reset = 1'b1;
       end else begin
         // The first cycle after a core reset carries the first bin of a record
         if (core_was_reset && force_unload) begin
           record_taken = 1'b1;
           records_taken++;
-          unload_index = next_record;
-          next_record  = (next_record + 1) % RECORDS;
-          unload_count = 0;
+          begin_unload();
         end
         core_was_reset = 1'b0;
 
+        // Record done
         period_count++;
         if (period_count >= record_period) begin
           period_count = 0;
-          if (xs_accept && !record_taken) begin
+          if (core_cycle >= free_at && !record_taken) begin
             record_taken = 1'b1;
             records_taken++;
-            taken_queue.push_back(next_record);
-            next_record = (next_record + 1) % RECORDS;
+            free_at = core_cycle + engine_cycles;
+            decide_at.push_back(core_cycle + decide_delay);
           end else begin
             records_dropped++;
           end
         end
 
-        if (unload_index < 0 && taken_queue.size() != 0) begin
-          unload_wait++;
-          if (unload_wait >= unload_delay) begin
-            unload_wait  = 0;
-            unload_index = taken_queue.pop_front();
-            unload_count = 0;
+        // Unload due: xs_accept as it stands in this cycle
+        if (decide_at.size() != 0 && core_cycle == decide_at[0]) begin
+          void'(decide_at.pop_front());
+          if (xs_accept && spectrum_held) begin
+            fail("xs_accept high while the spectrum is held");
+          end
+          if (!xs_accept && !spectrum_held) begin
+            fail("record discarded while no spectrum is held");
+          end
+          start_wait     = decide_lead;
+          start_accepted = xs_accept;
+          if (!xs_accept) begin
+            records_dropped++;
+            records_discarded++;
+          end
+        end else if (start_wait != 0) begin
+          start_wait--;
+          if (start_wait == 0) begin
+            if (start_accepted) begin
+              begin_unload();
+            end else begin
+              un_first = 1'b1;
+              un_last  = 1'b1;
+            end
           end
         end
 
@@ -308,13 +346,6 @@ module xspec_tb;
           || u_readout.u_fifo.read_count != 0) begin
         fail("rd_rst_n ended before the crossing was cleared");
       end
-    end
-  end
-
-  // No record is taken while the spectrum is held
-  always @(posedge clk) begin
-    if (core_reset_seen && rst_n && record_taken && spectrum_held) begin
-      fail("record taken while the spectrum is held");
     end
   end
 
@@ -466,7 +497,7 @@ module xspec_tb;
   initial begin
     logic [63:0] action;
     int kind;
-    int hold_ns;
+    int hold_tens;
     int offset_ps;
     int closed;
 
@@ -476,13 +507,17 @@ module xspec_tb;
     end
     void'($value$plusargs("actions=%d", action_count));
     void'($value$plusargs("segments=%d", segment_count));
+    void'($value$plusargs("butterflies=%d", butterflies));
     void'($value$plusargs("record_period=%d", record_period));
+    void'($value$plusargs("engine_cycles=%d", engine_cycles));
+    void'($value$plusargs("decide_delay=%d", decide_delay));
+    void'($value$plusargs("decide_lead=%d", decide_lead));
+    void'($value$plusargs("drops=%d", expected_drops));
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     void'($value$plusargs("read_reset_cycles=%d", read_reset_cycles));
     void'($value$plusargs("configs=%d", config_total));
-    check_banks  = $test$plusargs("banks");
-    expect_drops = $test$plusargs("expect_drops");
-    verbose      = $test$plusargs("verbose");
+    check_banks = $test$plusargs("banks");
+    verbose     = $test$plusargs("verbose");
 
     $readmemh("tests/cases/xspec_records.hex", record_data);
     $readmemh({"tests/cases/xspec_", case_name, "_frames.hex"}, frame_data);
@@ -495,8 +530,8 @@ module xspec_tb;
       $readmemh({"tests/cases/xspec_", case_name, "_banks.hex"}, bank_expect);
     end
     apply_config();
-    $display("case %s: %0d actions, %0d segments, rd_clk phase %0d ps", case_name, action_count,
-             segment_count, rd_phase_ps);
+    $display("case %s: B = %0d, records %0d cycles apart, %0d actions, %0d segments, rd_clk phase %0d ps",
+             case_name, butterflies, record_period, action_count, segment_count, rd_phase_ps);
 
     // Both resets at their minimum length from the start state. Assertions
     // wait for the reset to act, since the start state is random.
@@ -515,13 +550,18 @@ module xspec_tb;
     for (int i = 0; i < action_count; i++) begin
       action    = action_data[i];
       kind      = int'(action[63:60]);
-      hold_ns   = int'(action[39:24]);
+      hold_tens = int'(action[39:24]);
       offset_ps = int'(action[23:0]);
 
-      // Restart a given number of cycles after a given record was taken;
-      // the pulse lasts two cycles, as the control clock delivers it
+      // Restart a given number of cycles after a given record was taken or
+      // unload began; the pulse lasts two cycles, as the control clock
+      // delivers it
       if (kind == 4) begin
-        wait (records_taken >= int'(action[55:40]));
+        if (action[57]) begin
+          wait (unloads_started >= int'(action[55:40]));
+        end else begin
+          wait (records_taken >= int'(action[55:40]));
+        end
         repeat (offset_ps) @(posedge clk);
         #1;
         restart = 1'b1;
@@ -534,7 +574,7 @@ module xspec_tb;
       stalled  = 1'b0;
       stall_at = int'(action[55:40]);
       wait (stalled);
-      #(hold_ns * 1ns);
+      #(hold_tens * 10ns);
 
       // One more beat starts one transfer through the FIFO; the reset
       // follows the handshake edge by the offset
@@ -568,11 +608,11 @@ module xspec_tb;
     wait (segment >= segment_count);
     repeat (20) @(posedge rd_clk);
 
-    if (expect_drops && records_dropped == 0) begin
-      fail("no record was dropped while the spectrum was held");
+    $display("records taken %0d, dropped %0d (discarded %0d, expected %0d), averages %0d, beats %0d",
+             records_taken, records_dropped, records_discarded, expected_drops, averages_done, beats_total);
+    if (records_dropped != expected_drops) begin
+      fail("dropped records differ from the model");
     end
-    $display("records taken %0d, dropped %0d, averages %0d, beats %0d", records_taken, records_dropped,
-             averages_done, beats_total);
     if (errors == 0) begin
       $display("XSPEC BENCH PASS %s", case_name);
     end else begin
