@@ -21,7 +21,7 @@ module sirtaki_rpn_tb;
   real         clk_period    = 8.0;
   real         rd_period     = 10.0;
   real         rd_phase      = 0.0;
-  longint      watchdog_ns   = 1000000;
+  longint      watchdog_ns   = 3000000;
   logic [31:0] random_state  = 32'hB5AD_4ECE;
 
   // ==========================================================================
@@ -1028,13 +1028,15 @@ module sirtaki_rpn_tb;
     if (first != 32'd9) begin
       fail($sformatf("DECIMATION read offered with a write of 9 returned %0d", first));
     end
-    write_reg(REG_DECIMATION, 32'd2);
+    write_reg(REG_DECIMATION, 32'd7);
     u_axil.check_timing = 1;
     u_axil.random_ready = 1;
 
     // an average: *OPC waits for it, MAV holds while the frame waits, and
     // records dropped meanwhile raise DDE
-    u_source.synthesize(4 * 2 * RECORD_WORDS + 3000);
+    // At the minimum decimation no record is lost, so the third record is
+    // the first one whose unload falls due while the spectrum is held
+    u_source.synthesize(4 * 7 * RECORD_WORDS + 3000);
     u_sink.protocol_only();
     u_sink.hold(0, -1);
     wait_twiddles();
@@ -1043,7 +1045,7 @@ module sirtaki_rpn_tb;
     write_reg(REG_OPC, 32'h0);
     esr_expect_masked(8'(1 << ESR_OPC), 8'hF7, "ESR after *OPC with RUN just set");
     u_source.start();
-    wait_engine_bit(ENGINE_AVERAGE, 1, 4000, "first record");
+    wait_engine_bit(ENGINE_AVERAGE, 1, 10000, "first record");
     write_reg(REG_OPC, 32'h0);
     write_reg(REG_OPC, 32'h0);
     esr_expect_masked(8'h00, 8'hF7, "ESR after *OPC during an average");
@@ -1051,7 +1053,7 @@ module sirtaki_rpn_tb;
     expect_reg(REG_STB, 32'h0, 32'hFFFF_FFFE, "STB during the average");
     irq_expect(0, "average in progress");
     irq_checked = 0;
-    wait_engine_bit(ENGINE_HELD, 1, 8000, "average");
+    wait_engine_bit(ENGINE_HELD, 1, 20000, "average");
     irq_expect(1, "spectrum held, MAV enabled");
     expect_reg(REG_ENGINE, 32'((1 << ENGINE_HELD) | (1 << ENGINE_TWIDDLES)),
                32'((1 << ENGINE_HELD) | (1 << ENGINE_TWIDDLES) | (1 << ENGINE_AVERAGE)),
@@ -1084,9 +1086,9 @@ module sirtaki_rpn_tb;
 
     // second average, its *OPC cancelled by *CLS
     write_reg(REG_CONTROL, 32'((1 << CONTROL_RUN) | (1 << CONTROL_LOOP) | (1 << CONTROL_RESTART)));
-    u_source.synthesize(4 * 2 * RECORD_WORDS + 3000);
+    u_source.synthesize(4 * 7 * RECORD_WORDS + 3000);
     u_source.start();
-    wait_engine_bit(ENGINE_AVERAGE, 1, 4000, "second average");
+    wait_engine_bit(ENGINE_AVERAGE, 1, 10000, "second average");
     write_reg(REG_OPC, 32'h0);
     write_reg(REG_CLS, 32'h0);
     wait_engine_bit(ENGINE_HELD, 1, 8000, "second average");
@@ -1353,7 +1355,9 @@ module sirtaki_rpn_tb;
 
     power_on();
     load_case("workload");
-    u_sink.hold(500, int'(30000.0 / rd_period));
+    // The next unload falls due about 106 us after an average ends at the
+    // minimum decimation, so the stall must outlast it to force a discard
+    u_sink.hold(500, int'(120000.0 / rd_period));
     wait_twiddles();
     program_case();
     u_pulses.clear();

@@ -157,6 +157,7 @@ module trace_tb;
     .delay_init       (copy_load ? copy_delay : dut.u_lane_a.delay_init),
     .lock_level       (dut.u_lane_a.lock_level),
     .ref_phase        (dut.u_lane_a.ref_phase),
+    .ref_ready        (dut.u_lane_a.ref_ready),
     .out_valid        (),
     .out_gate         (),
     .out_stim         (),
