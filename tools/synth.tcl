@@ -13,7 +13,7 @@ set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
            RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
-set_thread_count 4
+set_thread_count $::env(FLOW_THREADS)
 
 # ==============================================================================
 # Libraries
