@@ -5,16 +5,16 @@
 include tools/tools.mk
 
 BUILD   := build/flow
-THREADS := 4
+THREADS := 8
 
 RTL       := rtl/rpn_pkg.sv $(filter-out rtl/rpn_pkg.sv,$(sort $(shell git ls-files 'rtl/*.sv')))
 SDC_FUNC  := constraints/sirtaki_rpn_func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 export FLOW_THREADS := $(THREADS)
-export FLOW_SDC     := $(SDC_FUNC)
+export FLOW_SDC     := constraints/sirtaki_rpn_flow.sdc
 
-.PHONY: all synth floorplan place picture check-floorplan cts route finish signoff clean
+.PHONY: all synth floorplan place picture check-floorplan cts route finish views signoff clean
 
 all: place
 
@@ -34,7 +34,10 @@ SYNTH_STAMP     := $(call stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl)
 FLOORPLAN_STAMP := $(call stamp,floorplan,$(SYNTH_STAMP) flow/setup.tcl flow/floorplan.tcl \
                      flow/scan_swap.tcl flow/grid.tcl $(SDC_FILES))
 PLACE_STAMP     := $(call stamp,place,$(FLOORPLAN_STAMP) flow/place.tcl flow/place_hooks.tcl \
-                     flow/scan_stitch.tcl)
+                     flow/scan_stitch.tcl flow/route_layers.tcl flow/congestion.py)
+CTS_STAMP       := $(call stamp,cts,$(PLACE_STAMP) flow/cts.tcl flow/route_layers.tcl)
+ROUTE_STAMP     := $(call stamp,route,$(CTS_STAMP) flow/route.tcl flow/congestion.py)
+FINISH_STAMP    := $(call stamp,finish,$(ROUTE_STAMP) flow/finish.tcl flow/gds_merge.py flow/gds_picture.py)
 
 # ==============================================================================
 # Synthesis
@@ -77,6 +80,8 @@ $(PLACED): $(PLACE_STAMP) $(FLOORPLAN)
 	FLOW_IN=$(BUILD)/floorplan FLOW_OUT=$(BUILD)/place \
 	    $(LAYOUT) flow/place.tcl > $(BUILD)/place/4_place.log 2>&1 \
 	    || (tail -20 $(BUILD)/place/4_place.log; exit 1)
+	python3 flow/congestion.py $(BUILD)/place/reports/congestion.rpt $(BUILD)/place/4_place.def \
+	    $(BUILD)/place/congestion.png
 
 picture: $(BUILD)/place/placement.png
 
@@ -88,9 +93,70 @@ check-floorplan: $(PLACED)
 	FLOW_IN=$(BUILD)/place $(LAYOUT) flow/check_floorplan.tcl
 
 # ==============================================================================
+# Clock trees and repair
+# ==============================================================================
+CTS := $(BUILD)/cts/5_cts.odb
+
+cts: $(CTS)
+
+$(CTS): $(CTS_STAMP) $(PLACED)
+	mkdir -p $(BUILD)/cts
+	FLOW_IN=$(BUILD)/place FLOW_OUT=$(BUILD)/cts \
+	    $(LAYOUT) flow/cts.tcl > $(BUILD)/cts/5_cts.log 2>&1 \
+	    || (tail -20 $(BUILD)/cts/5_cts.log; exit 1)
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+ROUTED := $(BUILD)/route/6_route.odb
+
+route: $(ROUTED)
+
+$(ROUTED): $(ROUTE_STAMP) $(CTS)
+	mkdir -p $(BUILD)/route
+	FLOW_IN=$(BUILD)/cts FLOW_OUT=$(BUILD)/route \
+	    $(LAYOUT) flow/route.tcl > $(BUILD)/route/6_route.log 2>&1 \
+	    || (tail -20 $(BUILD)/route/6_route.log; exit 1)
+	python3 flow/congestion.py $(BUILD)/route/reports/congestion_global.rpt $(BUILD)/route/6_route.def \
+	    $(BUILD)/route/congestion.png
+
+# ==============================================================================
+# Final layout: database, DEF, netlist, extracted timing, GDS and picture
+# ==============================================================================
+FINAL := $(BUILD)/final/sirtaki_rpn.gds
+
+finish: $(FINAL)
+
+$(FINAL): $(FINISH_STAMP) $(ROUTED)
+	mkdir -p $(BUILD)/final
+	FLOW_IN=$(BUILD)/route FLOW_OUT=$(BUILD)/final \
+	    $(LAYOUT) flow/finish.tcl > $(BUILD)/final/7_finish.log 2>&1 \
+	    || (tail -20 $(BUILD)/final/7_finish.log; exit 1)
+	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final/sirtaki_rpn.def $@ sirtaki_rpn \
+	    > $(BUILD)/final/8_gds.log 2>&1 || (tail -20 $(BUILD)/final/8_gds.log; exit 1)
+	$(PYTHON_EXE) flow/gds_picture.py $@ $(BUILD)/final/sirtaki_rpn.png \
+	    >> $(BUILD)/final/8_gds.log 2>&1 || (tail -20 $(BUILD)/final/8_gds.log; exit 1)
+
+# ==============================================================================
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
+# ==============================================================================
+VIEWS := $(BUILD)/views
+
+views: $(VIEWS)/sirtaki_rpn_typ.lib
+
+$(VIEWS)/sirtaki_rpn_typ.lib: $(FINAL) flow/views.tcl
+	mkdir -p $(VIEWS)
+	for corner in slow fast typ; do \
+	    FLOW_CORNERS=$$corner FLOW_IN=$(BUILD)/final FLOW_OUT=$(VIEWS) \
+	        $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/sirtaki_rpn.gds $(BUILD)/final/sirtaki_rpn.v $(BUILD)/final/sirtaki_rpn.spef $(VIEWS)/
+
+# ==============================================================================
 # Later stages
 # ==============================================================================
-cts route finish signoff:
+signoff:
 	@echo "$@: this stage is not written yet"
 	@exit 1
 

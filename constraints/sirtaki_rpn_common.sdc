@@ -28,7 +28,11 @@ set_timing_derate -late  -net_delay  1.05
 # ==============================================================================
 # Port environment
 # ==============================================================================
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without drivers at the inputs
+# (views_without_drivers), since the chip's own constraints set them.
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # ==============================================================================

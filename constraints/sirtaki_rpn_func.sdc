@@ -12,14 +12,34 @@ create_clock -name rd_clk   -period 10.0 [get_ports rd_clk]
 # ==============================================================================
 # Test controls
 # ==============================================================================
-# Functional operation: scan muxes pass functional data, reset bypass is off
-set_case_analysis 0 [get_ports test_mode]
-# Functional operation: scan shift is off
-set_case_analysis 0 [get_ports scan_en]
+# The layout stages read this file with test_controls_free set and leave
+# both controls open, so that shift paths are timed and padded for hold too.
+if {![info exists ::test_controls_free]} {
+    # Functional operation: scan muxes pass functional data, reset bypass is off
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional operation: scan shift is off
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 set reset_inputs   {rst_n clk 4.0 s_axil_aresetn axil_clk 8.0 rd_rst_n rd_clk 5.0}
 set reset_bound_ns 4.0
 source constraints/sirtaki_rpn_common.sdc
+
+# ==============================================================================
+# Alignment loop update, stage E8
+# ==============================================================================
+# The functional change of the loop adds a step selection ahead of the delay
+# and lock update, so the paths into the update registers keep 2 ns of the
+# clk period in hand (Sirtaki-RPN block specification, section 3.1.3). The
+# bound is tighter than the clock's and relaxes nothing.
+set update_ends {}
+foreach lane {u_lane_a u_lane_b} {
+    foreach register {delay_q* lock_sum* lock_samples* lock_q*} {
+        lappend update_ends {*}[get_pins -of_objects [get_cells $lane$unit_separator$register] -filter "name == D"]
+    }
+}
+# Update registers of both lanes: 6 ns of the 8 ns period, a tightening
+set_max_delay 6.0 -to $update_ends
 
 # ==============================================================================
 # Port budgets, from the mean clock arrival

@@ -220,8 +220,8 @@ dict for {clock count} $chain_clocks {
     }
 }
 
-# Scan inputs that a net reaches through the buffers and inverters that
-# repair put in, each with the number of inversions on the way
+# Scan inputs that a net reaches through the buffers, hold delay cells and
+# inverters that repair put in, each with the number of inversions on the way
 proc scan_readers {net {inverted 0}} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -230,7 +230,7 @@ proc scan_readers {net {inverted 0}} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend found [list $inst $inverted]
-        } elseif {[string match "sg13g2_buf_*" $master]} {
+        } elseif {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]} {
             set found [concat $found [scan_readers [[$inst findITerm X] getNet] $inverted]]
         } elseif {[string match "sg13g2_inv_*" $master]} {
             set found [concat $found [scan_readers [[$inst findITerm Y] getNet] [expr {!$inverted}]]]
@@ -239,14 +239,15 @@ proc scan_readers {net {inverted 0}} {
     return $found
 }
 
-# Whether a net reaches the port, through buffers and inverters
+# Whether a net reaches the port, through buffers, delay cells and inverters
 proc reaches_port {net port} {
     if {$port in [lmap bterm [$net getBTerms] {$bterm getName}]} { return 1 }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst   [$iterm getInst]
         set master [[$inst getMaster] getName]
-        set output [expr {[string match "sg13g2_buf_*" $master] ? "X" : [string match "sg13g2_inv_*" $master] ? "Y" : ""}]
+        set output [expr {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master] ? "X"
+                          : [string match "sg13g2_inv_*" $master] ? "Y" : ""}]
         if {$output ne "" && [reaches_port [[$inst findITerm $output] getNet] $port]} { return 1 }
     }
     return 0

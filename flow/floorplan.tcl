@@ -220,12 +220,13 @@ foreach name [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist] {
 # butterflies across a full channel, moved west where the cross-spectrum
 # pair and its logic need the room.
 set xspec_logic  120.0
-set twiddle_span [expr {2 * $twiddle_width + $edge_gap}]
+set twiddles     [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]
+set twiddle_span [expr {[llength $twiddles] * ($twiddle_width + $edge_gap) - $edge_gap}]
 set x_twiddle [expr {min($x_spine + ($spine_width - $twiddle_span) / 2, $x_xspec - $xspec_logic - $twiddle_span)}]
 set x_twiddle [expr {$x0 + [snap [expr {$x_twiddle - $x0}] $site_width]}]
 set twiddle_pitch [snap [expr {$twiddle_width + $edge_gap}] $site_width]
 set slot 0
-foreach name [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist] {
+foreach name $twiddles {
     place_at $name [expr {$x_twiddle + $slot * $twiddle_pitch}] [expr {$y_north + $twiddle_step}] R0
     incr slot
 }
@@ -256,6 +257,38 @@ foreach inst [$block getInsts] {
     }
     create_blockage -region [list [expr {max($x0, $lx - $edge_gap)}] [expr {max($y0, $ly - $below)}] \
                                   [expr {min($x_right, $ux + $edge_gap)}] [expr {min($y_top, $uy + $above)}]]
+}
+
+# ==============================================================================
+# Placement regions
+# ==============================================================================
+# The units of the west and north bands are held to the bands that were
+# sized for them. The spine is as wide as the crossbar's wiring needs, not
+# its cells, and the placer would otherwise fill its spare rows with the
+# cross-spectrum product and the phase paths, whose wires then compete with
+# the crossbar's north-south routes. Other cells may still use the bands.
+set band_boxes [dict create \
+    west  [list $x0 $y0 [expr {$x_west_column - $edge_gap}] $y_top] \
+    north [list [expr {$x_west_column - $edge_gap}] $y_north $x_right $y_top]]
+dict for {band box} $band_boxes {
+    set region [odb::dbRegion_create $block ${band}_band]
+    $region setRegionType INCLUSIVE
+    lassign $box bx0 by0 bx1 by1
+    odb::dbBox_create $region [expr {round($bx0 * 1000)}] [expr {round($by0 * 1000)}] \
+                              [expr {round($bx1 * 1000)}] [expr {round($by1 * 1000)}]
+    set group [odb::dbGroup_create $region ${band}_band]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach pattern [dict get $region_units $band] {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts [format "region %s band: %.1f %.1f %.1f %.1f um, %d cells" $band {*}$box $members]
 }
 
 # ==============================================================================

@@ -4,11 +4,13 @@
 # Run in openroad: openroad -exit flow/picture.tcl with PICTURE_DEF and
 # PICTURE_PNG set, and QT_QPA_PLATFORM=offscreen.
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*_bm_bist.lef] {
-    read_lef $lef
+    set own $platform/lef/[file tail $lef]
+    read_lef [expr {[file exists $own] ? $own : $lef}]
 }
 read_def $::env(PICTURE_DEF)
 

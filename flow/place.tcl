@@ -21,6 +21,11 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 # wanted, and the full placement below starts from them.
 global_placement -density 0.68 -keep_resize_below_overflow 0 -skip_routability
 
+source flow/place_hooks.tcl
+foreach lane {u_lane_a u_lane_b} {
+    reserve_update_room $lane
+}
+
 source flow/scan_stitch.tcl
 
 # ==============================================================================
@@ -31,19 +36,35 @@ source flow/scan_stitch.tcl
 # later. The bank crossbar crowds the spine's wiring, so cells there are
 # swollen by the router's congestion estimate; timing weights lean on the
 # alignment loop and the port paths.
-source flow/place_hooks.tcl
 global_placement -skip_initial_place -timing_driven -routability_driven -density 0.68
+
+# The band regions have done their work once the cells are spread. The
+# legalizer treats a region as a fence for every cell outside its group,
+# repair and clock buffers included, so the regions go before repair.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+foreach lane {u_lane_a u_lane_b} {
+    place_spares $lane
+}
 
 # ==============================================================================
 # Electrical and timing repair, legal places
 # ==============================================================================
-# The scan enable and test mode are held by case analysis, so their nets are
-# named for buffering: the scan enable reaches every flop and gets a tree.
+# The scan enable and test mode carry no timing, so their nets are named for
+# buffering: the scan enable reaches every flop and gets a tree.
+# Every port that switches gets its own buffer, which sign-off asks for.
 # Each butterfly reads banks in both columns, so some of its nets cross the
 # spine on weak drivers; setup repair here sizes and buffers them, so that
 # the placed timing shows the placement rather than those drivers. The
 # legalizer moves cells up to 250 um where repair crowded them, so a second
 # round after it wins back what the moves cost.
+buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
@@ -80,3 +101,9 @@ close $summary
 report_tns -digits 3 >> $reports/summary.rpt
 report_design_area >> $reports/summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+# ==============================================================================
+# Global route of the placement, for its congestion alone
+# ==============================================================================
+source flow/route_layers.tcl
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt

@@ -95,3 +95,9 @@ dict for {clock count} $chain_clocks {
 }
 
 eliminate_dead_logic
+
+# A synchronizer's first stage must feed its second stage alone, so repair
+# may put no buffer on that net, for hold of the shift path neither.
+foreach name [dict keys $follower] {
+    [[[$block findInst $name] findITerm Q] getNet] setDoNotTouch 1
+}

@@ -3,8 +3,9 @@
 # ==============================================================================
 # The swap is an edit of the database: each flop is rebuilt as its scan twin
 # under the same name, with the scan enable joined and the scan input left
-# for stitching after the first placement. It runs before the grid exists,
-# since the router's own scan replacement fails on this kit once it does.
+# for stitching after the first placement. A flop keeps its placement
+# region. The swap runs before the grid exists, since the router's own scan
+# replacement fails on this kit once it does.
 
 source flow/setup.tcl
 read_db $::env(FLOW_OUT)/1_floorplan.odb
@@ -32,8 +33,10 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL"} { lappend connections [[$iterm getMTerm] getName] $net }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $plain]] $name]
+    if {$group ne "NULL"} { $group addInst $scan }
     foreach {pin net} $connections {
         [$scan findITerm $pin] connect $net
     }

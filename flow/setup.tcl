@@ -12,18 +12,40 @@ set_thread_count $::env(FLOW_THREADS)
 # ==============================================================================
 # Physical views
 # ==============================================================================
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The OpenROAD platform's LEF views, which sign-off reads the layout with:
+# its technology LEF names the generated via rules differently from the
+# kit's. An SRAM without a platform view takes the kit's.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach sram $srams {
-    read_lef $kit/sg13g2_sram/lef/$sram.lef
+    if {[file exists $platform/lef/$sram.lef]} {
+        read_lef $platform/lef/$sram.lef
+    } else {
+        read_lef $kit/sg13g2_sram/lef/$sram.lef
+    }
 }
 
 # ==============================================================================
-# Timing views, slow corner
+# Timing views
 # ==============================================================================
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach sram $srams {
-    read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+# Setup is repaired at the slow corner and hold at both; the SRAMs' hold
+# is longest at the slow one. The hand-off views load one corner at a time
+# (FLOW_CORNERS), since a session with several gives a view the clock
+# delays of another corner.
+set corner_views {
+    slow {1p08V_125C 1p08V_125C}
+    fast {1p32V_m40C 1p32V_m55C}
+    typ  {1p20V_25C  1p20V_25C}
+}
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} { set corners $::env(FLOW_CORNERS) }
+define_corners {*}$corners
+foreach corner $corners {
+    lassign [dict get $corner_views $corner] cells_at srams_at
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_$cells_at.lib
+    foreach sram $srams {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${sram}_${corner}_$srams_at.lib
+    }
 }
 
 # Layer resistance and capacitance of the kit's own fit, in the units that
