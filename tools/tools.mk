@@ -16,3 +16,9 @@ TOOL_VERSIONS  := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1
 
 # Four-state reset simulation in poppy, argument RTL folder (default rtl)
 XPROP          := tools/xprop.sh
+
+# Equivalence of the routed netlist in eqcheck, arguments NETLIST STAGES RTL_FILES
+EQUIV          := tools/equiv.sh
+
+# Scan shift simulation of the routed netlist in poppy, argument NETLIST
+SCAN_SHIFT     := tools/scan_shift.sh

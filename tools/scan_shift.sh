@@ -1,0 +1,67 @@
+#!/bin/sh
+# ============================================================================
+# scan_shift.sh  Scan shift simulation of the routed netlist in poppy
+# ============================================================================
+# Usage: tools/scan_shift.sh NETLIST
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+
+fail() {
+  echo "SCAN FAIL: $1"
+  exit 1
+}
+
+[ $# -eq 1 ] || fail "usage: tools/scan_shift.sh NETLIST"
+netlist=$(readlink -f "$1")
+build=$root/build/checks/scan
+mkdir -p "$build"
+rm -f "$build/scan_chains.svh" "$build/sim.log"
+
+command -v poppy > /dev/null || fail "poppy is not installed"
+command -v python3 > /dev/null || fail "python3 is not installed"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -f "$netlist" ] || fail "missing netlist $netlist"
+
+# ============================================================================
+# Chains traced through the netlist
+# ============================================================================
+python3 "$root/tests/scan/scan_chains.py" "$netlist" "$build/scan_chains.svh" \
+  || fail "chains not traced"
+
+# ============================================================================
+# File list: kit models of the SRAM macros and cells, netlist, bench
+# ============================================================================
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+list=$build/files.f
+{
+  echo "-DFUNCTIONAL"
+  echo "+incdir+$build"
+  for file in $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+              $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+              $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v \
+              "$netlist" "$root/tests/scan/scan_shift_tb.sv"; do
+    [ -f "$file" ] || fail "missing $file"
+    echo "$file"
+  done
+} > "$list" || exit 1
+
+# ============================================================================
+# Shift from the unknown start
+# ============================================================================
+start=$(date +%s)
+timeout 1800 poppy sim -f "$list" --top scan_shift_tb --timescale 1ns/1ps -nospecify \
+  --threads 4 --build-threads 4 --seed 1 > "$build/sim.log" 2>&1
+status=$?
+finish=$(date +%s)
+grep -E "^SCAN|ProcAssertFail" "$build/sim.log" | head -60
+echo "run $((finish - start)) s"
+[ $status -eq 124 ] && fail "time-out after 1800 s"
+grep -q "ProcAssertFail" "$build/sim.log" && fail "failed assertions"
+[ $status -eq 0 ] || fail "simulator exited with $status"
+grep -q "^SCAN FAIL" "$build/sim.log" && fail "failure lines in the log"
+grep -q "^SCAN PASS" "$build/sim.log" || fail "the bench did not finish"
+echo "SCAN PASS"
