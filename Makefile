@@ -4,6 +4,8 @@
 
 include tools/tools.mk
 
+PYTHON ?= python3
+
 BUILD   := build/flow
 THREADS := 8
 
@@ -80,7 +82,7 @@ $(PLACED): $(PLACE_STAMP) $(FLOORPLAN)
 	FLOW_IN=$(BUILD)/floorplan FLOW_OUT=$(BUILD)/place \
 	    $(LAYOUT) flow/place.tcl > $(BUILD)/place/4_place.log 2>&1 \
 	    || (tail -20 $(BUILD)/place/4_place.log; exit 1)
-	python3 flow/congestion.py $(BUILD)/place/reports/congestion.rpt $(BUILD)/place/4_place.def \
+	$(PYTHON) flow/congestion.py $(BUILD)/place/reports/congestion.rpt $(BUILD)/place/4_place.def \
 	    $(BUILD)/place/congestion.png
 
 picture: $(BUILD)/place/placement.png
@@ -117,7 +119,7 @@ $(ROUTED): $(ROUTE_STAMP) $(CTS)
 	FLOW_IN=$(BUILD)/cts FLOW_OUT=$(BUILD)/route \
 	    $(LAYOUT) flow/route.tcl > $(BUILD)/route/6_route.log 2>&1 \
 	    || (tail -20 $(BUILD)/route/6_route.log; exit 1)
-	python3 flow/congestion.py $(BUILD)/route/reports/congestion_global.rpt $(BUILD)/route/6_route.def \
+	$(PYTHON) flow/congestion.py $(BUILD)/route/reports/congestion_global.rpt $(BUILD)/route/6_route.def \
 	    $(BUILD)/route/congestion.png
 
 # ==============================================================================
@@ -154,11 +156,82 @@ $(VIEWS)/sirtaki_rpn_typ.lib: $(FINAL) flow/views.tcl
 	cp $(BUILD)/final/sirtaki_rpn.gds $(BUILD)/final/sirtaki_rpn.v $(BUILD)/final/sirtaki_rpn.spef $(VIEWS)/
 
 # ==============================================================================
-# Later stages
+# Function checks and project tests
 # ==============================================================================
-signoff:
-	@echo "$@: this stage is not written yet"
-	@exit 1
+SIGNOFF_CONFIG := signoff/sirtaki_rpn.toml
+CHECKS         := build/checks
+
+.PHONY: function mutants coverage unit-tests trace xprop early layout-checks ci
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+unit-tests:
+	tests/lane/run.sh
+	tests/phase/run.sh
+	tests/fft/run.sh
+	tests/xspec/run.sh
+	tests/regs/run.sh
+	$(PYTHON) model/check_fft_schedule.py
+	$(PYTHON) model/check_model.py
+
+trace:
+	$(PYTHON) tests/trace/gen_trace.py --check
+	tests/trace/run.sh
+
+xprop:
+	$(XPROP)
+
+# ==============================================================================
+# Layout checks
+# ==============================================================================
+# Constraints and taps on the placed design in every mode and corner
+early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/4_place.def --out build/signoff/early
+
+# Routed layout: legality, routing, supplies and slack, judged with the
+# pending list, so that an unlisted miss fails
+layout-checks: $(FINAL)
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical \
+	    --out build/signoff/layout
+
+# ==============================================================================
+# Checks of the final layout: equivalence, scan shift, clock trees and layers
+# ==============================================================================
+.PHONY: check-equiv check-scan check-layout
+
+check-equiv: $(FINAL)
+	$(EQUIV) $(BUILD)/final/sirtaki_rpn.v $(BUILD)/synth/stages $(RTL)
+
+check-scan: $(FINAL)
+	$(SCAN_SHIFT) $(BUILD)/final/sirtaki_rpn.v
+
+check-layout: $(FINAL)
+	mkdir -p build/checks/layout
+	status=0; for corner in slow fast; do \
+	    FLOW_CORNERS=$$corner FLOW_IN=$(BUILD)/final CHECK_OUT=build/checks/layout \
+	        $(LAYOUT) tests/layout/check_layout.tcl || status=1; \
+	done; exit $$status
+
+# ==============================================================================
+# Sign-off and continuous integration
+# ==============================================================================
+# Every level and the project's own scripts; the status of each is kept so
+# that one failure does not hide the others
+signoff: $(FINAL)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	for check in xprop trace check-scan check-layout check-equiv check-floorplan; do \
+	    $(MAKE) $$check || status=1; \
+	done; exit $$status
+
+ci: function mutants unit-tests trace xprop check-floorplan early layout-checks check-equiv
 
 clean:
 	rm -rf $(BUILD)

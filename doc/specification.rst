@@ -212,14 +212,19 @@ back run of the spectrum engine's unit testbench measured at each B.
 The engine alone would take every record at the same decimations, and at
 D = 6 for B = 1 as well.
 
-Records are also dropped while a finished spectrum is held for readout, from
-the end of an average until the handshake of the frame's last beat has
-returned to clk (section 3.4). The records that complete in that time are lost
-at any decimation and raise DDE.
+A record is also discarded when its transform finishes while a spectrum is
+held for readout, from the end of an average until the handshake of the
+frame's last beat has returned to clk (section 3.4). The discard is decided
+when the unload falls due, a whole engine pass after the record was taken, so
+a frame read out at the stream's full rate never costs a record. A discarded
+record raises DDE and counts in DROPPED.
 
 The number of butterfly units is chosen after the first synthesis, as the
-value whose cell count lies nearest 110,000, and the minimum decimation
-follows it. B = 4 until the trial synthesis count.
+value whose cell count lies nearest 110,000. The first synthesis gave
+162,547 cells at B = 4 and 130,085 at B = 1 (run record "Trial synthesis"),
+so the design uses B = 1, with one twiddle table and a minimum decimation
+of 7. The workload run measures record_cycles = 11,345 against the limit of
+12,364.
 
 5 Numeric formats
 =================

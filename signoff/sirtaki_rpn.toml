@@ -5,6 +5,9 @@ include  = "signoff/sirtaki_rpn.limits.toml"
 design   = "design.json"
 patience = 4
 
+# s_axil_aclk is clk divided by two at the chip, edges aligned
+related_clocks = [["clk", "axil_clk"]]
+
 [files]
 synth = "build/flow/synth/sirtaki_rpn.v"
 def   = "build/flow/final/sirtaki_rpn.def"
@@ -35,3 +38,44 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Clocks and crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axil_aresetn", "rd_rst_n"]
+modes  = ["func"]
+reason = "outside pins, asserted and released through a two-stage synchronizer on each clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "s_axil_aresetn", "rd_rst_n"]
+modes  = ["scan_shift"]
+reason = "test_mode hands the reset pins straight to the flops for shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_readout.u_fifo.u_write_pointer.gray", "u_readout.u_fifo.u_read_pointer.gray",
+          "u_readout.u_fifo.write_request", "u_readout.u_fifo.write_answer",
+          "u_readout.u_fifo.read_request", "u_readout.u_fifo.read_answer",
+          "u_readout.u_fifo.sent_toggle"]
+reason = "Gray-coded FIFO pointers and the reset handshake toggles of the readout FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_readout.u_fifo.g_slot*"]
+reason = "FIFO words are held until the synchronized write pointer shows them"
+
+# ----------------------------------------------------------------------------
+# Scan, added in layout
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into 16 chains after the floorplan"
+
+[decks]
+extra_rules = false

@@ -1,0 +1,108 @@
+# ==============================================================================
+# check_layout.tcl  Routed clock trees and signal layers held to targets
+# ==============================================================================
+# One corner a session (FLOW_CORNERS), since a session with several mixes
+# their clock arrivals.
+
+if {![info exists ::env(FLOW_CORNERS)] || [llength $::env(FLOW_CORNERS)] != 1} {
+    puts "FAIL  corner                 FLOW_CORNERS must name exactly one corner"
+    exit 1
+}
+set corner $::env(FLOW_CORNERS)
+
+source flow/setup.tcl
+read_db $::env(FLOW_IN)/sirtaki_rpn.odb
+
+set block  [ord::get_db_block]
+set out    $::env(CHECK_OUT)
+set misses 0
+file mkdir $out
+
+proc result {ok item text} {
+    global misses
+    puts [format "%-5s %-22s %s" [expr {$ok ? "pass" : "FAIL"}] $item $text]
+    if {!$ok} { incr misses }
+}
+
+# ==============================================================================
+# Clock skew and insertion delay
+# ==============================================================================
+# Skew is the spread of arrivals over every register clock pin of a clock,
+# with extracted wires and without the OCV derates, so it is the tree's own.
+# The SRAM clock pins are tapped ahead of the registers on purpose and are
+# reported apart. The skew bound on clk is this design's own target, the
+# bound that the tree is built to.
+set skew_limit {clk 0.3}
+set skew {}
+
+set ::clock_tree_built 1
+read_sdc constraints/sirtaki_rpn_func.sdc
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/sirtaki_rpn_$corner.spef
+read_spef $out/sirtaki_rpn_$corner.spef
+
+proc arrival_figures {clock kind pins} {
+    set early [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_min_rise}]]
+    set late  [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set mean  [expr {[::tcl::mathop::+ 0.0 {*}$late] / [llength $pins]}]
+    set late  [tcl::mathfunc::max {*}$late]
+    puts [format "%-9s %-10s %6d %9.3f %9.3f %9.3f %9.3f" $clock $kind [llength $pins] $early $mean $late [expr {$late - $early}]]
+    expr {$late - $early}
+}
+
+puts [format "%-9s %-10s %6s %9s %9s %9s %9s" clock sinks count early mean late skew]
+foreach clock {clk axil_clk rd_clk} {
+    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+    if {![llength $pins]} {
+        result 0 clock_skew "$clock has no register clock pins"
+        continue
+    }
+    dict set skew $clock [arrival_figures $clock registers $pins]
+}
+set sram_pins [get_pins -quiet -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK && name !~ *BIST*"]
+if {[llength $sram_pins]} {
+    arrival_figures clk "sram pins" $sram_pins
+} else {
+    result 0 clock_skew "no SRAM clock pins found"
+}
+dict for {clock limit} $skew_limit {
+    result [expr {[dict get $skew $clock] <= $limit}] clock_skew \
+        [format "%s register skew %.3f ns at the %s corner, target %.3f ns" $clock [dict get $skew $clock] $corner $limit]
+}
+
+# ==============================================================================
+# Signal routing layers
+# ==============================================================================
+# Signals and clocks keep to Metal1 to Metal5, the fifth routing level, so
+# nothing of theirs reaches TopMetal1 or TopMetal2.
+set top_level [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
+set shapes_on {}
+set above {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+        dict incr shapes_on [$layer getName]
+        if {[$layer getRoutingLevel] > $top_level && [llength $above] < 5} {
+            lappend above "[$net getName] on [$layer getName]"
+        }
+    }
+}
+puts "signal shapes by layer (vias by their top layer): $shapes_on"
+set highest [lindex [lsort -integer [lmap name [dict keys $shapes_on] {
+    [[ord::get_db_tech] findLayer $name] getRoutingLevel
+}]] end]
+result [expr {[dict size $shapes_on] > 0}] signal_layers "[dict size $shapes_on] layers carry signal shapes"
+result [expr {$highest ne "" && $highest <= $top_level}] signal_layers \
+    "highest signal routing level $highest, Metal5 is $top_level[expr {[llength $above] ? ": [join $above {, }]" : ""}]"
+
+puts "layout check at the $corner corner: $misses misses"
+if {$misses} { exit 1 }
