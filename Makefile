@@ -222,14 +222,13 @@ check-layout: $(FINAL)
 # ==============================================================================
 # Sign-off and continuous integration
 # ==============================================================================
-# Every level and the project's own scripts; the status of each is kept so
-# that one failure does not hide the others
+# Every level and the project's own scripts. The command's verdict is kept
+# in a file, so that its failure does not hide the scripts' results.
 signoff: $(FINAL)
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
-	for check in xprop trace check-scan check-layout check-equiv check-floorplan; do \
-	    $(MAKE) $$check || status=1; \
-	done; exit $$status
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; echo $$? > build/signoff/full.status
+	$(MAKE) -k xprop trace check-scan check-layout check-equiv check-floorplan
+	test "$$(cat build/signoff/full.status)" = 0
 
 ci: function mutants unit-tests trace xprop check-floorplan early layout-checks check-equiv
 
