@@ -16,7 +16,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC     := constraints/sirtaki_rpn_flow.sdc
 
-.PHONY: all synth floorplan place picture check-floorplan cts route finish views signoff clean
+.PHONY: all synth floorplan place picture check-floorplan check-start cts route eco finish views signoff clean
 
 all: place
 
@@ -39,7 +39,8 @@ PLACE_STAMP     := $(call stamp,place,$(FLOORPLAN_STAMP) flow/place.tcl flow/pla
                      flow/scan_stitch.tcl flow/route_layers.tcl flow/congestion.py)
 CTS_STAMP       := $(call stamp,cts,$(PLACE_STAMP) flow/cts.tcl flow/route_layers.tcl)
 ROUTE_STAMP     := $(call stamp,route,$(CTS_STAMP) flow/route.tcl flow/congestion.py)
-FINISH_STAMP    := $(call stamp,finish,$(ROUTE_STAMP) flow/finish.tcl flow/gds_merge.py flow/gds_picture.py)
+ECO_STAMP       := $(call stamp,eco,$(ROUTE_STAMP) flow/eco.tcl)
+FINISH_STAMP    := $(call stamp,finish,$(ECO_STAMP) flow/finish.tcl flow/gds_merge.py flow/gds_picture.py)
 
 # ==============================================================================
 # Synthesis
@@ -94,6 +95,10 @@ $(BUILD)/place/placement.png: $(PLACED)
 check-floorplan: $(PLACED)
 	FLOW_IN=$(BUILD)/place $(LAYOUT) flow/check_floorplan.tcl
 
+# Starting utilization of the outline against the specification's 62 %
+check-start: $(FLOORPLAN)
+	FLOW_IN=$(BUILD)/floorplan $(LAYOUT) flow/check_start.tcl
+
 # ==============================================================================
 # Clock trees and repair
 # ==============================================================================
@@ -123,15 +128,28 @@ $(ROUTED): $(ROUTE_STAMP) $(CTS)
 	    $(BUILD)/route/congestion.png
 
 # ==============================================================================
+# ECO on the routed database: port buffers, macro read registers, slew
+# ==============================================================================
+ECO := $(BUILD)/eco/6_route.odb
+
+eco: $(ECO)
+
+$(ECO): $(ECO_STAMP) $(ROUTED)
+	mkdir -p $(BUILD)/eco
+	FLOW_IN=$(BUILD)/route FLOW_OUT=$(BUILD)/eco \
+	    $(LAYOUT) flow/eco.tcl > $(BUILD)/eco/6_eco.log 2>&1 \
+	    || (tail -20 $(BUILD)/eco/6_eco.log; exit 1)
+
+# ==============================================================================
 # Final layout: database, DEF, netlist, extracted timing, GDS and picture
 # ==============================================================================
 FINAL := $(BUILD)/final/sirtaki_rpn.gds
 
 finish: $(FINAL)
 
-$(FINAL): $(FINISH_STAMP) $(ROUTED)
+$(FINAL): $(FINISH_STAMP) $(ECO)
 	mkdir -p $(BUILD)/final
-	FLOW_IN=$(BUILD)/route FLOW_OUT=$(BUILD)/final \
+	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(BUILD)/final \
 	    $(LAYOUT) flow/finish.tcl > $(BUILD)/final/7_finish.log 2>&1 \
 	    || (tail -20 $(BUILD)/final/7_finish.log; exit 1)
 	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final/sirtaki_rpn.def $@ sirtaki_rpn \
@@ -227,7 +245,7 @@ check-layout: $(FINAL)
 signoff: $(FINAL)
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; echo $$? > build/signoff/full.status
-	$(MAKE) -k xprop trace check-scan check-layout check-equiv check-floorplan
+	$(MAKE) -k xprop trace check-scan check-layout check-equiv check-floorplan check-start
 	test "$$(cat build/signoff/full.status)" = 0
 
 ci: function mutants unit-tests trace xprop check-floorplan early layout-checks check-equiv

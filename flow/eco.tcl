@@ -62,37 +62,91 @@ global_route -start_incremental
 # ==============================================================================
 # Port buffers
 # ==============================================================================
-# These three data inputs reached logic directly in the routed layout.
-foreach bit {109 120 123} {
-    set port [$block findBTerm "s_axis_smp_tdata\[$bit\]"]
-    insert_buffer -net [[$port getNet] getName] -buffer_cell sg13g2_buf_2 \
-        -buffer_name s_axis_smp_tdata_${bit}_in -net_name s_axis_smp_tdata_${bit}_in
+# Every input but a clock reaches the logic through one buffer of its own.
+# Repair can leave a port driving logic directly; those get a buffer again.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
 }
-
-# ==============================================================================
-# SRAM read port of record buffer 1
-# ==============================================================================
-# The macro's read access leaves its pin registers 0.15 ns or less, while
-# every path out of them has over 1.5 ns and their hold from the macro is
-# long. One buffer on each clock leaf delays the capture of the short bits.
-set sram_reg  {u_record_buf.g_macro[1].u_sram.b_read_data}
-set late_bits {2 9 13 15 16 17 18 19 21 22 25 27 29 30 31}
-set leaves [dict create]
-foreach bit $late_bits {
-    set clock_pin [$block findITerm "$sram_reg\[$bit\]\$_DFF_P_/CLK"]
-    dict lappend leaves [[$clock_pin getNet] getName] "$sram_reg\\\[$bit\\\]\$_DFF_P_/CLK"
+set port_buffers 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set loads [lmap load [$net getITerms] {
+        if {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        set load
+    }]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1} {
+        set first [[[[lindex $loads 0] getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $first] || [string match sg13g2_dlygate* $first]} continue
+    }
+    set name [string map {[ _ ] {}} [$port getName]]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+        -buffer_name ${name}_in -net_name ${name}_in
+    puts "eco: buffer on input [$port getName]"
+    incr port_buffers
 }
-set leaf_index 0
-dict for {leaf pins} $leaves {
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pins] \
-        -buffer_name record_read_skew_$leaf_index -net_name record_read_skew_$leaf_index
-    incr leaf_index
-}
+puts "eco: $port_buffers input ports buffered"
 
 # ==============================================================================
 # Slew and capacitance
 # ==============================================================================
 repair_design -slew_margin 15 -cap_margin 15
+
+# ==============================================================================
+# Macro read registers
+# ==============================================================================
+# A macro's read data reaches its pin register late in the cycle, while the
+# paths out of that register have time to spare and its hold from the macro
+# is long. A buffer on the register's clock delays its capture. Registers
+# within the margin of a setup miss get one, one buffer for each clock leaf.
+# This follows the slew repair, whose buffers on the macro outputs add delay.
+set setup_margin  0.15
+set onward_margin 0.60
+# Buffers and inverter pairs that repair put between a macro and its
+# register are followed
+proc register_loads {net} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "D"} {
+            lappend found $inst
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[register_loads [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set late_pins [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach register [register_loads [$iterm getNet]] {
+            set flop [string map {[ \[ ] \]} [$register getName]]
+            if {[get_property [get_pins $flop/D] slack_max] >= $setup_margin} continue
+            if {[get_property [get_pins $flop/Q] slack_max] < $onward_margin} continue
+            dict lappend late_pins [[[$register findITerm CLK] getNet] getName] $flop/CLK
+        }
+    }
+}
+set leaf_index 0
+dict for {leaf pins} $late_pins {
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pins] \
+        -buffer_name macro_read_skew_$leaf_index -net_name macro_read_skew_$leaf_index
+    puts "eco: clock leaf $leaf delayed for [llength $pins] read registers"
+    incr leaf_index
+}
 
 legalize_changed
 
@@ -140,8 +194,6 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_tns -min -digits 3
-report_checks -corner slow -path_delay max -to [get_pins "$sram_reg\\\[*\\\]\$_DFF_P_/D"] \
-    -group_path_count 8 -format end -digits 3 > $reports/sram_read.rpt
 report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $reports/electrical.rpt

@@ -69,6 +69,15 @@ from   = ["u_readout.u_fifo.g_slot*"]
 reason = "FIFO words are held until the synchronized write pointer shows them"
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+          "s_axil_awprot", "s_axil_arprot"]
+reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored, and the block has no protection levels, so AXI4-Lite prot is ignored (interface specification, register interface table)"
+
+# ----------------------------------------------------------------------------
 # Scan, added in layout
 # ----------------------------------------------------------------------------
 [[inserted]]
