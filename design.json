@@ -110,7 +110,7 @@
       "+test=case +case=spectrum",
       "+test=case +case=delays_low,delays_high",
       "+test=case +case=phase,carrier",
-      "+test=case +case=drift"
+      "+test=case +case=drift,full_scale +unmarked_run"
     ],
     "defines": [
       "FUNCTIONAL"

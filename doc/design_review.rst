@@ -198,3 +198,109 @@ the affected units were written, so the fixes are part of the first RTL.
      - * bench test ``reset_axil``, which ends with all three resets
          together, and the resets of minimum length between bench cases
        * tests/xspec runs ``sweep_core``, ``sweep_read`` and ``sweep_both``
+
+3 Verification
+==============
+
+3.1 Checks added for surviving mutants
+--------------------------------------
+
+The sign-off mutant check reruns the top-level testbench for every mutant
+that it draws. Seven mutants survived the twelve bench runs of the first
+whole sign-off run. Three of them are now caught by the checks in the table
+below. Each check was seen to fail on a copy of the RTL with its mutant
+applied by hand, and to pass on the RTL itself.
+
+.. list-table:: Checks that catch former survivors
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Mutant
+     - How it shows
+     - Run and check
+   * - rpn_cordic.sv line 108, bit 11 of y[8] read as 0 in the magnitude
+       add of u_cordic_b_stim
+     - The stage 8 add then takes one input LSB too little into the
+       magnitude, which moves the phase by one LSB on about one full-scale
+       input in 12,000. Bench case ``full_scale`` steps the path B stimulus
+       through 2,048 full-scale inputs whose phase turns on one LSB of that
+       magnitude, with the DUT output a whole-sample delay of it and the
+       loop disabled, so the path B record takes every error and 14 bins of
+       the spectrum change.
+     - ``test=case,case=drift,full_scale,unmarked_run``, result beats
+       against the model
+   * - rpn_pulse_report.sv line 54, state_delay_b never reset
+     - During rst_n the copy takes lane B's reset delay of 0x4000 instead of
+       0, and DELAY reads 0x40000000.
+     - ``test=reset_core``, core fields read inside a rst_n of 96 cycles
+       held in traffic, DELAY expected 0
+   * - rpn_phase_record.sv line 76, active kept at 1 when RUN ends the
+       record of path A
+     - The framing goes on from the abandoned word as soon as RUN is set
+       again, without a record mark, and a record is completed and taken.
+     - ``test=case,case=drift,full_scale,unmarked_run``, RUN set for one
+       record length plus 1,000 cycles with no record mark, RECORDS and
+       DROPPED unchanged
+
+With these checks the mutant check catches 28 of the 30 mutants drawn over
+all modules and 18 of the 20 in control logic. The four left are those of
+section 3.2.
+
+The interface description (section 9.1) gives DELAY the reset value
+0x40004000, which is what it reads from the first cycle after rst_n ends,
+but it does not say what DELAY reads while rst_n holds the core. The bench
+expects 0, the cleared copies in the pulse report.
+
+3.2 Weaknesses
+--------------
+
+The four other survivors are not caught by any bench run, for the reasons
+below. Three cannot be seen at any output under the inputs that the
+interface description allows, because rst_n is low for at least 12 clk
+cycles with clk running (interface description, sections 3 and 4.1), so at
+least one clk edge falls inside every reset. The fourth needs more records
+than a bench run can take.
+
+1. rpn_align_lane.sv line 161, u_lane_a.y_q_e6 never reset. The register
+   loads y_q_e5 at every edge, and y_q_e5 is the Farrow output register
+   y_e5, which rst_n clears (rpn_lane_farrow.sv lines 179 to 185). The first
+   edge inside the reset therefore loads the reset value, and from then on
+   the mutant agrees with the RTL. The stale value lives only from the
+   reset's assertion to that edge. At that edge the detector's product
+   registers sum_e6 and carry_e6 are held in reset (rpn_lane_detector.sv
+   lines 110 to 122). The data registers of u_cordic_a_dut take it
+   (rpn_cordic.sv lines 71 to 75), but the marks of that slot are held at 0
+   (lines 117 to 128), so it leaves the CORDIC with its gate off. The phase
+   path uses a phase only from a gated slot: last_difference and the
+   reference average load under gate_1 (rpn_phase_path.sv lines 77 to 83
+   and 138 to 152), the fill adds the step at a gated exit (rpn_gap_fill.sv
+   lines 190 to 195), its look-ahead reads a gated tap only (lines 98 and
+   106), and the long-gap delta is taken with fill_end, which a gated exit
+   raises (rpn_gap_track.sv lines 66 and 127 to 129).
+2. rpn_record_buf.sv line 111, u_record_buf.closing never reset. In reset
+   the sweep is idle with no waiting descriptor, so pending is 0
+   (rpn_record_sweep.sv lines 88 to 96 and 145) and done_now equals close_now
+   (rpn_record_buf.sv line 100). The first edge inside the reset therefore
+   loads closing with close_now and not done_now, which is 0, its reset
+   value. Before that edge its readers record_done, closing_tag,
+   closing_left, close_kill and close_kill_tag are held in reset (lines 111
+   to 131), and the sweep uses it only in the combinational pending.
+3. rpn_gap_slope.sv line 78 in u_record_buf.u_sweep.u_slope_b, the operand
+   ramp_operand shifted in every cycle without multiply_load instead of only
+   with multiply_step. The operand is read only in the product step, under
+   multiply_step (line 79). multiply_step is high in the three multiply
+   states (rpn_record_sweep.sv line 161), and each of these is entered from
+   DIVIDE, ISSUE_FIRST or ISSUE_MIDDLE only in a cycle that also raises
+   multiply_load (lines 164 to 180 against the transitions at lines 205,
+   224, 226 and 241). It then lasts 24 cycles and is left for an issue
+   state, or for IDLE on a kill (line 191). Every run of multiply_step cycles
+   therefore follows a load with no cycle between, both versions shift the
+   operand once per step, and they agree wherever it is read.
+4. rpn_top_counters.sv line 24, u_counters.dropped[14] stuck at 0. The bit
+   is first set by the 16,384th dropped record. Each record_done gives at
+   most one dropped strobe, as a drop at record_done or a discard at unload
+   (rpn_fft_control.sv lines 58, 59 and 78), and a record takes 2,048 D
+   slots with D at least 2. The bit is therefore reached after 67.1 million
+   clk cycles at the earliest, 0.54 s of simulated time, which the bench
+   covers in 15 to 35 minutes of one run against the 40 s allowed for all
+   twelve. The counter has no load, so no shorter sequence reaches the bit.

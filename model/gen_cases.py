@@ -3,6 +3,7 @@
 # gen_cases.py  Top-level bench cases from the reference model
 # ============================================================================
 import argparse
+import functools
 import multiprocessing
 import pathlib
 import sys
@@ -16,6 +17,7 @@ if str(MODEL) not in sys.path:
     sys.path.append(str(MODEL))
 
 from rpn_model import chain      # noqa: E402
+from rpn_model import cordic     # noqa: E402
 from rpn_model import readout    # noqa: E402
 from rpn_model import stimulus   # noqa: E402
 
@@ -70,6 +72,7 @@ class Case:
     tolerance: int = 0x100
     ready: int = 100
     notes: list = field(default_factory=list)
+    adjust: object = None
 
 
 def pulse_train(first, on, period, end):
@@ -274,6 +277,93 @@ def case_carrier():
                 notes=["S3: constant-carrier pulses, lanes aligned from the start, no drift"])
 
 
+# ============================================================================
+# Full-scale CORDIC inputs
+# ============================================================================
+
+def nudged_phase(in_i, in_q, nudge):
+    """CORDIC phase with the magnitude entering stage 9 moved by nudge input LSB."""
+    i_value = np.asarray(in_i, dtype=np.int64) << cordic.GUARD
+    q_value = np.asarray(in_q, dtype=np.int64) << cordic.GUARD
+    right = i_value >= 0
+    upper = q_value >= 0
+    x = np.where(right, i_value, np.where(upper, q_value, -q_value))
+    y = np.where(right, q_value, np.where(upper, -i_value, i_value))
+    angle = np.where(right, 0x0000, np.where(upper, 0x4000, 0xC000))
+    z = (angle.astype(np.int64) << 4) | 0x8
+    for stage in range(cordic.ITERATIONS):
+        if stage == 9:
+            x = x + (nudge << cordic.GUARD)
+        toward = y < 0
+        x_next = np.where(toward, x - (y >> stage), x + (y >> stage))
+        y_next = np.where(toward, y + (x >> stage), y - (x >> stage))
+        z = np.where(toward, z - cordic.ARCTAN[stage], z + cordic.ARCTAN[stage]) & 0xFFFFF
+        x, y = x_next, y_next
+    return (z >> 4).astype(np.int64)
+
+
+def sensitive_inputs(count, seed):
+    """Full-scale inputs whose phase changes with one LSB more or less magnitude after stage 8.
+
+    The stage 8 rotation adds bits 11 and up of its residual into the
+    magnitude, and these are the inputs on which that sum shows in the
+    output, about one in 2,000 of those at full scale.
+    """
+    rng = np.random.default_rng(seed)
+    found_i = []
+    found_q = []
+    total = 0
+    while total < count:
+        radius = rng.uniform(24000.0, 32766.0, 1 << 20)
+        angle = rng.uniform(0.0, 2 * np.pi, 1 << 20)
+        in_i = np.round(radius * np.cos(angle)).astype(np.int64)
+        in_q = np.round(radius * np.sin(angle)).astype(np.int64)
+        exact = cordic.phase_array(in_i, in_q)
+        keep = (nudged_phase(in_i, in_q, -1) != exact) | (nudged_phase(in_i, in_q, 1) != exact)
+        found_i.append(in_i[keep])
+        found_q.append(in_q[keep])
+        total += int(keep.sum())
+    return np.concatenate(found_i)[:count], np.concatenate(found_q)[:count]
+
+
+def sensitive_path_b(data, count, seed, dut_delay, phase_deg, tones):
+    """Path B stimulus stepping through sensitive_inputs, its DUT output a whole-sample delay of it."""
+    points_i, points_q = sensitive_inputs(count, seed)
+    cycles = len(data["valid"])
+    index = np.arange(cycles) % count
+    source = points_i[index] + 1j * points_q[index]
+    delayed = np.concatenate([np.zeros(dut_delay, dtype=complex), source[:cycles - dut_delay]])
+    time = np.arange(cycles, dtype=float)
+    rotation = np.deg2rad(phase_deg) + sum(a * np.cos(2 * np.pi * f * time + o) for f, a, o in tones)
+    data["data"][:, 2] = stimulus.pack(*stimulus.quantize(source))
+    data["data"][:, 3] = stimulus.pack(*stimulus.quantize(delayed * np.exp(1j * rotation)))
+    return data
+
+
+def case_full_scale():
+    decimation = 7
+    records = 1
+    record_start = 600
+    end = record_start + records * 2048 * decimation
+    tones_a = record_tones((64, 300), (0.03, 0.01), (0.4, 1.2), decimation)
+    tones_b = record_tones((64, 700), (0.02, 0.015), (2.1, -0.7), decimation)
+    scenario = stimulus.Scenario(
+        cycles=end + TAIL,
+        gates=[(100, end - 100)],
+        record_start=record_start,
+        path_a=stimulus.Path(delay=2.5, phase_deg=-40.0, sweep=0.0, tones=tones_a),
+        path_b=path_b(delay=3.0, phase_deg=35.0, sweep=0.0),
+        seed=101)
+    settings = chain.Settings(decimation=decimation, averages=1, loop_enable=0,
+                              delay_init_a=register_delay(2.5), delay_init_b=register_delay(3.0))
+    adjust = functools.partial(sensitive_path_b, count=2048, seed=102, dut_delay=3, phase_deg=35.0,
+                               tones=tones_b)
+    return Case(scenario, settings, records, tolerance=0, adjust=adjust,
+                notes=["path B stimulus at full scale on inputs whose phase turns on one LSB "
+                       "of the CORDIC magnitude after stage 8",
+                       "path B DUT output 3 samples behind it, continuous gate, loop disabled"])
+
+
 CASES = {
     "workload": case_workload,
     "whole": case_whole,
@@ -284,6 +374,7 @@ CASES = {
     "phase": case_phase,
     "drift": case_drift,
     "carrier": case_carrier,
+    "full_scale": case_full_scale,
 }
 
 
@@ -320,6 +411,8 @@ def choose_shift(results, settings):
 def simulate(name):
     case = CASES[name]()
     data = stimulus.generate(case.scenario)
+    if case.adjust is not None:
+        data = case.adjust(data)
     settings = case.settings
     settings.scale = SCALE
     results = chain.run(settings, data, hold_range=readout_hold(case.ready))

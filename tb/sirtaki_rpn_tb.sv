@@ -14,9 +14,13 @@ module sirtaki_rpn_tb;
   localparam int AXIL_RESET_CYCLES = 2;
   localparam int READ_RESET_CYCLES = 11;
 
+  // Long enough for six register reads inside the reset
+  localparam int HELD_RESET_CYCLES = 96;
+
   string       test_name     = "workload";
   string       case_list     = "";
   string       case_dir      = "tests/cases/";
+  bit          unmarked_run  = 0;
   int          seed          = 1;
   real         clk_period    = 8.0;
   real         rd_period     = 10.0;
@@ -36,6 +40,7 @@ module sirtaki_rpn_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_list));
     void'($value$plusargs("case_dir=%s", case_dir));
+    unmarked_run = $test$plusargs("unmarked_run");
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
@@ -740,6 +745,40 @@ module sirtaki_rpn_tb;
         run_case(name);
       end
     end
+    if (unmarked_run) begin
+      run_without_mark();
+    end
+  endtask
+
+  // RUN set again after the case, with no record mark on the port: no record
+  // may begin. The wait covers a whole record at the case's decimation, so a
+  // record that went on from where RUN cleared it would be done by then.
+  task automatic run_without_mark();
+    logic [31:0] records;
+    logic [31:0] dropped;
+    logic [31:0] control;
+    int          decimation;
+
+    decimation = 2;
+    control    = 32'(1 << CONTROL_RUN);
+    for (int i = 0; i < current.write_count; i++) begin
+      if (current.write_address[i] == REG_DECIMATION) begin
+        decimation = int'(current.write_data[i]);
+      end
+      if (current.write_address[i] == REG_CONTROL) begin
+        control = current.write_data[i];
+      end
+    end
+
+    read_reg(REG_RECORDS, records);
+    read_reg(REG_DROPPED, dropped);
+    write_reg(REG_CONTROL, control);
+    clk_cycles(RECORD_WORDS * decimation + 1000);
+    expect_reg(REG_RECORDS, records, 32'hFFFF_FFFF, "RECORDS after RUN with no record mark");
+    expect_reg(REG_DROPPED, dropped, 32'hFFFF_FFFF, "DROPPED after RUN with no record mark");
+    write_reg(REG_CONTROL, control & ~32'(1 << CONTROL_RUN));
+    note($sformatf("RUN set for %0d cycles with no record mark: no record taken or dropped",
+                   RECORD_WORDS * decimation + 1000));
   endtask
 
   task automatic all_resets_together();
@@ -1220,6 +1259,32 @@ module sirtaki_rpn_tb;
                       "events kept through rst_n");
     check_register_values("after rst_n");
     replay_first_frame();
+    reads_in_reset();
+  endtask
+
+  // rst_n held in traffic while the core fields are read. DELAY reads 0
+  // there, not the lanes' reset delay of 0x4000, because its copies in the
+  // pulse report are cleared with the pulse outputs.
+  task automatic reads_in_reset();
+    u_sink.protocol_only();
+    u_sink.abort_allowed = 1;
+    u_sink.abort_at      = -1;
+    u_pulses.protocol_only();
+    fork
+      core_reset_pulse(HELD_RESET_CYCLES);
+      begin
+        while (!core_blocked) begin
+          @(posedge clk);
+        end
+        u_source.stop();
+        check_core_cleared("during rst_n");
+        expect_reg(REG_DELAY, 32'h0, 32'hFFFF_FFFF, "DELAY during rst_n");
+        if (rst_n) begin
+          fail("rst_n released before the reads in it were done");
+        end
+      end
+    join
+    wait_all_live("held rst_n");
   endtask
 
   // rd_rst_n alone in flowing traffic at five successive beats, then with the
