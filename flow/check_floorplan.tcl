@@ -111,7 +111,8 @@ set region_units {
     centre {u_fft.* u_record_buf.*}
     north  {u_xspec.* u_readout.* u_regs.* u_status.*}
 }
-set max_utilization 0.72
+# The placement's target density, which the west band starts close to
+set max_utilization 0.80
 set least_share     0.80
 
 # Free area: the region less the union of the hard keep-outs, which cover

@@ -82,29 +82,41 @@ puts [format "axil_clk root: %d buffers, registers %.3f ns after clk's mean" $ro
 # data two levels above their leaves where such a net with room under the
 # fanout limit lies within 150 um, else at the nearest net one level up.
 # The macro is then clocked ahead of those registers, since its read data
-# comes late and its hold time is long. A port with no read registers takes the tap of its macro's
-# other port.
+# comes late and its hold time is long. A port with no read registers takes
+# the tap of its macro's other port. Where the tree left no room so close,
+# three levels up, the leaves and then any net of the same phase in the
+# registers' tree are tried in turn.
 set max_fanout 8
 set tap_reach  150000
 
-# Register clock pins fed by a macro, directly or through one buffer
+# Register clock pins fed by a macro, directly or through the buffers and
+# inverter pairs that repair put on its outputs
+proc register_clocks {net depth} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+            if {$depth == 0} continue
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[register_clocks [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        } elseif {[$cell findITerm CLK] ne "NULL"} {
+            lappend found [$cell findITerm CLK]
+        }
+    }
+    return $found
+}
+
 proc read_registers {macro} {
     set found {}
     foreach term [$macro getITerms] {
         if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-        foreach load [[$term getNet] getITerms] {
-            if {![$load isInputSignal]} continue
-            set cell [$load getInst]
-            if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
-                foreach next [[[$cell findITerm X] getNet] getITerms] {
-                    if {[$next isInputSignal] && [$next getInst] ne $cell} { lappend found [[$next getInst] findITerm CLK] }
-                }
-            } else {
-                lappend found [$cell findITerm CLK]
-            }
-        }
+        lappend found {*}[register_clocks [$term getNet] 3]
     }
-    lmap term $found { expr {$term eq "NULL" ? [continue] : $term} }
+    return $found
 }
 
 # The net that feeds the driver of a clock net, or NULL at the root
@@ -114,6 +126,43 @@ proc parent_net {net} {
     set cell [$driver getInst]
     if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} { return NULL }
     [$cell findITerm A] getNet
+}
+
+# Parent and child nets across buffers, inverters and clock gates, for the
+# last resort. Each net carries its parity of inversions from the top, so
+# that a tap never takes the inverted clock.
+proc tree_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} { return [list [[$cell findITerm A] getNet] 0] }
+    if {[string match sg13g2_inv_* $master]} { return [list [[$cell findITerm A] getNet] 1] }
+    if {[string match sg13g2_*lgcp_* $master]} { return [list [[$cell findITerm CLK] getNet] 0] }
+    return NULL
+}
+
+proc tree_nets {net parity} {
+    set found [list [list $net $parity]]
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            set output [[$cell findITerm X] getNet]
+            set next $parity
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set output [[$cell findITerm Y] getNet]
+            set next [expr {1 - $parity}]
+        } elseif {[string match sg13g2_*lgcp_* $master] && [[$load getMTerm] getName] eq "CLK"} {
+            set output [[$cell findITerm GCLK] getNet]
+            set next $parity
+        } else {
+            continue
+        }
+        if {$output ne "NULL"} { lappend found {*}[tree_nets $output $next] }
+    }
+    return $found
 }
 
 proc input_count {net} {
@@ -128,30 +177,60 @@ foreach entry $sram_clocks {
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
 
-    set candidates {}
-    foreach clock_pin [read_registers $macro] {
-        set net [$clock_pin getNet]
-        for {set level 1} {$level <= 2 && $net ne "NULL"} {incr level} {
-            set net [parent_net $net]
-            if {$net ne "NULL"} { dict set candidates $net $level }
-        }
-    }
+    # Parents two levels up, else the tap of the macro's other clock pin,
+    # else parents three levels up or the registers' own leaves, as behind
+    # a clock gate that drives its registers directly
     set best NULL
     set best_rank {}
-    dict for {net level} $candidates {
-        if {[input_count $net] >= $max_fanout} continue
-        lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
-        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-        set rank [list [expr {$distance <= $tap_reach ? -$level : 0}] $distance]
-        if {$best eq "NULL" || [lindex $rank 0] < [lindex $best_rank 0]
-            || ([lindex $rank 0] == [lindex $best_rank 0] && $distance < [lindex $best_rank 1])} {
-            set best $net
-            set best_rank $rank
+    foreach max_level {2 3} {
+        if {$max_level == 3 && [dict exists $taps [$macro getName]]} break
+        set candidates {}
+        foreach clock_pin [read_registers $macro] {
+            set net [$clock_pin getNet]
+            if {$max_level == 3} { dict set candidates $net 0 }
+            for {set level 1} {$level <= $max_level && $net ne "NULL"} {incr level} {
+                set net [parent_net $net]
+                if {$net ne "NULL"} { dict set candidates $net $level }
+            }
         }
+        dict for {net level} $candidates {
+            if {[input_count $net] >= $max_fanout} continue
+            lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+            set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+            set rank [list [expr {$distance <= $tap_reach ? -$level : 0}] $distance]
+            if {$best eq "NULL" || [lindex $rank 0] < [lindex $best_rank 0]
+                || ([lindex $rank 0] == [lindex $best_rank 0] && $distance < [lindex $best_rank 1])} {
+                set best $net
+                set best_rank $rank
+            }
+        }
+        if {$best ne "NULL"} break
     }
     set best_distance [lindex $best_rank 1]
     if {$best eq "NULL" && [dict exists $taps [$macro getName]]} {
         lassign [dict get $taps [$macro getName]] best best_distance
+    }
+
+    # Last, the nearest net with room anywhere in the registers' tree that
+    # carries the registers' own clock phase
+    if {$best eq "NULL" && [llength [read_registers $macro]]} {
+        set top [[lindex [read_registers $macro] 0] getNet]
+        set leaf_parity 0
+        while {[set up [tree_parent $top]] ne "NULL"} {
+            lassign $up top inversion
+            set leaf_parity [expr {$leaf_parity ^ $inversion}]
+        }
+        foreach entry [tree_nets $top 0] {
+            lassign $entry net parity
+            if {$parity != $leaf_parity || [input_count $net] >= $max_fanout} continue
+            if {[$net getFirstOutput] eq "NULL"} continue
+            lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+            set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
     }
     if {$best eq "NULL"} {
         error "no clock tap found for [$macro getName]/[[$iterm getMTerm] getName]"

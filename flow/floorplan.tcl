@@ -62,6 +62,14 @@ set edge_gap    20.0
 set row_height  3.78
 set site_width  0.48
 
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found [$inst getName] }
+    }
+    lsort -dictionary $found
+}
+
 proc snap {value step} { expr {ceil($value / $step - 1e-6) * $step} }
 
 proc master_size {name} {
@@ -85,35 +93,94 @@ set fft_height   [expr {4 * $pair_step}]
 set xspec_stack  [expr {$gap_step + $xspec_step + [snap [expr {$xspec_height + $edge_gap}] $row_height]}]
 set column_width [expr {$bank_width + 2 * $edge_gap}]
 
-# The eight bank channels hold cells at half the density of open rows
-set channel_density 0.5
-set channel_area [expr {16 * $bank_width * ($pin_channel - 8.0) / 2 * $channel_density}]
-
 # ==============================================================================
 # Region sizes
 # ==============================================================================
-# The spine and the opening under it hold the FFT, the record buffer logic
-# and the clock root; the 2P pairs stand out past the bank columns into the
-# opening's width. The spine is never narrower than the bank crossbar's
-# 850 north-south wires need on Metal4 at 70 % track use. The west band
-# spans the full height and the north band the rest of the width, so its
-# height and the band width settle together.
-set crossbar_width 600.0
-set overhang [expr {$record_width - $bank_width}]
-set centre_need [expr {[dict get $cell_area centre] / $target_utilization - $channel_area}]
-set spine_width [expr {max($crossbar_width, ($centre_need + 2 * $overhang * $south_height) / ($fft_height + $south_height))}]
-
-set north_macros [expr {2 * ($twiddle_width + 2 * $edge_gap) * ($twiddle_height + $twiddle_step + $edge_gap)
-                        + ($xspec_width + 2 * $edge_gap) * $xspec_stack}]
-set west_width 700.0
-for {set pass 0} {$pass < 5} {incr pass} {
-    set core_width   [expr {$west_width + 2 * $column_width + $spine_width}]
-    set north_height [expr {max($xspec_stack, ([dict get $cell_area north] / $target_utilization + $north_macros)
-                                              / ($core_width - $west_width))}]
-    set core_height  [expr {$south_height + $fft_height + $north_height}]
-    set west_width   [expr {[dict get $cell_area west] / $target_utilization / $core_height}]
+# Free area is a region less its macros and their keep-outs: 20 um beside
+# every macro and off its pinless edge, 4 um off its pin edge. The core's
+# free area holds all cells at the target utilization. The centre and the
+# north band are sized for their own cells at that utilization, and the
+# west band takes the rest.
+proc keepout {x y width height orientation} {
+    set below [expr {$orientation eq "R0" ? 4.0 : 20.0}]
+    set above [expr {$orientation eq "R0" ? 20.0 : 4.0}]
+    list [expr {$x - 20.0}] [expr {$y - $below}] [expr {$x + $width + 20.0}] [expr {$y + $height + $above}]
 }
 
+proc union_area {boxes} {
+    set xs [lsort -real -unique [concat {*}[lmap b $boxes {list [lindex $b 0] [lindex $b 2]}]]]
+    set ys [lsort -real -unique [concat {*}[lmap b $boxes {list [lindex $b 1] [lindex $b 3]}]]]
+    set area 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set xa [lindex $xs $i]
+        set xb [lindex $xs [expr {$i + 1}]]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set ya [lindex $ys $j]
+            set yb [lindex $ys [expr {$j + 1}]]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$xa >= $x0 && $xb <= $x1 && $ya >= $y0 && $yb <= $y1} {
+                    set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+
+# One bank column with its record pair, from the column's west edge and the
+# core's south edge. The centre region ends 20 um above the top bank.
+set column_boxes {}
+for {set slot 0} {$slot < 8} {incr slot} {
+    set pair  [expr {$slot / 2}]
+    set upper [expr {$slot % 2}]
+    lappend column_boxes [keepout 0.0 [expr {$south_height + $pair * $pair_step + $upper * $bank_step}] \
+                              $bank_width $bank_height [expr {$upper ? "R0" : "MX"}]]
+}
+foreach upper {0 1} {
+    lappend column_boxes [keepout 0.0 [expr {$gap_step + $upper * $record_step}] \
+                              $record_width $record_height [expr {$upper ? "R0" : "MX"}]]
+}
+set centre_height [expr {$south_height + 3 * $pair_step + $bank_step + $bank_height + $edge_gap}]
+set centre_macros [expr {2 * [union_area $column_boxes]}]
+
+# North band: the twiddle tables and the cross-spectrum pair
+set twiddle_count [llength [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]]
+set north_boxes {}
+for {set slot 0} {$slot < $twiddle_count} {incr slot} {
+    lappend north_boxes [keepout [expr {$slot * 2 * ($twiddle_width + $edge_gap)}] 0.0 \
+                             $twiddle_width $twiddle_height R0]
+}
+lappend north_boxes [keepout 0.0 1000.0 $xspec_width $xspec_height MX]
+lappend north_boxes [keepout 0.0 [expr {1000.0 + $xspec_step}] $xspec_width $xspec_height R0]
+set north_macros [union_area $north_boxes]
+
+# The spine is never narrower than the crossbars' north-south wiring. At a
+# cut through the middle of the bank columns it carries the read data of
+# four banks from each column, the write data of every port and the bank
+# addresses and enables: 560 wires at B = 1, on Metal4 at 70 % track use.
+set fft_ports      [expr {2 * $twiddle_count}]
+set crossbar_wires [expr {2 * 4 * 48 + $fft_ports * 48 + 2 * 4 * 10}]
+set crossbar_width [snap [expr {$crossbar_wires * 0.48 / 0.70}] $site_width]
+set centre_free  [expr {[dict get $cell_area centre] / $target_utilization}]
+set spine_width  [expr {max($crossbar_width, ($centre_free + $centre_macros) / $centre_height - 2 * $column_width)}]
+set spine_width  [snap $spine_width $site_width]
+
+set band_width   [expr {2 * $column_width + $spine_width}]
+set north_free   [expr {[dict get $cell_area north] / $target_utilization}]
+set north_height [expr {max($xspec_stack, ($north_free + $north_macros) / $band_width)}]
+set core_height  [snap [expr {$south_height + $fft_height + $north_height}] $row_height]
+
+# The spine's floor and the bank channels leave the centre below the target
+# at B = 1, so the west band, which holds only logic, starts above it.
+set cells_total  [expr {[dict get $cell_area west] + [dict get $cell_area centre] + [dict get $cell_area north]}]
+set centre_area  [expr {$band_width * $centre_height - $centre_macros}]
+set north_area   [expr {$band_width * ($core_height - $centre_height) - $north_macros}]
+set west_width   [expr {($cells_total / $target_utilization - $centre_area - $north_area) / $core_height}]
+puts [format "regions: start at %.1f %% west, %.1f %% centre, %.1f %% north" \
+    [expr {100 * [dict get $cell_area west] / ($west_width * $core_height)}] \
+    [expr {100 * [dict get $cell_area centre] / $centre_area}] [expr {100 * [dict get $cell_area north] / $north_area}]]
 set west_width   [snap $west_width $site_width]
 set spine_width  [snap $spine_width $site_width]
 set core_width   [expr {$west_width + 2 * $column_width + $spine_width}]
@@ -164,13 +231,6 @@ set y_north        [expr {$y_fft + $fft_height}]
 set y_top          [expr {$y0 + $core_height}]
 set x_right        [expr {$x0 + $core_width}]
 
-proc macros_of {master} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} { lappend found [$inst getName] }
-    }
-    lsort -dictionary $found
-}
 
 proc place_at {name x y orientation} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
@@ -258,6 +318,20 @@ foreach inst [$block getInsts] {
     create_blockage -region [list [expr {max($x0, $lx - $edge_gap)}] [expr {max($y0, $ly - $below)}] \
                                   [expr {min($x_right, $ux + $edge_gap)}] [expr {min($y_top, $uy + $above)}]]
 }
+
+# Starting utilization: the netlist's cells, flops at their scan size, over
+# the core less the keep-outs, which cover the macros too
+set core_boxes {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} continue
+    set box [$blockage getBBox]
+    lappend core_boxes [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+                             [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+}
+set free_area [expr {$core_width * $core_height - [union_area $core_boxes]}]
+set cells_total [expr {[dict get $cell_area west] + [dict get $cell_area centre] + [dict get $cell_area north]}]
+puts [format "starting utilization: %.1f %% (%.3f mm2 of cells over %.3f mm2 free)" \
+    [expr {100 * $cells_total / $free_area}] [expr {$cells_total / 1e6}] [expr {$free_area / 1e6}]]
 
 # ==============================================================================
 # Placement regions

@@ -19,7 +19,7 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 # ==============================================================================
 # Wire length alone and no netlist change: only the registers' places are
 # wanted, and the full placement below starts from them.
-global_placement -density 0.68 -keep_resize_below_overflow 0 -skip_routability
+global_placement -density 0.78 -keep_resize_below_overflow 0 -skip_routability
 
 source flow/place_hooks.tcl
 foreach lane {u_lane_a u_lane_b} {
@@ -31,12 +31,12 @@ source flow/scan_stitch.tcl
 # ==============================================================================
 # Timing- and route-driven placement
 # ==============================================================================
-# The 0.68 target sits a little above the planned 62 % so that connected
-# logic can gather, and leaves the room that the clock tree and repair take
-# later. The bank crossbar crowds the spine's wiring, so cells there are
-# swollen by the router's congestion estimate; timing weights lean on the
-# alignment loop and the port paths.
-global_placement -skip_initial_place -timing_driven -routability_driven -density 0.68
+# The west band starts at 72 % to bring the whole core to 62 %, so the
+# target density of 0.78 sits above it and leaves the room that the clock
+# tree and repair take later. The bank crossbar crowds the spine's wiring,
+# so cells there are swollen by the router's congestion estimate; timing
+# weights lean on the alignment loop and the port paths.
+global_placement -skip_initial_place -timing_driven -routability_driven -density 0.78
 
 # The band regions have done their work once the cells are spread. The
 # legalizer treats a region as a fence for every cell outside its group,
