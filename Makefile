@@ -213,10 +213,10 @@ xprop:
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/4_place.def --out build/signoff/early
 
-# Routed layout: legality, routing, supplies and slack, judged with the
-# pending list, so that an unlisted miss fails
+# Routed layout: legality, routing, supplies, slack and constraint coverage,
+# judged with the pending list, so that an unlisted miss fails
 layout-checks: $(FINAL)
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical \
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,constrained,sdc \
 	    --out build/signoff/layout
 
 # ==============================================================================
@@ -248,7 +248,7 @@ signoff: $(FINAL)
 	$(MAKE) -k xprop trace check-scan check-layout check-equiv check-floorplan check-start
 	test "$$(cat build/signoff/full.status)" = 0
 
-ci: function mutants unit-tests trace xprop check-floorplan early layout-checks check-equiv
+ci: function mutants coverage unit-tests trace xprop check-floorplan check-start early layout-checks check-equiv
 
 clean:
 	rm -rf $(BUILD)

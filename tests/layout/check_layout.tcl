@@ -55,7 +55,10 @@ proc arrival_figures {clock kind pins} {
 
 puts [format "%-9s %-10s %6s %9s %9s %9s %9s" clock sinks count early mean late skew]
 foreach clock {clk axil_clk rd_clk} {
-    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+    set pins [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} continue
+        set pin
+    }]
     if {![llength $pins]} {
         result 0 clock_skew "$clock has no register clock pins"
         continue
@@ -65,6 +68,8 @@ foreach clock {clk axil_clk rd_clk} {
 set sram_pins [get_pins -quiet -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK && name !~ *BIST*"]
 if {[llength $sram_pins]} {
     arrival_figures clk "sram pins" $sram_pins
+    set latest [lindex [lsort -real -decreasing -index 1 [lmap pin $sram_pins {list [get_full_name $pin] [get_property $pin arrival_max_rise]}]] 0]
+    puts [format "latest sram clock pin %s at %.3f ns" {*}$latest]
 } else {
     result 0 clock_skew "no SRAM clock pins found"
 }
