@@ -84,8 +84,8 @@ puts [format "axil_clk root: %d buffers, registers %.3f ns after clk's mean" $ro
 # The macro is then clocked ahead of those registers, since its read data
 # comes late and its hold time is long. A port with no read registers takes
 # the tap of its macro's other port. Where the tree left no room so close,
-# three levels up, the leaves and then any net of the same phase in the
-# registers' tree are tried in turn.
+# three levels up, the leaves and then any net of the same phase and gating
+# in the registers' tree are tried in turn.
 set max_fanout 8
 set tap_reach  150000
 
@@ -128,9 +128,11 @@ proc parent_net {net} {
     [$cell findITerm A] getNet
 }
 
-# Parent and child nets across buffers, inverters and clock gates, for the
-# last resort. Each net carries its parity of inversions from the top, so
-# that a tap never takes the inverted clock.
+# Parent and child nets across buffers and inverters, for the last resort.
+# A clock gate ends the search, so the macro keeps its registers' gating,
+# other macros' taps are left out, so that taps never chain, and each net
+# carries its parity of inversions from the top, so that a tap never
+# takes the inverted clock.
 proc tree_parent {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return NULL }
@@ -138,7 +140,6 @@ proc tree_parent {net} {
     set master [[$cell getMaster] getName]
     if {[string match sg13g2_buf_* $master]} { return [list [[$cell findITerm A] getNet] 0] }
     if {[string match sg13g2_inv_* $master]} { return [list [[$cell findITerm A] getNet] 1] }
-    if {[string match sg13g2_*lgcp_* $master]} { return [list [[$cell findITerm CLK] getNet] 0] }
     return NULL
 }
 
@@ -147,6 +148,7 @@ proc tree_nets {net parity} {
     foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         set cell [$load getInst]
+        if {[string match *_tap [$cell getName]]} continue
         set master [[$cell getMaster] getName]
         if {[string match sg13g2_buf_* $master]} {
             set output [[$cell findITerm X] getNet]
@@ -154,9 +156,6 @@ proc tree_nets {net parity} {
         } elseif {[string match sg13g2_inv_* $master]} {
             set output [[$cell findITerm Y] getNet]
             set next [expr {1 - $parity}]
-        } elseif {[string match sg13g2_*lgcp_* $master] && [[$load getMTerm] getName] eq "CLK"} {
-            set output [[$cell findITerm GCLK] getNet]
-            set next $parity
         } else {
             continue
         }
