@@ -9,7 +9,8 @@ Sirtaki-RPN integration notes
 1 Block
 =======
 
-``sirtaki_rpn`` is one flat hard block in IHP SG13G2 with 24 SRAM macros. It
+``sirtaki_rpn`` is one flat hard block in IHP SG13G2 with 23 SRAM macros at
+B = 1. It
 is delivered in two revisions with the same pins and outline, the base
 revision ``sirtaki_rpn`` and the functional ECO revision ``sirtaki_rpn_eco``
 (section 9). The interface description specifies every port and register, and
@@ -191,8 +192,8 @@ the chip's part of the budget.
 5 Pins and outline
 ==================
 
-The block is a rectangle. Its first outline is 2,954.4 um by 2,536.4 um, and
-the LEF view gives the final outline and every pin position. Each interface
+The block is a rectangle of 2,433.6 um by 2,562.9 um, fixed at RTL freeze,
+and the LEF view gives every pin position. Each interface
 sits on the edge beside the logic that registers it, as the table below
 shows. Pins on the east and west edges are on Metal3, and pins on the north
 and south edges on Metal2.

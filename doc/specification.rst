@@ -33,10 +33,11 @@ settings and an IEEE 488.2 status model whose service request is the irq
 output. The interface description specifies every port and register.
 
 The block is one flat level, ``sirtaki_rpn``, in IHP SG13G2. It holds about
-110,000 standard cells and 24 SRAM macros. The parameter ``BUTTERFLIES`` (B,
-1 to 4) sets the number of butterfly units of the spectrum engine and is the
-block's sizing parameter (section 4). The functional ECO revision is the
-configuration ``sirtaki_rpn_eco`` of the same level (section 8).
+110,000 standard cells and, at B = 1, 23 SRAM macros. The parameter
+``BUTTERFLIES`` (B, 1 to 4) sets the number of butterfly units of the
+spectrum engine and is the block's sizing parameter (section 4). The
+functional ECO revision is the configuration ``sirtaki_rpn_eco`` of the same
+level (section 8).
 
 The reference model in model/rpn_model is bit-exact for every result and
 cycle-exact for the alignment loop, the phase paths and the record buffer.
@@ -326,43 +327,54 @@ The regions and their contents are given in the table below.
 6.2 Sizing
 ----------
 
-Every region is sized from the cells that the synthesis counts in its units
-at 62% utilization, and the outline is the sum. The floorplan stage counts
-each flip-flop at the size of its scan twin. The west band takes its cells
-over the full core height. The spine and the opening under it take the
-centre's cells (the FFT, the record buffer and the top-level glue), less what
-the bank channels hold at half density, and the spine is never narrower than
-600 um. That width carries the crossbar's 850 north-south wires on Metal4 at
-70% track use, because only Metal5 crosses a macro and it runs east to west.
-The north band takes its cells and macros over the rest of the width. A
-region whose logic would exceed 62% grows, and the outline follows. The
-outline is fixed at RTL freeze.
+The outline is sized so that the standard cells of the netlist, each
+flip-flop counted at the size of its scan twin, fill 62% of the core less the
+macros and their keep-outs. A keep-out is 20 um beside each macro and off its
+pinless edge, and 4 um off its pin edge. The floorplan stage computes the
+free area of each region from the macros' positions.
+
+The centre takes the FFT, the record buffer and the top-level glue. Its width
+is set by the spine, which is sized for the centre's cells at 62% but is
+never narrower than the crossbars' north-south wiring. A cut through the
+middle of the bank columns crosses the read data of four banks from each
+column, the write data of every butterfly port and the bank addresses and
+enables, which is 560 wires at B = 1. On Metal4 at 70% track use they need
+384 um, because only Metal5 crosses a macro and it runs east to west. The
+north band is sized for its own cells at 62% over the width of the bank
+columns and spine, and is never lower than the cross-spectrum pair. The west
+band, which holds only logic, takes the rest of the core's free area at 62%.
+At B = 1 the spine's floor and the bank channels leave the centre at 45%, so
+the west band starts at 72%, and placement runs at a target density of 0.78.
 
 This sizing and the opening under the spine are the fixes of findings R9 and
 R10 of the plan review table. A fixed FFT block left the spine too narrow for
 its cells and its north-south wiring, and an unbroken south band closed the
 spine's south end over the clock root.
 
-The first outline is given in the table below. It comes from the floorplan
-stage run on the first full-size synthesis at B = 4 and changes with the cell
-count until RTL freeze.
+The outline below is derived from the frozen netlist (section 9) by the
+floorplan stage and fixed with it. The first outline, sized for B = 4 with a
+600 um spine and every region at 62%, started at 49.5% on the B = 1 netlist.
+The trials that led to this sizing are recorded in the run records.
 
-.. list-table:: First outline
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
      - Size
-     - Cell area
+     - Starting utilization
+   * - standard cells (130,782, scan size)
+     - 2.259 mm2
+     -
    * - west band width
-     - 886.6 um
-     - 1.380 mm2 of cells
+     - 756.5 um
+     - 72.2%
    * - bank column width (each)
      - 636.5 um
      -
    * - spine width
-     - 774.7 um
-     - 0.969 mm2 of cells with the opening
+     - 384.0 um
+     - centre 45.0%
    * - FFT block height
      - 1,360.8 um
      -
@@ -370,13 +382,13 @@ count until RTL freeze.
      - 567.0 um
      -
    * - north band height
-     - 585.9 um
-     - 0.369 mm2 of cells
+     - 612.4 um
+     - 61.4%
    * - core
-     - 2,934.2 um by 2,513.7 um
-     -
+     - 2,413.4 um by 2,540.2 um
+     - 62.0% of 3.645 mm2 free
    * - die
-     - 2,954.4 um by 2,536.4 um
+     - 2,433.6 um by 2,562.9 um
      -
 
 6.3 Macros
@@ -481,3 +493,15 @@ test changes are a patch that the build applies to a copy, so the base
 revision's RTL and scripts stay as they are. The revision is signed off as
 ``sirtaki_rpn_eco`` against the same limits as the base, and keeps its pins,
 outline and register map.
+
+9 RTL freeze
+============
+
+The RTL is frozen from commit 48977b5, the last change to rtl/, which
+settled the phase reference before the loop updates and moved the record
+discard to unload time. The frozen netlist at B = 1 holds 130,782 cells, of
+which 18,365 are registers, and the outline of section 6.2 is fixed with it.
+From the freeze on, a change to the RTL needs a reason from a report, a
+review finding or a failing test, and is recorded with that reason. The
+functional ECO of section 8 leaves the frozen RTL as it is and is applied as
+a patch to a copy.
