@@ -171,6 +171,9 @@ $(VIEWS)/sirtaki_rpn_typ.lib: $(FINAL) flow/views.tcl
 	        $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
+	FLOW_CORNERS=slow FLOW_VIEW_MODE=scan_shift FLOW_IN=$(BUILD)/final FLOW_OUT=$(VIEWS) \
+	    $(LAYOUT) flow/views.tcl > $(VIEWS)/views_scan_shift.log 2>&1 \
+	    || { tail -20 $(VIEWS)/views_scan_shift.log; exit 1; }
 	cp $(BUILD)/final/sirtaki_rpn.gds $(BUILD)/final/sirtaki_rpn.v $(BUILD)/final/sirtaki_rpn.spef $(VIEWS)/
 
 # ==============================================================================

@@ -242,9 +242,15 @@ target until sign-off measures it.
 7 Hand-off views
 ================
 
-The views listed below are delivered for each revision. The Makefile builds
-them from the final routed database of the revision. That stage of the
-Makefile is not written yet, so no view exists yet.
+The views listed below are delivered for each revision. ``make views``
+builds them from the final routed database of the revision. Each Liberty
+view is written in a session of its own that loads only its corner, so that
+no view takes the clock-to-output delays of another corner. The timing views
+and the SDC are written without driving cells at the inputs, since the
+chip's constraints set them, and the SDC of each mode is written flat by the
+layout tool from the project's constraints. Path exceptions with -through or
+-to are left out of the Liberty views, which makes them slightly
+pessimistic.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -270,7 +276,7 @@ Makefile is not written yet, so no view exists yet.
      - parasitics extracted from the routed layout
      - revision
    * - SDC
-     - constraints of the modes func and scan_shift
+     - constraints of the mode func or scan_shift, flat
      - revision and mode
 
 8 Scan
