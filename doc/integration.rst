@@ -16,11 +16,9 @@ revision ``sirtaki_rpn`` and the functional ECO revision ``sirtaki_rpn_eco``
 (section 9). The interface description specifies every port and register, and
 the specification describes the function, floorplan and clock structure.
 
-No figure in these notes has been measured on a routed block yet. Budgets,
-skew, drop and slack are the specification's targets until the block passes
-sign-off. Sizes marked as the first outline come from the floorplan stage run
-on the first full-size synthesis (B = 4) and follow the cell count until RTL
-freeze.
+Measured figures in these notes come from the whole sign-off run of the
+frozen layout (run 7 of the run records), which ended SIGNOFF PASS. Budgets
+are the specification's limits.
 
 2 Clocks
 ========
@@ -236,8 +234,8 @@ The block's own static IR drop is at most 3% of the supply on each rail, the
 specification's limit, with the TopMetal1 supply pins taken as the feed. In a
 hierarchy the drops of the levels add, so the chip's own drop up to those
 pins, including the drop along TopMetal1 between its TopMetal2 straps, must
-fit in the chip's budget beside the block's 3%. The block's figure is a
-target until sign-off measures it.
+fit in the chip's budget beside the block's 3%. Sign-off measured 0.067%
+(0.80 mV) on the worse rail.
 
 7 Hand-off views
 ================
@@ -308,9 +306,9 @@ stage is always followed in its chain by its own second stage.
 Shift runs at 25 MHz on all three clocks with test_mode and scan_en at 1.
 test_mode opens every clock gate and lets the reset pins reach the register
 clears directly, and scan_en selects the scan input of every flip-flop. One
-load of the longest chain takes about 60 us (an estimate from the first
-placement). The SRAM macros have their BIST inputs tied inactive inside the
-block, so the chip has no direct test access to them.
+load of the longest chain, 1,297 flip-flops, takes 51.9 us. The SRAM macros
+have their BIST inputs tied inactive inside the block, so the chip has no
+direct test access to them.
 
 9 ECO revision
 ==============

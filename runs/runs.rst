@@ -1,0 +1,119 @@
+.. ============================================================================
+.. runs.rst  Table of the design's runs
+.. ============================================================================
+
+=================
+Runs of the design
+=================
+
+Each run that decided something is listed below, with its record. Setup is
+the worst slack at the slow corner and hold the worst at the fast corner.
+Flow figures come from the router's own extraction, sign-off figures from
+the sign-off command. Overflow is that of the first global route, in gcell
+edges over the adjusted capacity and the tracks they lack. Area is the
+placed cell area with macros over the core.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 6 22 16 9 9 9 13 6 10
+
+   * - Run
+     - What
+     - Stage reached
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 1
+     - trial synthesis, B = 4 and B = 1 (trial_synthesis.rst)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 162,547 and 130,085 cells
+   * - 3
+     - first flow, first outline (first_signoff.rst)
+     - routed
+     - -0.059
+     - -0.099
+     - +0.086
+     - 2,038 / 4,081
+     - 0
+     - 65 %
+   * - 3
+     - whole sign-off of that layout (build/signoff/full)
+     - sign-off, FAIL
+     - -0.089
+     - -0.146
+     - +0.052
+     -
+     - 0
+     - 64.5 %
+   * - 4
+     - ECO stage on that layout (read_port_eco.rst)
+     - routed, ECO
+     - +0.053
+     - 0
+     - +0.086
+     -
+     - 0
+     - 65 %
+   * - 5A
+     - outline, every region at 62 % (outline_trials.rst)
+     - global route, stopped
+     - -4.296
+     -
+     - -0.953
+     - 12,017 / 24,281
+     -
+     -
+   * - 5B
+     - outline, twiddle table in the spine
+     - placement, stopped
+     - -0.116
+     -
+     -
+     - 16,365 / 43,183 (placement)
+     -
+     -
+   * - 5C
+     - outline at 57.0 %, spine at its floor
+     - routed
+     - -0.254
+     - -0.859
+     - +0.108
+     - 10,357 / 22,444
+     - 0
+     - 71 %
+   * - 5D
+     - outline at 62.0 %, west band takes the rest
+     - routed
+     - +0.109
+     - 0
+     - +0.089
+     - 4,215 / 9,297
+     - 0
+     - 74 %
+   * - 6
+     - whole sign-off, first outline after the ECO (first_outline_signoff.rst)
+     - sign-off, PASS
+     - +0.026
+     - 0
+     - +0.052
+     -
+     - 0
+     - 64.5 %
+   * - 7
+     - flow at 62.0 % with the corrected SRAM taps, after the ECO
+       (signoff.rst)
+     - routed, ECO
+     - +0.099
+     - 0
+     - +0.098
+     - 5,170 / 11,261
+     - 0
+     - 74 %
