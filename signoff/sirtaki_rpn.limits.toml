@@ -77,3 +77,9 @@ load_ff = 10.0
 figure = "record_period_margin_cycles"
 value = "11264 / bench_butterfly_units + 1100 - bench_record_cycles"
 min = 0
+
+# Outline fixed at RTL freeze: rectangle at 62 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6230000
+max = 6240000
