@@ -322,3 +322,10 @@ with the macros and the clock tree frozen, so its pins, outline, supply pins
 and register map are those of the base revision. Only its views differ, and
 the chip must time and verify it with its own Liberty, netlist and SPEF. Both
 revisions are signed off against the same limits.
+
+pt_delay and the DELAY register therefore follow the loop differently in the
+ECO revision. A pulse of 4 or fewer gated samples leaves them unchanged, and
+a pulse of 5 to 16 gated samples moves them by half steps only. A slot
+without a sample has its gate off, so a gap in the sample stream inside a
+pulse starts the hold again. The interface description of the ECO revision
+gives the rule in its section 6.1.
