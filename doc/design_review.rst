@@ -304,3 +304,141 @@ than a bench run can take.
    clk cycles at the earliest, 0.54 s of simulated time, which the bench
    covers in 15 to 35 minutes of one run against the 40 s allowed for all
    twelve. The counter has no load, so no shorter sequence reaches the bit.
+
+4 ECO plan review
+=================
+
+The ECO plan of the specification, section 8.1, was reviewed in the same way
+before the ECO patch was fixed. Severity is high, medium or low as in section
+1, and low where the case shows a gap in the plan's text or an estimate
+that is too optimistic. Each fix is in the specification, section 8.1, or in
+the ECO patch as the fix column gives.
+
+.. list-table:: Review of the ECO plan
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - E1
+     - The half step floor(step / 2) moves the delay by -1 on a step of -1
+       and by 0 on a step of +1. In model runs of lane_carrier_offset with
+       the ECO lane the largest excursion is 57/4096 sample at 8,000 cycles
+       and 73 at 24,000, against the case's limit of 64, and the delay ends
+       56 below its start. Rounding toward zero gives 37 and 39 and ends 18
+       below, the base loop 37 and 24 and 2 above.
+     - high
+     - The half step rounds toward zero, formed as {step[11], step[11:1]}
+       plus step[11] AND step[0] in the new step module ahead of the
+       unchanged adder. The model's ECO lane and the specification, section
+       3.1.11, round the same way.
+     - * ECO lane case ``lane_carrier_offset`` run to 24,000 cycles, limit
+         64
+       * directed steps of +1, -1, +3 and -3 (half steps 0, 0, +1 and -1)
+   * - E2
+     - The room estimate counted filler in a box of +-100 um. Within +-50 um
+       of lane A's adder inputs the final layout of run 7 holds 31 um2 of
+       filler (lane B 34 um2) against about 181 um2 of new cells per lane,
+       and the stage keeps unchanged cells locked, so the new cells have no
+       sites.
+     - high
+     - The base layout places about twice as many spare gates per lane, 112
+       gates and 8 flops of the types that the mapping needs. The ECO maps
+       onto them and adds few or no cells. A new cell goes into a free site
+       found by query, and unchanged cells stay locked.
+     - the frozen check of the ECO revision's sign-off, cells added and
+       moved against the goal of 300
+   * - E3
+     - The plan does not say which fillers are removed for new cells, nor
+       how added and moved cells are counted against the budget.
+     - medium
+     - Only the fillers under new or moved cells are removed and put back,
+       or every filler if the frozen check does not count fillers. The
+       frozen check starts from the base revision's final database, keeps
+       ports, pins, outline and clock tree, and holds cells added plus moved
+       to at most 300.
+     - a null ECO, the stage run with the unpatched netlist, reports 0 cells
+       added and 0 moved
+   * - E4
+     - At the ports a slot without a sample has its gate at 0, because the
+       gate is registered as s_axis_smp_tvalid AND pt_gate. A gap in the
+       sample stream inside a pulse clears the counter and starts the hold
+       again.
+     - medium
+     - None. Keeping the pulse open would need a second gate mark through
+       each lane's 15-stage line, about 16 flip-flops a lane. The
+       specification, section 8.1.1, the ECO revision's interface
+       description, section 6.1, and the integration notes, section 9, say
+       that a gap ends the pulse.
+     - bench case of the ECO revision with a tvalid gap inside a pulse,
+       against the chain model with ECO lanes
+   * - E5
+     - No ECO test is planned. The chain model and the trace and lane case
+       generators build the base lane only, the trace rows lack
+       pulse_count, and every expected file of the bench changes with the
+       ECO.
+     - medium
+     - An ECO option in the chain model and the generators, a pulse_count
+       column in the trace, and the ECO cases regenerated in the ECO patch.
+       Directed cases cover pulses of 1 to 20 gated samples, a single slot
+       with the gate at 0, smp_valid 0 with the gate at 1, loop_enable and
+       ref_ready changing inside a pulse, rst_n inside a pulse, steps of +1,
+       -1, -2,048 and +2,047, and both clamps.
+     - * bench runs, lane cases and trace compare of the ECO revision
+       * mutants of the ECO revision, including the thresholds 4 and 16,
+         the saturation and the rounding
+   * - E6
+     - A pulse of 4 or fewer gated samples never moves the delay, but its
+       errors enter the lock test.
+     - medium
+     - None. The requirement names only the delay, so the lock test keeps
+       every gated sample. The specification, section 8.1.2, gives the pulse
+       lengths with no step (4 or fewer) and with half steps only (5 to 16).
+     - ECO lane case with pulses of 4, 5, 16 and 17 gated samples, delay and
+       lock flag compared
+   * - E7
+     - The timing estimate drives the 12 multiplexer S pins, about 56 fF
+       before wire, from one buf_2, and places the new cells next to the
+       adder, where there is no room (E2).
+     - low
+     - Each select is split over two buf_2. The estimate is redone with the
+       half step's carry, which must be a prefix of four levels, and leaves
+       about 0.4 ns of the 2 ns reserve (specification, section 8.1.3).
+     - sign-off timing of the ECO revision with its extracted parasitics,
+       worst path from the counter and from step_e7 into delay_q
+   * - E8
+     - The plan names neither the spare flop of each counter bit nor the
+       register names that equivalence checking pairs.
+     - low
+     - A table of counter bits on spare flops, whose instances the stage
+       finds by query and names in its log. The used flops take the counter
+       registers' names. The stage fails unless it finds five counter
+       registers and five free spare flops in each lane.
+     - equivalence of the ECO netlist to the patched RTL with nothing left
+       unproved
+   * - E9
+     - The plan speaks of the rising gate edge where the requirement says
+       each gate edge, its "within 100 um" was a box of +-100 um, its stage
+       steps leave out the constraint patch that removes the 6 ns bound, and
+       the integration notes do not say that pt_delay changes.
+     - low
+     - The specification, section 8.1.1, reads the edge as the rising edge
+       and says why. The box figure went with E2. Section 8.1.7 lists the
+       constraint patch, and the integration notes, section 9, describe
+       pt_delay in the ECO revision.
+     - none needed beyond the text
+
+None of the covers of E1 to E8 has run yet. They belong to the bench,
+trace, mutant and sign-off runs of the ECO revision and to its ECO stage.
+
+The review found no fault in the other cases that it worked through: the
+gate's timing through E1 to E8, pulses of 1 to 20 gated samples, back to
+back pulses with one slot of gate 0 between them, 300 random trials,
+smp_valid 0 with the gate at 1 at the lane, loop_enable, ref_ready and rst_n
+changing inside a pulse, the clamps at 0x0000, 0x0001, 0x7FFF and 0x8000,
+the lock test and update_gate apart from pulse_count, the counter's values
+17 to 31, and the lane cases lane_cold_180, lane_cold_90 and lane_acquire
+with the ECO lane.

@@ -494,6 +494,472 @@ revision's RTL and scripts stay as they are. The revision is signed off as
 ``sirtaki_rpn_eco`` against the same limits as the base, and keeps its pins,
 outline and register map.
 
+8.1 ECO plan
+------------
+
+8.1.1 Logic
+~~~~~~~~~~~
+
+Each lane gets a counter ``pulse_count`` at E8 and a step selection between
+the E7 step register and the existing delay adder. The counter is 5 bits
+wide, is reset to 0 by the lane's rst_n and counts the gated slots at E8.
+It runs whatever the state of loop_enable and ref_ready, and it takes the
+gate of the slot at E8 (gate_e7) whether or not the slot's smp_valid is 1,
+as the base loop does. Its next value is given in the table below.
+
+.. list-table:: pulse_count update at E8
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Gate at E8
+     - pulse_count
+     - Next value
+   * - 0
+     - any
+     - 0
+   * - 1
+     - 0 to 15
+     - pulse_count + 1
+   * - 1
+     - 16 to 31
+     - 16
+
+The requirement asks for the hold after each gate edge. Only a rising edge
+starts a run of gated samples, and no update is taken while the gate is 0,
+so the rule is stated for the rising edge alone. Values 17 to 31 never
+occur. The table gives them the next value 16 and the full step, as the
+model does, so that every state of the register has a defined successor for
+equivalence checking.
+
+The half step of the 12-bit step register rounds toward zero. It is formed
+as {step[11], step[11:1]} plus step[11] AND step[0], which adds 1 back to a
+negative odd step after the shift. It lies between -1,024 and 1,023, and
+the table below gives the values that verification must see. A floor would
+move the delay by -1 on a step of -1 but by 0 on a step of +1. Under a
+constant carrier that walks the delay downward, where it holds still only
+because the loop is free of bias (section 3.1.10).
+
+.. list-table:: Half step, examples
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Half step
+   * - +1 or -1
+     - 0
+   * - +3
+     - +1
+   * - -3
+     - -1
+   * - +2,047
+     - +1,023
+   * - -2,048
+     - -1,024
+
+The delay register is then loaded as the table below gives, which replaces
+the table of section 3.1.7 in the ECO revision.
+
+.. list-table:: Delay register update at E8, ECO revision
+   :header-rows: 1
+   :widths: 14 14 14 18 40
+
+   * - loop_enable
+     - ref_ready
+     - Gate at E8
+     - pulse_count
+     - New delay
+   * - 0
+     - any
+     - any
+     - any
+     - delay_init, limited to 0x8000
+   * - 1
+     - 1
+     - 1
+     - 0 to 3
+     - unchanged
+   * - 1
+     - 1
+     - 1
+     - 4 to 15
+     - delay + half step, limited to 0x0000 and 0x8000
+   * - 1
+     - 1
+     - 1
+     - 16 to 31
+     - delay + step, limited to 0x0000 and 0x8000
+   * - 1
+     - 0
+     - any
+     - any
+     - unchanged
+   * - 1
+     - 1
+     - 0
+     - any
+     - unchanged
+
+The selection is the module ``rpn_lane_eco_step``, placed in each lane
+beside the E8 update, and its ports are listed in the table below. The
+counter register stays in ``rpn_align_lane``, so its flip-flops are named
+u_lane_a.pulse_count[0] to [4] and u_lane_b.pulse_count[0] to [4] in the
+netlist. The selected step replaces step_e7 at the input of the existing
+adder, and the existing limit follows unchanged. The hold is a zero step,
+not a change of the register's enable, because the two differ for register
+values above 0x8000. Those never occur, but equivalence checking still
+compares them. The lock test and update_gate are not changed.
+
+.. list-table:: rpn_lane_eco_step ports
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - Port
+     - Dir
+     - Bits
+     - Function
+   * - gate_e7
+     - in
+     - 1
+     - gate of the slot at E8
+   * - pulse_count
+     - in
+     - 5
+     - present value of the lane's counter
+   * - step_e7
+     - in
+     - 12
+     - E7 step register, signed
+   * - pulse_count_next
+     - out
+     - 5
+     - next value of the counter
+   * - step_selected
+     - out
+     - 12
+     - 0, the half step or step_e7, signed, to the delay adder
+
+The counter runs while the loop is off or waits for ref_ready. A loop that
+is enabled, or whose reference settles, in the middle of a pulse therefore
+takes the step that the pulse has reached, and the full step from the 17th
+gated slot on. A single slot with the gate at 0 inside a pulse clears the
+counter and starts the hold again.
+
+At the core's ports a slot without a sample has its gate at 0, because the
+top level registers the gate as s_axis_smp_tvalid AND pt_gate. A gap in the
+sample stream inside a pulse therefore ends the pulse for the counter, and
+the next gated sample starts the hold again. Keeping the pulse open across
+such a gap would need a second gate mark through the 15-stage line of each
+lane, about 16 flip-flops a lane, so the gap is left to end the pulse. The
+interface description of the ECO revision states it in its section 6.1.
+
+Both lanes take the same gate, so their counters always hold the same
+value. Each lane still keeps its own counter beside its own update logic,
+and synthesis must not merge the two.
+
+8.1.2 Short pulses and the lock test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay moves in a pulse of n gated samples as the table below gives,
+for a loop that is enabled with its reference settled before the pulse.
+
+.. list-table:: Updates in a pulse of n gated samples
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - n
+     - Held
+     - Half steps
+     - Full steps
+   * - 1 to 4
+     - n
+     - 0
+     - 0
+   * - 5 to 16
+     - 4
+     - n - 4
+     - 0
+   * - 17 or more
+     - 4
+     - 12
+     - n - 16
+
+A train of pulses of 4 or fewer gated samples never moves the delay, and
+pulses of 5 to 16 move it by half steps only. The lock test of section 3.1.8
+still takes every gated sample, the held ones included, because the
+requirement names only the delay. With such short pulses the lock flag
+therefore reports the error of a delay that does not follow it.
+
+8.1.3 Timing
+~~~~~~~~~~~~
+
+The change lengthens only the paths into delay_q and the new counter. The
+base revision times the update registers against a 6 ns bound (section
+3.1.3), so every base layout that passes sign-off keeps at least 2 ns of the
+8 ns period on those paths. The ECO revision's constraint patch removes the
+bound, so its E8 is timed at the period like every other stage, and the
+added delay must fit in the 2 ns.
+
+The step path gains the half step's carry and sum, the multiplexer and the
+zero gate. The select path runs from the counter through the decode of
+pulse_count < 4 and the select buffers to the multiplexer and the zero gate.
+The delays of their cells in the slow Liberty, at 0.15 ns input slew and the
+loads given, are listed below.
+
+.. list-table:: Added delay, slow Liberty
+   :header-rows: 1
+   :widths: 40 32 14 14
+
+   * - Segment
+     - Cell
+     - Load (fF)
+     - Delay (ns)
+   * - counter clock to Q
+     - sg13g2_sdfrbp_1
+     - 20
+     - 0.44
+   * - decode of pulse_count < 4
+     - sg13g2_nor2_1, sg13g2_nand2_1
+     - 6
+     - 0.29
+   * - select buffer, 6 loads and wire
+     - sg13g2_buf_2
+     - 35
+     - 0.23
+   * - half step carry, 4 levels
+     - sg13g2_and2_1
+     - 8 to 15
+     - 0.85
+   * - half step sum
+     - sg13g2_xor2_1
+     - 8
+     - 0.24
+   * - half or full step, select
+     - sg13g2_mux2_1, S to X
+     - 6
+     - 0.30
+   * - half or full step, data
+     - sg13g2_mux2_1, A0 or A1 to X
+     - 8
+     - 0.24
+   * - zero step
+     - sg13g2_and2_1
+     - 6
+     - 0.19
+
+The full-step select drives 12 multiplexer S pins of 4.6 fF each, about
+56 fF before wire, so it is split over two sg13g2_buf_2 of 6 loads each, and
+the zero select over two more. Both selects then reach the adder about
+1.16 ns after the counter's clock edge, 0.73 ns later than the step
+register's output (0.43 ns) reaches it in the base revision. The step path
+is longer. The carry into bit i of the half step is the AND of step[11] and
+step[0] to step[i], and it must be built as a prefix of four levels (a
+Sklansky prefix of 20 two-input gates). A ripple of eleven sg13g2_and2_1
+would take about 2.1 ns, and 2.8 ns with the sum, the multiplexer and the
+zero gate, more than the reserve. With the prefix the step reaches the adder
+about 1.5 ns later than in the base revision, and with 0.1 ns for the longer
+wires about 0.4 ns of the reserve is left. The counter's own next state is a
+short path from gate_e7 and is checked for hold at the fast corner.
+
+These figures are estimates from the Liberty alone. The cover is the
+sign-off timing of the ECO revision with its extracted parasitics, which
+reports the worst path from the counter and from step_e7 into delay_q. Two
+changes can give back margin if it falls short. The increment can enter the
+adder as a carry into bit 0 instead, which takes the carry and sum off the
+step path, at the cost of a change in the adder's two lowest cells that
+equivalence checking still proves against the patched RTL. Where hold repair
+has put delay cells at the delay_q D pins, as in run 7, moving them onto the
+delay_init branch gives back about 0.6 ns.
+
+8.1.4 Cells
+~~~~~~~~~~~
+
+The estimate in the table below maps the change of one lane onto the kit's
+cells. It takes the inverted counter bits from the spare flops' Q_N
+outputs, so the counter needs only one inverter. pulse_count < 16 is the
+inverse of pulse_count[4] and needs no gate. The step selection is a 2:1
+multiplexer between the half step and the step on each bit, followed by an
+AND gate on each bit that forces the zero step.
+
+.. list-table:: Cells per lane
+   :header-rows: 1
+   :widths: 38 44 18
+
+   * - Function
+     - Cells
+     - Count
+   * - pulse_count[4:0]
+     - sg13g2_sdfrbp_1
+     - 5
+   * - clear, increment and saturation
+     - 6 nor2, 3 xnor2, 1 nand2, 1 nand2b, 1 o21ai, 1 inv
+     - 13
+   * - decode of pulse_count < 4
+     - nor2, nand2
+     - 2
+   * - select buffers
+     - 4 buf_2
+     - 4
+   * - half step carry
+     - two-input AND gates
+     - 20
+   * - half step sum, bits 0 to 10
+     - xor2 (bit 11 equals bit 10)
+     - 11
+   * - half or full step, bits 0 to 11
+     - mux2
+     - 12
+   * - zero step, bits 0 to 11
+     - and2
+     - 12
+   * - total
+     -
+     - 79
+
+Both lanes take 158 cells. Every one of them has a spare of its type, or of
+an equivalent (an sg13g2_a21o_1 with its OR input on the tie-low net, or a
+nand2 and an inv, for an and2), among the spares of section 8.1.5. The ECO
+therefore adds no cell where the stage's mapping fits the spares. A cell
+that it cannot map is added in a free site found by query next to its loads,
+and no unchanged cell is moved for it. Spares are reconnected in place and
+count as neither added nor moved. Hold repair of the new paths and slew
+repair of the reset net (section 8.1.6) can add a few buffers and delay
+cells to the count.
+
+A synthesis of the patched copy with the base revision's script and
+constraint patch maps the counter's next state onto 13 cells in each lane.
+The fan-in cones of delay_q and pulse_count hold 198 cells in lane A and 200
+in lane B, against 152 and 142 for the cones of delay_q in the base
+synthesis, and the two lanes share no cell of the counter. The same run
+changes cells in every other unit as well, 356 cells more over the whole
+design, although their RTL is unchanged, so the ECO stage takes only these
+cones from it.
+
+8.1.5 Spare cells, clock leaves and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage puts spare gates, spare scan flops and one tie-low and
+one tie-high cell beside the update registers of each lane (spare_a_* and
+spare_b_*). The spare gates have every input on the lane's tie-low net and
+are kept from repair. The table below gives the spares of each lane, which
+are sized so that the ECO maps onto them.
+
+.. list-table:: Spare cells in each lane
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cell
+     - Count
+   * - sg13g2_sdfrbp_1
+     - 8
+   * - sg13g2_and2_1
+     - 24
+   * - sg13g2_mux2_1
+     - 16
+   * - sg13g2_xor2_1
+     - 12
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 8 each
+   * - sg13g2_inv_1, sg13g2_xnor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 6 each
+   * - sg13g2_buf_2, sg13g2_nand2b_1, sg13g2_nor2b_1, sg13g2_a21o_1,
+       sg13g2_a22oi_1
+     - 4 each
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 1 each
+
+The spare flops take the clock net of the delay register before the tree is
+built, so the tree builder hangs them on existing leaves, and they are sinks
+of those leaves all the same. No leaf gains a sink in the ECO. The ECO adds
+no flop and keeps every scan link, so the chain lengths and the shift time
+stay those of the base revision.
+
+The ECO stage finds each lane's spare flops by query, picks the five that
+the counter uses, on one clock leaf where possible and nearest the adder
+inputs, and names them in its log. The table below gives the connection of
+each counter bit. The stage fails unless it finds exactly five counter
+registers in each lane of the patched netlist and five free spare flops
+beside each lane.
+
+.. list-table:: Counter bits on spare flops
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Bit
+     - Register in the patched netlist
+     - Spare flop pins
+   * - 0 to 4
+     - u_lane_a.pulse_count[0] to [4]
+     - a spare_a_flop found by query. D from pulse_count_next, RESET_B on
+       the lane A reset net, Q and Q_N to the counter logic and the
+       selects. CLK, SCD, SCE and the scan link from Q are kept.
+   * - 0 to 4
+     - u_lane_b.pulse_count[0] to [4]
+     - a spare_b_flop found by query, connected as in lane A
+
+Each used flop takes the name of its counter register in the patched
+netlist, so that equivalence checking pairs the two by name. If the frozen
+check of sign-off counts a renamed instance as added, the spares keep their
+names and the equivalence job gets a register map instead.
+
+As an example, the final database of run 7 held the spares of the earlier,
+smaller set. There the counter would have taken spare_a_flop_0, 4, 5, 6 and
+7 on clknet_leaf_310_clk in chain 7, and spare_b_flop_2, 3, 4, 6 and 7 on
+clknet_leaf_389_clk and clknet_leaf_390_clk in chain 8. These names change
+with every new base layout.
+
+8.1.6 Reset and scan of the counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter flops stay in the scan chain where they are. Their CLK, SCD and
+SCE connections and the scan link from Q are kept, and Q now drives the
+counter logic and the selects as well. In the base revision each spare
+flop's D is on the lane's tie-low net, through a repair buffer, and its
+RESET_B is on the lane's tie-high net (spare_a_high, spare_b_high). The ECO
+moves D of the five used flops to the counter's next state and their RESET_B
+to the reset net that already clears the lane registers beside them, which
+the stage finds by query from the RESET_B pins of the nearest lane registers
+(net16862 in lane A and net16537 in lane B in run 7). That net carries rst_n
+of the clk domain after its synchronizer, and the reset pin itself in test
+mode, so the counter resets with its lane and stays controllable in scan.
+The net gains five loads and its slew is repaired. The unused spare flops
+stay on the tie nets.
+
+8.1.7 ECO stage
+~~~~~~~~~~~~~~~
+
+The ECO stage works on the routed database of the base revision. Macros,
+pins, outline, power grid and clock tree stay frozen, and no clock buffer,
+leaf or SRAM tap is changed. The stage runs the steps below.
+
+1. The RTL patch and the constraint patch are applied to a copy of the
+   sources. The constraint patch removes the 6 ns bound on the update
+   registers from the functional constraints. The copy is synthesized with
+   the base revision's script and settings.
+2. The new registers (pulse_count of each lane) and the registers whose
+   next state changed (delay_q of each lane) are found by name, and their
+   fan-in cones are traced by query in both netlists back to step_e7,
+   gate_e7, delay_q and the counter. Only these cones are taken from the
+   patched netlist.
+3. The cones are mapped onto the lane's spare flops and gates, whose
+   protection from repair is lifted, with the half step's carry built as in
+   section 8.1.3. The adder loads of step_e7 move to the selected step, and
+   the scan links of step_e7 stay.
+4. D and RESET_B of the used flops are connected as section 8.1.6 gives.
+5. Unchanged cells stay locked. A new cell is placed in a free site found by
+   query, and only the fillers under new or moved cells are removed and put
+   back. The changed nets are routed incrementally, and their slew,
+   capacitance and hold are repaired. Antennas are repaired.
+6. The netlist is proved equal to the patched RTL, with nothing left
+   unproved, and the revision is signed off as ``sirtaki_rpn_eco``.
+
+The ECO revision's sign-off configuration starts its frozen check from the
+base revision's final database, keeps ports, pins, outline and clock tree,
+and holds cells added plus cells moved to at most 300. A null ECO, the stage
+run with the unpatched netlist, must report 0 cells added and 0 moved
+before the real change is made. It also shows whether the frozen check
+counts fillers. If it does not, the stage may remove and put back every
+filler of the block.
+
 9 RTL freeze
 ============
 
