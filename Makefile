@@ -160,21 +160,46 @@ $(FINAL): $(FINISH_STAMP) $(ECO)
 # ==============================================================================
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
 # ==============================================================================
-VIEWS := $(BUILD)/views
+# One revision a folder. BUILD holds the revision's final layout and REVISION
+# names its Liberty libraries, while the cell stays sirtaki_rpn in both
+# revisions, since the chip swaps one for the other.
+REVISION     := sirtaki_rpn
+VIEWS        := $(BUILD)/views
+VIEW_CHECKS  := $(BUILD)/checks/views
+VIEW_THREADS := 3
 
-views: $(VIEWS)/sirtaki_rpn_typ.lib
+# The flow builds the base revision's layout. That of the ECO revision comes
+# from its own stage, so it is only required here.
+ifeq ($(REVISION),sirtaki_rpn)
+VIEW_LAYOUT := $(FINAL)
+else
+VIEW_LAYOUT := $(BUILD)/final/sirtaki_rpn.odb
+endif
 
-$(VIEWS)/sirtaki_rpn_typ.lib: $(FINAL) flow/views.tcl
-	mkdir -p $(VIEWS)
+.PHONY: check-views
+
+views: $(VIEWS)/sirtaki_rpn.v
+
+# The slow session extracts the SPEF that the other corners read
+$(VIEWS)/sirtaki_rpn.v: $(VIEW_LAYOUT) flow/views.tcl
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs
 	for corner in slow fast typ; do \
-	    FLOW_CORNERS=$$corner FLOW_IN=$(BUILD)/final FLOW_OUT=$(VIEWS) \
-	        $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	    FLOW_CORNERS=$$corner FLOW_THREADS=$(VIEW_THREADS) FLOW_REVISION=$(REVISION) \
+	    FLOW_IN=$(BUILD)/final FLOW_OUT=$(VIEWS) \
+	        $(LAYOUT) flow/views.tcl > $(VIEWS)/logs/views_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS)/logs/views_$$corner.log; exit 1; }; \
 	done
-	FLOW_CORNERS=slow FLOW_VIEW_MODE=scan_shift FLOW_IN=$(BUILD)/final FLOW_OUT=$(VIEWS) \
-	    $(LAYOUT) flow/views.tcl > $(VIEWS)/views_scan_shift.log 2>&1 \
-	    || { tail -20 $(VIEWS)/views_scan_shift.log; exit 1; }
-	cp $(BUILD)/final/sirtaki_rpn.gds $(BUILD)/final/sirtaki_rpn.v $(BUILD)/final/sirtaki_rpn.spef $(VIEWS)/
+	FLOW_CORNERS=slow FLOW_THREADS=$(VIEW_THREADS) FLOW_REVISION=$(REVISION) FLOW_VIEW_MODE=scan_shift \
+	    FLOW_IN=$(BUILD)/final FLOW_OUT=$(VIEWS) \
+	    $(LAYOUT) flow/views.tcl > $(VIEWS)/logs/views_scan_shift.log 2>&1 \
+	    || { tail -20 $(VIEWS)/logs/views_scan_shift.log; exit 1; }
+	cp $(BUILD)/final/sirtaki_rpn.gds $(BUILD)/final/sirtaki_rpn.v $(VIEWS)/
+
+# Each view read as the chip reads it and held to the layout
+check-views: $(VIEWS)/sirtaki_rpn.v
+	LAYOUT="$(LAYOUT)" THREADS=$(VIEW_THREADS) PYTHON=$(PYTHON) \
+	    tests/views/check_views.sh $(VIEWS) $(BUILD)/final $(REVISION) $(VIEW_CHECKS)
 
 # ==============================================================================
 # Function checks and project tests
