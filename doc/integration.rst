@@ -240,42 +240,277 @@ fit in the chip's budget beside the block's 3%. Sign-off measured 0.067%
 7 Hand-off views
 ================
 
-The views listed below are delivered for each revision. ``make views``
-builds them from the final routed database of the revision. Each Liberty
-view is written in a session of its own that loads only its corner, so that
-no view takes the clock-to-output delays of another corner. The timing views
-and the SDC are written without driving cells at the inputs, since the
-chip's constraints set them, and the SDC of each mode is written flat by the
-layout tool from the project's constraints. Path exceptions with -through or
--to are left out of the Liberty views, which makes them slightly
-pessimistic.
+Each revision is delivered as one folder of views, built by ``make views``
+from the revision's final routed database. ``BUILD`` names the build folder
+that holds that database and ``REVISION`` names the revision, so that
+``make views BUILD=build/flow REVISION=sirtaki_rpn`` writes
+build/flow/views. Both revisions hand over the cell ``sirtaki_rpn``, because
+the chip swaps one for the other. The folder tells them apart, and so does
+the name of each Liberty library, which is that of the revision and the
+corner (``sirtaki_rpn_slow`` or ``sirtaki_rpn_eco_slow``).
 
-.. list-table:: Hand-off views
+A view folder holds exactly the files in the table below, and the logs of
+the sessions that wrote them in logs/.
+
+.. list-table:: Contents of a view folder
    :header-rows: 1
-   :widths: 14 60 26
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - sirtaki_rpn.gds
+     - the routed block with the kit's cell and SRAM layouts merged in, top
+       cell sirtaki_rpn
+   * - sirtaki_rpn.lef
+     - outline, signal pins on Metal2 and Metal3, supply pins VDD and VSS on
+       TopMetal1, and one obstruction over the whole outline on each of
+       Metal1 to TopMetal1
+   * - sirtaki_rpn_slow.lib, sirtaki_rpn_typ.lib, sirtaki_rpn_fast.lib
+     - timing model of functional mode at slow (1.08 V, 125 C), typical
+       (1.2 V, 25 C) and fast (1.32 V, -40 C)
+   * - sirtaki_rpn.v
+     - gate-level netlist after layout, with the scan chains stitched and
+       without filler cells
+   * - sirtaki_rpn.spef
+     - parasitics extracted from the routed layout, for all three corners
+   * - sirtaki_rpn_func.sdc, sirtaki_rpn_scan_shift.sdc
+     - constraints of each mode, flat
+
+The LEF view blocks every layer that the block uses over its whole outline,
+so the chip routes over the block on TopMetal2 only (section 6).
+
+Each Liberty view is written in a session of its own that loads only its
+corner, so that no view takes the clock-to-output delays of another corner.
+The views time functional mode with test_mode and scan_en at 0, so these two
+pins have no arcs. Scan shift is timed at chip level with the netlist, the
+SPEF and the scan_shift SDC. Each clock pin carries the insertion delay of
+the block's clock tree (min and max clock tree path arcs), which the chip's
+tree balances against. There is no arc between the clock pins (section 2).
+
+The arcs hold no clock uncertainty, since the chip's uncertainty on its own
+clocks applies at the block's pins. They hold the block's OCV derate of 5 %
+in the setup and hold checks of the inputs, but not in the clock-to-output
+delays of the outputs. These take the derate that the chip applies to every
+cell delay, which must therefore reach the block's instance too. A chip that
+exempts the instance from its derate must give it 5 %, for example with
+``set_timing_derate -late -cell_delay 1.05 [get_cells u_rpn]`` and the early
+0.95 beside it, where u_rpn is the block's instance.
+
+The platform provides one set of extraction rules, without corners, and the
+sign-off command extracts with the same rules at every corner. One SPEF is
+therefore delivered, and the chip reads it at the slow, typical and fast
+corners alike. The session of the slow corner extracts it, and the Liberty
+views of all three corners are written with it.
+
+The timing views and the SDC are written without driving cells at the
+inputs, since the chip's constraints set them. Each mode's SDC is written
+flat by the layout tool from the project's constraints, and its port delays
+refer to the clock pin of the block register nearest the mean clock arrival
+(section 4).
+
+7.1 Checks of the views
+-----------------------
+
+``make check-views``, with the same ``BUILD`` and ``REVISION``, reads each
+view as the chip reads it and holds it to the routed layout. It fails on any
+miss, on a file that is missing, empty or not a view, and on any view or tool
+that it cannot read. The checks and their results on the run 7 layout are
+listed in the table below.
+
+.. list-table:: Checks of the views, run 7 layout
+   :header-rows: 1
+   :widths: 12 54 34
 
    * - View
-     - Content
-     - One for each
-   * - GDS
-     - the routed block with the kit's cell and SRAM layouts merged in
-     - revision
+     - Check
+     - Result
    * - LEF
-     - outline, signal and supply pins, and the layers used up to TopMetal1
-     - revision
-   * - Liberty
-     - timing model of the block, with no arc between its clock pins
-     - revision and corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast
-       1.32 V -40 C)
+     - Read by the layout tool beside the routed database. The outline equals
+       the die. Every layout pin is present with its direction and use, with
+       a shape on each of its layers, and each view shape lies inside the
+       layout's pin shape on the same layer. The view has no other pin. An
+       obstruction covers the outline on every routing layer that the layout
+       uses, and no other layer is obstructed.
+     - 375 pins, 2,433.6 x 2,562.84 um, Metal1 to TopMetal1 blocked,
+       TopMetal2 free
+   * - GDS
+     - Read by KLayout. One top cell, sirtaki_rpn, whose extent is the LEF
+       outline from the origin, and no placed cell without shapes.
+     - 83 placed cell layouts
    * - Netlist
-     - gate-level Verilog after layout, with the scan chains stitched
-     - revision
-   * - SPEF
-     - parasitics extracted from the routed layout
-     - revision
+     - Read by the timer with the kit's slow Liberty of the cells and of the
+       four SRAM macros, and linked as sirtaki_rpn, without a warning and
+       without an instance that lacks a Liberty cell.
+     - 152,525 instances
    * - SDC
-     - constraints of the mode func or scan_shift, flat
-     - revision and mode
+     - Each mode's file read against the linked netlist. Any warning fails,
+       since it names an object that the chip's timer would drop.
+     - no warning in func or scan_shift, three clocks each
+   * - Liberty
+     - Each corner's view linked as the only cell of a top level made from
+       the netlist's ports. The library name, every port, the three clock
+       pins with their insertion delay arcs, and the minimum period and pulse
+       widths at the clock pins. Port timing against the layout, below.
+     - minimum period of clk 7.77 ns at slow, against 8.0 ns
+
+Port timing is compared for every port that the func SDC constrains. Each
+port is timed at each corner in two sessions, in the layout tool on the
+routed database with the view's SPEF and func SDC, and in the timer on the
+Liberty view in its top level. Both replace the port delays by 0 ns from the
+clock's edge at the port and leave the clock uncertainty out, so that a
+slack reads directly as the port's setup or hold requirement or as its
+longest or shortest delay. The layout session keeps the SDC's derates and
+exceptions, except the bound from the reset pins (section 7.2). The Liberty
+session applies the same derate as the chip does. A requirement that differs
+by more than 50 ps fails, as does a check timed in one session only. The
+results on the run 7 layout are given in the table below. The 23 checks that
+neither session times are the ten unread address and protection inputs and
+the hold side of the three reset pins.
+
+.. list-table:: Port timing of the Liberty views against the layout, run 7
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Port checks compared
+     - Largest difference
+   * - slow
+     - 713
+     - 3 ps
+   * - typical
+     - 713
+     - 2 ps
+   * - fast
+     - 713
+     - 2 ps
+
+The requirements that the views give at the block's pins are summarized in
+the table below, setup and longest delay at the slow corner and hold and
+shortest delay at the fast corner, each the worst over the interface's ports.
+Input times count from the clock's edge at the block's clock pin, setup
+before it and hold after it, and output delays run from that edge to the
+output pin. They include the block's clock insertion delay.
+
+.. list-table:: Port requirements of the Liberty views, run 7 layout (ns)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Interface
+     - Input setup, slow
+     - Input hold, fast
+     - Output longest, slow
+     - Output shortest, fast
+   * - Samples
+     - 0.955
+     - 0.442
+     - 2.950
+     - 1.122
+   * - Pulse timing
+     - -0.228
+     - 0.552
+     - 3.638
+     - 1.053
+   * - Control
+     - 1.640
+     - 0.570
+     - 3.681
+     - 1.035
+   * - Results
+     - 1.828
+     - -0.056
+     - 1.433
+     - 0.392
+
+The checks leave some properties to others. The GDS shapes are checked by
+the DRC and LVS of sign-off on the final GDS, which the view copies. The
+SPEF enters the checks only through the Liberty comparison, and the LEF's
+antenna figures are not compared. The netlist is linked with the slow
+Liberty only, whose cells are those of the other corners. Scan shift has no
+Liberty view, so its port timing is not compared. Access of the chip's
+router to the pins under the obstruction is not tried.
+
+7.2 Path exceptions left out of the Liberty views
+-------------------------------------------------
+
+The layout tool writes the Liberty views from the func SDC and leaves out
+every path exception that ends (-to) or passes (-through) inside the block,
+and also the bound from each reset pin. The func SDC has no multicycle path
+and no exception with -through. Its exceptions, what the views do with each
+and what that costs the chip are listed in the table below.
+
+.. list-table:: Exceptions of the func SDC in the Liberty views
+   :header-rows: 1
+   :widths: 32 16 32 20
+
+   * - Exception
+     - In the views
+     - Cost at the block's ports
+     - Chip SDC
+   * - set_max_delay 6.0 to the delay, lock sum, lock sample and lock
+       registers of both lanes, the reserve of stage E8 (specification,
+       section 3.1.3)
+     - left out
+     - none at any corner, since no port path ends at these registers. The
+       layout session keeps the bound and agrees with the views to 3 ps.
+     - nothing
+   * - set_max_delay 8.0 -ignore_clock_latency, and set_false_path -hold,
+       between the readout FIFO's clk registers and the rd_clk registers
+       that take them (synchronizer first stages and the stream's output
+       registers), and back
+     - left out
+     - none, since these paths run between registers inside the block
+     - nothing
+   * - set_max_delay -ignore_clock_latency from rst_n (8.0), s_axil_aresetn
+       (12.0) and rd_rst_n (9.0), the pin's budget and the bound of 4.0 ns
+       inside the block
+     - left out, and replaced by a recovery check of the pin against its
+       clock
+     - the recovery checks of the reset pins at every corner, which
+       sign-off does not apply (table below)
+     - set_false_path to the three reset pins where the reset source is
+       unrelated to the block's clocks
+   * - set_false_path -hold from the three reset pins
+     - carried, no hold arc
+     - none
+     - nothing
+
+The bound from each reset pin keeps the reset wiring inside the block short
+and is met there, so it asks nothing of the chip (section 4). In its place
+the views give each reset pin the recovery check of its synchronizer against
+the pin's own clock, which sign-off does not apply because the bound
+replaces it. The checks are given in the table below as the time before the
+clock's edge at the pin by which the pin must have changed (a negative time
+is after the edge). They are looser than the pins' budgets of section 4 at
+every corner, so a chip that meets those budgets meets them and loses no
+timing. A chip that drives a reset from a source unrelated to the block's
+clocks sees each check as a crossing, and takes it off with
+``set_false_path -to [get_pins {u_rpn/rst_n u_rpn/s_axil_aresetn
+u_rpn/rd_rst_n}]``, where u_rpn is the block's instance.
+
+.. list-table:: Recovery checks of the reset pins in the Liberty views, run 7 layout (ns)
+   :header-rows: 1
+   :widths: 25 21 18 18 18
+
+   * - Pin
+     - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - rst_n
+     - clk
+     - -1.170
+     - -0.747
+     - -0.518
+   * - s_axil_aresetn
+     - axil_clk
+     - -1.419
+     - -0.894
+     - -0.618
+   * - rd_rst_n
+     - rd_clk
+     - 0.956
+     - 0.578
+     - 0.361
 
 8 Scan
 ======
