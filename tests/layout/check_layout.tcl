@@ -73,6 +73,66 @@ if {[llength $sram_pins]} {
 } else {
     result 0 clock_skew "no SRAM clock pins found"
 }
+# ==============================================================================
+# SRAM clock leads
+# ==============================================================================
+# Each SRAM clock pin must lead the registers that take that port's read
+# data, by at most the 0.5 ns that the floorplan allows, so that its read
+# data has the whole cycle. The registers are found through the buffers and
+# inverter pairs that repair put on the data outputs.
+set lead_window 0.5
+
+proc read_register_pins {net depth} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+            if {$depth == 0} continue
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[read_register_pins [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        } elseif {[$cell findITerm CLK] ne "NULL"} {
+            lappend found "[$cell getName]/CLK"
+        }
+    }
+    return $found
+}
+
+set leads {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach port {A B} {
+        set clock_term [$macro findITerm ${port}_CLK]
+        if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} continue
+        set registers {}
+        foreach term [$macro getITerms] {
+            if {![string match ${port}_DOUT* [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
+            lappend registers {*}[read_register_pins [$term getNet] 3]
+        }
+        set registers [lsort -unique $registers]
+        set pin_name "[$macro getName]/${port}_CLK"
+        if {![llength $registers]} {
+            puts [format "info  sram_lead              %s has no read registers (write port)" $pin_name]
+            continue
+        }
+        set arrivals [lmap pin $registers {get_property [get_pins $pin] arrival_max_rise}]
+        set mean [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
+        set lead [expr {$mean - [get_property [get_pins $pin_name] arrival_max_rise]}]
+        lappend leads $lead
+        result [expr {$lead >= 0.0 && $lead <= $lead_window}] sram_lead \
+            [format "%s leads its %d read registers by %.3f ns, window 0 to %.1f ns" $pin_name [llength $registers] $lead $lead_window]
+    }
+}
+if {[llength $leads]} {
+    puts [format "sram leads at the %s corner: least %.3f ns, most %.3f ns over %d read ports" $corner \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [llength $leads]]
+} else {
+    result 0 sram_lead "no SRAM read port found"
+}
+
 dict for {clock limit} $skew_limit {
     result [expr {[dict get $skew $clock] <= $limit}] clock_skew \
         [format "%s register skew %.3f ns at the %s corner, target %.3f ns" $clock [dict get $skew $clock] $corner $limit]
