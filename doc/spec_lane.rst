@@ -546,6 +546,7 @@ and flag.
 ``AlignLane(eco=True)`` models the ECO revision. A counter at E8 counts the
 gated samples since the gate was last 0, up to 16, whatever the state of
 loop_enable and ref_ready. On a gated sample with a count of 0 to 3 the delay is held, and
-with a count of 4 to 15 it takes floor(step / 2). After that the full step
-applies. Any sample at E8 whose gate is 0 clears the counter. The lock test
-and update_gate are the same in both revisions.
+with a count of 4 to 15 it takes half the step, rounded towards zero, so that
+steps of +1 and -1 both give 0, +3 gives +1 and -3 gives -1. After that the
+full step applies. Any sample at E8 whose gate is 0 clears the counter. The
+lock test and update_gate are the same in both revisions.

@@ -241,6 +241,11 @@ def clamp_delay(value):
     return max(0, min(DELAY_MAX, value))
 
 
+def half_step(step):
+    """Half the step, rounded towards zero: +3 gives +1 and -3 gives -1."""
+    return (step + (step < 0)) >> 1
+
+
 # ============================================================================
 # Lane
 # ============================================================================
@@ -382,7 +387,7 @@ class AlignLane:
             if self.eco and pulse_count < ECO_HOLD:
                 step = 0
             elif self.eco and pulse_count < ECO_HALF_END:
-                step = step >> 1
+                step = half_step(step)
             pulse_count = min(pulse_count + 1, ECO_HALF_END)
         else:
             pulse_count = 0
