@@ -4,6 +4,7 @@
 # ============================================================================
 import argparse
 import filecmp
+import functools
 import multiprocessing
 import pathlib
 import sys
@@ -36,11 +37,16 @@ def outcome(name, passed, detail):
     return name, bool(passed), detail
 
 
+def cases(eco):
+    """Bench cases of the base revision, or of the ECO revision with its own."""
+    return {**gen_cases.CASES, **gen_cases.ECO_CASES} if eco else gen_cases.CASES
+
+
 # ============================================================================
 # Stimulus
 # ============================================================================
 
-def check_interpolator(inject):
+def check_interpolator(inject, eco):
     """The DUT delay is applied exactly: compare with the analytic sweep."""
     path = stimulus.Path(source_noise=0.0)
     rng = np.random.default_rng(1)
@@ -55,10 +61,10 @@ def check_interpolator(inject):
     return outcome("interpolator", worst < 1e-4, f"worst error {worst:.2e} of full amplitude")
 
 
-def check_framing(inject):
+def check_framing(inject, eco):
     """Every gated sample of every case lies well inside the carrier."""
     worst = 1.0
-    for name, make in gen_cases.CASES.items():
+    for name, make in cases(eco).items():
         scenario = make().scenario
         if inject == "framing":
             scenario.guard = 0
@@ -78,7 +84,7 @@ CONVERGENCE = ((0.25, 30.0), (2.3, -60.0), (4.5, 90.0), (7.9, -45.0), (-0.4, 0.0
 
 
 def converge(args):
-    dut_delay, phase_deg, inject = args
+    dut_delay, phase_deg, inject, eco = args
     cycles = 7000
     scenario = stimulus.Scenario(
         cycles=cycles,
@@ -88,7 +94,7 @@ def converge(args):
         path_b=gen_cases.path_b(delay=7.9 - dut_delay, phase_deg=-phase_deg),
         seed=5)
     settings = chain.Settings(decimation=2, averages=1)
-    results = chain.run(settings, stimulus.generate(scenario))
+    results = chain.run(settings, stimulus.generate(scenario), eco=eco)
     return dut_delay, phase_deg, results.delay_a, results.delay_b
 
 
@@ -103,26 +109,26 @@ def convergence_errors(rows):
     return max(errors), "errors in 1/4096 sample " + ", ".join(details)
 
 
-def check_convergence(inject, pool):
+def check_convergence(inject, eco, pool):
     """Both lanes settle on the delay that aligns the DUT output."""
-    worst, detail = convergence_errors(pool.map(converge, [(d, p, inject) for d, p in CONVERGENCE]))
+    worst, detail = convergence_errors(pool.map(converge, [(d, p, inject, eco) for d, p in CONVERGENCE]))
     return outcome("convergence", worst <= DELAY_TOLERANCE, detail)
 
 
-def check_phase(inject, pool):
+def check_phase(inject, eco, pool):
     """S1: the loop aligns whatever the DUT phase, 180 degrees included."""
     points = ((3.0, 180.0), (5.0, 135.0))
-    worst, detail = convergence_errors(pool.map(converge, [(d, p, inject) for d, p in points]))
+    worst, detail = convergence_errors(pool.map(converge, [(d, p, inject, eco) for d, p in points]))
     return outcome("phase", worst <= DELAY_TOLERANCE, detail)
 
 
-def check_crossing(inject):
+def check_crossing(inject, eco):
     """R1: a DUT delay next to a whole sample makes the loop cross it repeatedly."""
     case = gen_cases.case_whole()
     if inject == "crossing":
         case.scenario.path_a.delay = 3.25
         case.scenario.path_b.delay = 5.75
-    rows = chain.loop_trace(case.settings, stimulus.generate(case.scenario))
+    rows = chain.loop_trace(case.settings, stimulus.generate(case.scenario), eco=eco)
     counts = []
     for lane in ("lane_a", "lane_b"):
         whole = np.array([row[f"{lane}.delay"] >> 12 for row in rows])
@@ -131,13 +137,13 @@ def check_crossing(inject):
                    f"integer-part changes in the second half: A {counts[0]}, B {counts[1]}")
 
 
-def check_no_drift(inject):
+def check_no_drift(inject, eco):
     """S3: aligned constant-carrier pulses leave the delays where they started."""
     case = gen_cases.case_carrier()
     if inject == "drift":
         case.scenario.path_a.sweep = 0.12
         case.scenario.path_a.delay += 0.2
-    rows = chain.loop_trace(case.settings, stimulus.generate(case.scenario))
+    rows = chain.loop_trace(case.settings, stimulus.generate(case.scenario), eco=eco)
     start = (case.settings.delay_init_a, case.settings.delay_init_b)
     worst = []
     for index, lane in enumerate(("lane_a", "lane_b")):
@@ -169,7 +175,7 @@ def record_track(results, settings, scenario, data, index):
     return np.concatenate(recorded), np.concatenate(ideal)
 
 
-def check_unwrap(inject):
+def check_unwrap(inject, eco):
     """R2, R3 and S2: the recorded phase follows the DUT through every gap."""
     details = []
     passed = True
@@ -179,7 +185,7 @@ def check_unwrap(inject):
         if inject == "unwrap" and name == "gaps":
             # Gate held on through the noise between pulses
             data["gate"][300:case.scenario.cycles - gen_cases.TAIL] = 1
-        results = chain.run(case.settings, data)
+        results = chain.run(case.settings, data, eco=eco)
         for index, path in enumerate("AB"):
             recorded, ideal = record_track(results, case.settings, case.scenario, data, index)
             error = float(np.abs(recorded - ideal).max())
@@ -192,14 +198,14 @@ def check_unwrap(inject):
 # Spectrum
 # ============================================================================
 
-def check_spectrum(inject):
+def check_spectrum(inject, eco):
     """R5: tones land on bins 256, 512 and 768, and an impulse pair gives a 512-word lag."""
     case = gen_cases.case_spectrum()
     if inject == "tone":
         for path in (case.scenario.path_a, case.scenario.path_b):
             path.tones = [(f + 3 / 4096, a, o) for f, a, o in path.tones]
     data = stimulus.generate(case.scenario)
-    results = chain.run(case.settings, data)
+    results = chain.run(case.settings, data, eco=eco)
     if len(results.accumulators) < 2:
         return outcome("spectrum", False, f"{len(results.accumulators)} averages, at least 2 expected")
 
@@ -222,24 +228,25 @@ def check_spectrum(inject):
 # Generated cases
 # ============================================================================
 
-def check_determinism(inject):
+def check_determinism(inject, eco):
     """Two runs of one case agree, so the model keeps no hidden state."""
     case = gen_cases.case_carrier()
     data = stimulus.generate(case.scenario)
-    first = chain.run(case.settings, data)
+    first = chain.run(case.settings, data, eco=eco)
     if inject == "determinism":
         data["data"][1500:1510, 1] ^= 0x00400040
-    second = chain.run(case.settings, data)
+    second = chain.run(case.settings, data, eco=eco)
     same = (first.frames == second.frames and first.delay_a == second.delay_a
             and first.delay_b == second.delay_b and first.records == second.records)
     return outcome("determinism", same, "carrier case run twice")
 
 
-def check_cases(inject, pool):
+def check_cases(inject, eco, pool):
     """The committed bench cases are what the model writes now."""
     directory = ROOT / "tests" / "cases"
-    names = list(gen_cases.CASES)
-    outcomes = pool.map(gen_cases.simulate, names)
+    names = list(cases(eco))
+    outcomes = pool.map(functools.partial(gen_cases.simulate, eco=eco), names)
+    header = gen_cases.ECO_HEADER if eco else gen_cases.HEADER
     stale = []
     with tempfile.TemporaryDirectory() as scratch:
         scratch = pathlib.Path(scratch)
@@ -247,7 +254,7 @@ def check_cases(inject, pool):
             if problems:
                 stale.append(f"{name} ({'; '.join(problems)})")
                 continue
-            gen_cases.write_case(scratch, name, case, data, results)
+            gen_cases.write_case(scratch, name, case, data, results, header)
         for written in sorted(scratch.iterdir()):
             committed = directory / written.name
             if inject == "cases" and written.name.endswith("_config.hex"):
@@ -273,6 +280,8 @@ def main():
     parser.add_argument("--inject", choices=INJECTIONS,
                         help="corrupt one input, so that its check is seen to fail")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--eco", action="store_true",
+                        help="the lanes of the ECO revision, and its own bench cases besides the others")
     args = parser.parse_args()
 
     results = []
@@ -280,9 +289,9 @@ def main():
         for name in args.only:
             function = globals()[f"check_{name}"]
             if name in ("convergence", "phase", "cases"):
-                results.append(function(args.inject, pool))
+                results.append(function(args.inject, args.eco, pool))
             else:
-                results.append(function(args.inject))
+                results.append(function(args.inject, args.eco))
             check, passed, detail = results[-1]
             print(f"{'PASS' if passed else 'FAIL'} {check:13s} {detail}", flush=True)
 

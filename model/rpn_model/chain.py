@@ -86,9 +86,9 @@ class FrontEnd:
     each is fed with values of the previous edge, as the RTL wires them.
     """
 
-    def __init__(self, settings):
+    def __init__(self, settings, eco=False):
         self.settings = settings
-        self.lanes = [lane.AlignLane(), lane.AlignLane()]
+        self.lanes = [lane.AlignLane(eco), lane.AlignLane(eco)]
         self.cordics = [cordic.Cordic() for _ in range(4)]
         self.paths = [phase.PhasePath(), phase.PhasePath()]
         self.buffer = record.RecordBuf()
@@ -337,14 +337,15 @@ def preamble(front):
     front.settings.loop_enable = enable
 
 
-def run(settings, stimulus, tail=0, hold_range=(1300, 3000), skew=100, trace=False):
+def run(settings, stimulus, tail=0, hold_range=(1300, 3000), skew=100, trace=False, eco=False):
     """Step the chain over a stimulus and an idle tail, then finish the averages.
 
     RUN is cleared after the last line. Two back ends run side by side at
     the two ends of the timing estimate, and the first one's decisions are
-    used; timing_settled tells whether they agreed.
+    used; timing_settled tells whether they agreed. eco selects the lanes of
+    the ECO revision.
     """
-    front = FrontEnd(settings)
+    front = FrontEnd(settings, eco)
     preamble(front)
     results = Results()
     reader = RecordReader(settings.butterflies)
@@ -440,10 +441,10 @@ def _pulse_report(front):
     return (a["lock"] | (b["lock"] << 1), (a["delay"] >> 12) | ((b["delay"] >> 12) << 8))
 
 
-def loop_trace(settings, stimulus):
+def loop_trace(settings, stimulus, eco=False):
     """Every loop register of both lanes after each clk edge of the stimulus.
 
     Row n holds the registers after the edge that takes stimulus line n into
     the port registers, so the lanes have not seen that line yet.
     """
-    return run(settings, stimulus, trace=True).loop_trace
+    return run(settings, stimulus, trace=True, eco=eco).loop_trace
