@@ -278,5 +278,36 @@ signoff: $(FINAL)
 
 ci: function mutants coverage unit-tests trace xprop check-floorplan check-start early layout-checks check-equiv
 
+# ==============================================================================
+# ECO revision: checks
+# ==============================================================================
+# Each runs on the patched copy and against the ECO revision's model. The
+# project's own tests run from the copy, so they read its RTL and cases.
+ECO_CONFIG  := signoff/sirtaki_rpn_eco.toml
+ECO_THREADS := 4
+
+.PHONY: eco-function eco-mutants eco-coverage eco-unit-tests eco-trace
+
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) --only lock,design,bench --out build/signoff/eco_function
+
+eco-mutants: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) --only mutants --out build/signoff/eco_mutants
+
+eco-coverage: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) --only coverage --out build/signoff/eco_coverage
+
+# Lane cases current with the model, then replayed on the patched lane
+eco-unit-tests: $(ECO_DESIGN)
+	$(PYTHON) $(ECO_SOURCE)/tests/lane/gen_lane_cases.py --eco --check
+	$(ECO_SOURCE)/tests/lane/lint.sh
+	$(ECO_SOURCE)/tests/lane/run.sh
+	$(PYTHON) $(ECO_SOURCE)/model/check_model.py --eco
+
+# Every loop register of both lanes on every cycle of the sustained workload
+eco-trace: $(ECO_DESIGN)
+	$(PYTHON) $(ECO_SOURCE)/tests/trace/gen_trace.py --eco --check
+	$(ECO_SOURCE)/tests/trace/run.sh
+
 clean:
 	rm -rf $(BUILD)
