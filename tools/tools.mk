@@ -22,3 +22,6 @@ EQUIV          := tools/equiv.sh
 
 # Scan shift simulation of the routed netlist in poppy, argument NETLIST
 SCAN_SHIFT     := tools/scan_shift.sh
+
+# ECO logic onto the spares' cell types in gatesyn, arguments TOP NETLIST SDC CELL_LIST RTL_FILES
+ECO_CONE       := gatesyn tools/eco_cone.tcl
