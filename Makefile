@@ -309,5 +309,90 @@ eco-trace: $(ECO_DESIGN)
 	$(PYTHON) $(ECO_SOURCE)/tests/trace/gen_trace.py --eco --check
 	$(ECO_SOURCE)/tests/trace/run.sh
 
+# ==============================================================================
+# ECO revision: layout
+# ==============================================================================
+# The patched copy is synthesized whole with the base's script, for the
+# equivalence check and the counter's register names. The ECO stage then
+# changes the base's final layout and finishes it as the base does. ECO_BASE
+# names the base layout's folder.
+ECO_FLOW           := build/eco/flow
+ECO_BASE           := $(BUILD)/final
+ECO_NETLIST        := $(ECO_FLOW)/synth/sirtaki_rpn.v
+ECO_CHANGED        := $(ECO_FLOW)/eco/6_route.odb
+ECO_FINAL          := $(ECO_FLOW)/final/sirtaki_rpn.gds
+ECO_NULL           := $(ECO_FLOW)/null/6_route.odb
+ECO_MODULE         := rpn_lane_eco_step
+ECO_LAYOUT_THREADS := 4
+
+# The scripts read the constraints by relative paths, so they run in a
+# folder whose constraints are the patched copy's and whose scripts are
+# the repository's.
+ECO_ROOT  := $(ECO_FLOW)/root
+ECO_LINKS := mkdir -p $(ECO_ROOT) && ln -sfn $(CURDIR)/flow $(ECO_ROOT)/flow \
+             && ln -sfn $(CURDIR)/tools $(ECO_ROOT)/tools \
+             && ln -sfn $(CURDIR)/$(ECO_SOURCE)/constraints $(ECO_ROOT)/constraints
+
+eco_stamp = $(shell mkdir -p $(ECO_FLOW)/stamps; \
+    hash=$$( (cat $(2); echo '$(TOOL_VERSIONS) $(ECO_LAYOUT_THREADS) $(3)') | sha256sum | cut -c1-64); \
+    file=$(ECO_FLOW)/stamps/$(1).hash; \
+    [ -f $$file ] && [ "$$(cat $$file)" = "$$hash" ] || echo $$hash > $$file; \
+    echo $$file)
+
+ECO_SYNTH_STAMP  := $(call eco_stamp,synth,$(ECO_SOURCE_STAMP) tools/synth.tcl)
+ECO_STAGE_FILES  := flow/eco_change.tcl flow/eco_step.sdc flow/setup.tcl flow/route_layers.tcl tools/eco_cone.tcl
+ECO_CHANGE_STAMP := $(call eco_stamp,change,$(ECO_SYNTH_STAMP) $(ECO_STAGE_FILES),$(ECO_BASE))
+ECO_FINISH_STAMP := $(call eco_stamp,finish,$(ECO_CHANGE_STAMP) flow/finish.tcl flow/gds_merge.py flow/gds_picture.py)
+ECO_NULL_STAMP   := $(call eco_stamp,null,$(ECO_SOURCE_STAMP) $(ECO_STAGE_FILES),$(ECO_BASE))
+
+ECO_STAGE_ENV = FLOW_THREADS=$(ECO_LAYOUT_THREADS) FLOW_BASE=$(abspath $(ECO_BASE)) \
+    FLOW_ECO_NETLIST=$(CURDIR)/$(ECO_NETLIST) FLOW_ECO_MODULE=$(ECO_MODULE) \
+    FLOW_ECO_RTL="$(CURDIR)/$(ECO_SOURCE)/rtl/rpn_pkg.sv $(CURDIR)/$(ECO_SOURCE)/rtl/$(ECO_MODULE).sv" \
+    FLOW_CONE_SYNTHESIS="$(ECO_CONE)"
+
+.PHONY: eco-synth eco-layout eco-null
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SYNTH_STAMP) $(ECO_DESIGN)
+	$(ECO_LINKS)
+	mkdir -p $(ECO_FLOW)/synth
+	cd $(ECO_ROOT) && FLOW_THREADS=$(ECO_LAYOUT_THREADS) $(SYNTHESIS) $(CURDIR)/$(ECO_FLOW)/synth \
+	    constraints/sirtaki_rpn_func.sdc $(CURDIR)/$(ECO_SOURCE)/rtl/rpn_pkg.sv \
+	    $$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*.sv | grep -v '/rpn_pkg.sv$$') \
+	    > $(CURDIR)/$(ECO_FLOW)/synth/synth.log 2>&1 || (tail -20 $(CURDIR)/$(ECO_FLOW)/synth/synth.log; exit 1)
+
+eco-layout: $(ECO_FINAL)
+
+$(ECO_CHANGED): $(ECO_CHANGE_STAMP) $(ECO_NETLIST) $(ECO_BASE)/sirtaki_rpn.odb
+	$(ECO_LINKS)
+	mkdir -p $(ECO_FLOW)/eco
+	cd $(ECO_ROOT) && $(ECO_STAGE_ENV) FLOW_OUT=$(CURDIR)/$(ECO_FLOW)/eco \
+	    $(LAYOUT) flow/eco_change.tcl > $(CURDIR)/$(ECO_FLOW)/eco/6_eco.log 2>&1 \
+	    || (tail -20 $(CURDIR)/$(ECO_FLOW)/eco/6_eco.log; exit 1)
+
+$(ECO_FINAL): $(ECO_FINISH_STAMP) $(ECO_CHANGED)
+	$(ECO_LINKS)
+	mkdir -p $(ECO_FLOW)/final
+	cd $(ECO_ROOT) && FLOW_THREADS=$(ECO_LAYOUT_THREADS) FLOW_IN=$(CURDIR)/$(ECO_FLOW)/eco \
+	    FLOW_OUT=$(CURDIR)/$(ECO_FLOW)/final $(LAYOUT) flow/finish.tcl > $(CURDIR)/$(ECO_FLOW)/final/7_finish.log 2>&1 \
+	    || (tail -20 $(CURDIR)/$(ECO_FLOW)/final/7_finish.log; exit 1)
+	$(PYTHON_EXE) flow/gds_merge.py $(ECO_FLOW)/final/sirtaki_rpn.def $@ sirtaki_rpn \
+	    > $(ECO_FLOW)/final/8_gds.log 2>&1 || (tail -20 $(ECO_FLOW)/final/8_gds.log; exit 1)
+	$(PYTHON_EXE) flow/gds_picture.py $@ $(ECO_FLOW)/final/sirtaki_rpn.png \
+	    >> $(ECO_FLOW)/final/8_gds.log 2>&1 || (tail -20 $(ECO_FLOW)/final/8_gds.log; exit 1)
+
+# The stage without a change of the netlist must add and move no cell
+eco-null: $(ECO_NULL)
+
+$(ECO_NULL): $(ECO_NULL_STAMP) $(ECO_DESIGN) $(ECO_BASE)/sirtaki_rpn.odb
+	$(ECO_LINKS)
+	mkdir -p $(ECO_FLOW)/null
+	cd $(ECO_ROOT) && $(ECO_STAGE_ENV) FLOW_ECO_NULL=1 FLOW_OUT=$(CURDIR)/$(ECO_FLOW)/null \
+	    $(LAYOUT) flow/eco_change.tcl > $(CURDIR)/$(ECO_FLOW)/null/6_eco.log 2>&1 \
+	    || (tail -20 $(CURDIR)/$(ECO_FLOW)/null/6_eco.log; exit 1)
+	grep -E '^eco: cells (added|moved) ' $(ECO_FLOW)/null/6_eco.log
+	grep -q '^eco: cells added and moved 0 of' $(ECO_FLOW)/null/6_eco.log
+
 clean:
 	rm -rf $(BUILD)
