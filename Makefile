@@ -272,11 +272,37 @@ check-layout: $(FINAL)
 # in a file, so that its failure does not hide the scripts' results.
 signoff: $(FINAL)
 	mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full; echo $$? > build/signoff/full.status
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full; echo $$? > build/signoff/full.status
 	$(MAKE) -k xprop trace check-scan check-layout check-equiv check-floorplan check-start
 	test "$$(cat build/signoff/full.status)" = 0
 
 ci: function mutants coverage unit-tests trace xprop check-floorplan check-start early layout-checks check-equiv
+
+# ==============================================================================
+# ECO revision: patched copy of the sources
+# ==============================================================================
+# The frozen RTL and the base scripts stay as they are. The ECO's changes to
+# RTL, constraints, bench and cases are patches in eco/, applied in name
+# order to a copy of the tracked files.
+ECO_SOURCE  := build/eco/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN  := build/eco/design.json
+
+ECO_SOURCE_STAMP := $(call stamp,eco_source,$(shell git ls-files rtl tb tests model constraints doc design.json) \
+                      $(ECO_PATCHES) eco/design.py)
+
+.PHONY: eco-source
+
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_SOURCE_STAMP)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	git ls-files -z | rsync -a --from0 --files-from=- ./ $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 --batch --forward --quiet -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) eco/design.py $(ECO_SOURCE) $@
 
 # ==============================================================================
 # ECO revision: checks
