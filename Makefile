@@ -93,11 +93,11 @@ $(BUILD)/place/placement.png: $(PLACED)
 	    $(PICTURE) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
 check-floorplan: $(PLACED)
-	FLOW_IN=$(BUILD)/place $(LAYOUT) flow/check_floorplan.tcl
+	FLOW_IN=$(BUILD)/place FLOW_THREADS=$(CHECK_THREADS) $(LAYOUT) flow/check_floorplan.tcl
 
 # Starting utilization of the outline against the specification's 62 %
 check-start: $(FLOORPLAN)
-	FLOW_IN=$(BUILD)/floorplan $(LAYOUT) flow/check_start.tcl
+	FLOW_IN=$(BUILD)/floorplan FLOW_THREADS=$(CHECK_THREADS) $(LAYOUT) flow/check_start.tcl
 
 # ==============================================================================
 # Clock trees and repair
@@ -207,16 +207,26 @@ check-views: $(VIEWS)/sirtaki_rpn.v
 SIGNOFF_CONFIG := signoff/sirtaki_rpn.toml
 CHECKS         := build/checks
 
-.PHONY: function mutants coverage unit-tests trace xprop early layout-checks ci
+# Cores of each sign-off run, and threads of the layout tool's checks and of
+# equivalence. CI sets them for each part to fit its lanes. THREADS is never
+# set per part, because it enters the stage stamps.
+SIGNOFF_JOBS  := 4
+CHECK_THREADS := 4
+
+# One BLAS thread in each model process, so that the model checks keep to
+# their two processes
+export OPENBLAS_NUM_THREADS := 1
+
+.PHONY: function mutants coverage unit-tests trace xprop early layout-checks layout-routing layout-timing
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/coverage
 
 unit-tests:
 	tests/lane/run.sh
@@ -239,12 +249,20 @@ xprop:
 # ==============================================================================
 # Constraints and taps on the placed design in every mode and corner
 early: $(PLACED)
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/4_place.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/4_place.def --out build/signoff/early
 
 # Routed layout: legality, routing, supplies, slack and constraint coverage,
 # judged with the pending list, so that an unlisted miss fails
-layout-checks: $(FINAL)
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,constrained,sdc \
+layout-checks: layout-routing layout-timing
+
+# The routing check runs its nine strips one after another at four threads
+# each, 22 to 27 minutes in all, and in a shared run it waits behind the
+# timing runs for cores. It runs alone, so that it starts at once.
+layout-routing: $(FINAL)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only routing --out build/signoff/layout_routing
+
+layout-timing: $(FINAL)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,antenna,slack,electrical,constrained,sdc \
 	    --out build/signoff/layout
 
 # ==============================================================================
@@ -253,7 +271,7 @@ layout-checks: $(FINAL)
 .PHONY: check-equiv check-scan check-layout
 
 check-equiv: $(FINAL)
-	$(EQUIV) $(BUILD)/final/sirtaki_rpn.v $(BUILD)/synth/stages $(RTL)
+	EQUIV_THREADS=$(CHECK_THREADS) $(EQUIV) $(BUILD)/final/sirtaki_rpn.v $(BUILD)/synth/stages $(RTL)
 
 check-scan: $(FINAL)
 	$(SCAN_SHIFT) $(BUILD)/final/sirtaki_rpn.v
@@ -266,7 +284,7 @@ check-layout: $(FINAL)
 	done; exit $$status
 
 # ==============================================================================
-# Sign-off and continuous integration
+# Sign-off
 # ==============================================================================
 # Every level and the project's own scripts. The command's verdict is kept
 # in a file, so that its failure does not hide the scripts' results.
@@ -276,7 +294,100 @@ signoff: $(FINAL)
 	$(MAKE) -k xprop trace check-scan check-layout check-equiv check-floorplan check-start
 	test "$$(cat build/signoff/full.status)" = 0
 
-ci: function mutants coverage unit-tests trace xprop check-floorplan check-start early layout-checks check-equiv
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+# Three lanes share the machine's 15 cores. The flow lane builds the layout
+# at THREADS (8) and then gives those cores to the two layout runs. The lane
+# beside it checks the floorplan and the placed design, and equivalence once
+# the layout is final. The function lane runs the RTL checks and tests. A
+# lane takes one part at a time (.WAIT), and a failed part stops only the
+# parts that need its files. Each part is a make of its own with its log in
+# CI_LOGS, and only the flow lane's makes build flow files.
+CI_LOGS          := build/ci
+CI_FUNCTION_JOBS := 4
+CI_BESIDE_JOBS   := 3
+CI_LAYOUT_JOBS   := 4
+
+CI_FLOW     := ci-place ci-finish ci-layout-routing ci-layout-timing
+CI_BESIDE   := ci-check-start ci-check-floorplan ci-early ci-check-equiv
+CI_FUNCTION := ci-function ci-coverage ci-mutants ci-unit-tests ci-trace ci-xprop
+
+.PHONY: ci ci-lanes ci-flow-lane ci-beside-lane ci-function-lane $(CI_FLOW) $(CI_BESIDE) $(CI_FUNCTION)
+
+# $(call ci_part,TARGET,SETTINGS): one part into its own log, with its time
+# and exit status, and the end of the log if it fails
+ci_part = start=$$(date +%s); \
+    $(MAKE) --no-print-directory $(1) $(2) > $(CI_LOGS)/$(1).log 2>&1; \
+    status=$$?; echo $$status > $(CI_LOGS)/$(1).status; \
+    seconds=$$(( $$(date +%s) - start )); \
+    if [ $$status = 0 ]; then echo "pass  $(1)  $$seconds s"; \
+    else echo "FAIL  $(1)  $$seconds s, end of $(CI_LOGS)/$(1).log:"; tail -40 $(CI_LOGS)/$(1).log; fi; \
+    exit $$status
+
+# Four parts at most run at once: both layout runs, one part beside them
+# and one of the function lane
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -k -j 4 -O ci-lanes; lanes=$$?; \
+	    passed=0; failed=0; \
+	    for part in $(patsubst ci-%,%,$(CI_FLOW) $(CI_BESIDE) $(CI_FUNCTION)); do \
+	        if [ "$$(cat $(CI_LOGS)/$$part.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); test -f $(CI_LOGS)/$$part.status || echo "not run  $$part"; fi; \
+	    done; \
+	    echo "ci: $$passed passed, $$failed failed"; \
+	    test $$lanes = 0 && test $$failed = 0
+
+ci-lanes: ci-flow-lane ci-beside-lane ci-function-lane
+
+ci-flow-lane: $(CI_FLOW)
+ci-beside-lane: ci-check-start .WAIT ci-check-floorplan .WAIT ci-early .WAIT ci-check-equiv
+ci-function-lane: ci-function .WAIT ci-coverage .WAIT ci-mutants .WAIT ci-unit-tests .WAIT ci-trace .WAIT ci-xprop
+
+# Flow lane: eight threads through the final layout, then four for each layout run
+ci-place:
+	@+$(call ci_part,place)
+
+ci-finish: ci-place
+	@+$(call ci_part,finish)
+
+ci-layout-routing: ci-finish
+	@+$(call ci_part,layout-routing,SIGNOFF_JOBS=$(CI_LAYOUT_JOBS))
+
+ci-layout-timing: ci-finish
+	@+$(call ci_part,layout-timing,SIGNOFF_JOBS=$(CI_LAYOUT_JOBS))
+
+# Beside the flow: three threads
+ci-check-start: ci-place
+	@+$(call ci_part,check-start,CHECK_THREADS=$(CI_BESIDE_JOBS))
+
+ci-check-floorplan: ci-place
+	@+$(call ci_part,check-floorplan,CHECK_THREADS=$(CI_BESIDE_JOBS))
+
+ci-early: ci-place
+	@+$(call ci_part,early,SIGNOFF_JOBS=$(CI_BESIDE_JOBS))
+
+ci-check-equiv: ci-finish
+	@+$(call ci_part,check-equiv,CHECK_THREADS=$(CI_BESIDE_JOBS))
+
+# Function lane: four cores for sign-off, two for the project's own benches
+ci-function:
+	@+$(call ci_part,function,SIGNOFF_JOBS=$(CI_FUNCTION_JOBS))
+
+ci-coverage:
+	@+$(call ci_part,coverage,SIGNOFF_JOBS=$(CI_FUNCTION_JOBS))
+
+ci-mutants:
+	@+$(call ci_part,mutants,SIGNOFF_JOBS=$(CI_FUNCTION_JOBS))
+
+ci-unit-tests:
+	@+$(call ci_part,unit-tests)
+
+ci-trace:
+	@+$(call ci_part,trace)
+
+ci-xprop:
+	@+$(call ci_part,xprop)
 
 # ==============================================================================
 # ECO revision: patched copy of the sources
