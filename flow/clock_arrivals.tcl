@@ -2,8 +2,9 @@
 # clock_arrivals.tcl  clk register arrivals by region, gating and depth
 # ==============================================================================
 # One corner a session (FLOW_CORNERS). FLOW_DB names the database and
-# ARRIVALS_SPEF its extracted wires, else wires are estimated from a global
-# route (ARRIVALS_GLOBAL_ROUTE) or the placement. The register list with places goes to ARRIVALS_CSV.
+# ARRIVALS_SPEF its extracted wires, else wires are foretold from the
+# extraction rules on a global route (ARRIVALS_GLOBAL_ROUTE) or the
+# placement. The register list with places goes to ARRIVALS_CSV.
 
 if {![info exists ::env(FLOW_CORNERS)] || [llength $::env(FLOW_CORNERS)] != 1} {
     puts "FAIL  FLOW_CORNERS must name exactly one corner"
@@ -25,13 +26,15 @@ if {[info exists ::env(ARRIVALS_SPEF)]} {
     set wires extracted
 } elseif {[info exists ::env(ARRIVALS_GLOBAL_ROUTE)]} {
     source flow/route_layers.tcl
+    set_extraction_rules_file $platform/rcx_patterns.rules
     global_route
     estimate_parasitics -global_routing
     set wires "global route estimate"
 } else {
     source flow/route_layers.tcl
+    set_extraction_rules_file $platform/rcx_patterns.rules
     estimate_parasitics -placement
-    set wires "placement estimate"
+    set wires "placement estimate from the extraction rules"
 }
 
 # ==============================================================================

@@ -34,10 +34,17 @@ puts "sram clock pins: [llength $sram_clocks]"
 # ==============================================================================
 # Trees
 # ==============================================================================
-# The kit's fanout limit of 8 holds on clock nets too, so clusters have at
-# most eight sinks. The skew bound keeps the port registers within the
-# specification's window of the mean arrival.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3
+# The tree is balanced on wires foretold from the extraction rules. The
+# kit's fitted wire values put 2.5 ohm on each micron of Metal2 against
+# 0.5 in the rules, and a tree balanced on them came out 0.36 ns apart once
+# routed, with the long trunks to the north band late. Every net of the
+# tree is held to seven loads, one under the kit's fanout limit of 8, so
+# that each has room for an SRAM tap. The skew bound keeps the port
+# registers within the specification's window of the mean arrival.
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_max_fanout 7 [current_design]
+clock_tree_synthesis -sink_clustering_size 7 -max_skew 0.3
+set_max_fanout 8 [current_design]
 
 # ==============================================================================
 # axil_clk against clk
@@ -78,19 +85,21 @@ puts [format "axil_clk root: %d buffers, registers %.3f ns after clk's mean" $ro
 # ==============================================================================
 # SRAM clock taps
 # ==============================================================================
-# Each SRAM clock pin joins the tree of the registers that take its read
-# data two levels above their leaves where such a net with room under the
-# fanout limit lies within 150 um, else at the nearest net one level up.
-# The macro is then clocked ahead of those registers, since its read data
-# comes late and its hold time is long. A port with no read registers takes
-# the tap of its macro's other port. Where the tree left no room so close,
-# three levels up, the leaves and then any net of the same phase and gating
-# in the registers' tree are tried in turn.
+# Each SRAM clock pin is hung on the tree of the registers that take that
+# port's read data, at the net whose arrival lets the macro lead those
+# registers by tap_lead, inside the 0.5 ns that the floorplan allows and
+# clear of both ends, since routed leads came out 0.05 to 0.3 ns off it. Only
+# nets of the registers' own branch count: below their clock gate and with
+# their phase. The tap buffer stands beside the driver of that net and
+# drives the long wire to the macro itself, so the tree's own nets take one
+# input pin and no wire. A write port without read registers shares the tap
+# of its macro's read port.
 set max_fanout 8
-set tap_reach  150000
+set tap_lead   0.15
+set tap_master sg13g2_buf_8
 
-# Register clock pins fed by a macro, directly or through the buffers and
-# inverter pairs that repair put on its outputs
+# Register clock pins fed by a port's read data, directly or through the
+# buffers and inverter pairs that repair put on its outputs
 proc register_clocks {net depth} {
     set found {}
     foreach load [$net getITerms] {
@@ -110,29 +119,17 @@ proc register_clocks {net depth} {
     return $found
 }
 
-proc read_registers {macro} {
+proc read_registers {macro port} {
     set found {}
     foreach term [$macro getITerms] {
-        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        if {![string match ${port}_DOUT* [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
         lappend found {*}[register_clocks [$term getNet] 3]
     }
-    return $found
+    return [lsort -unique $found]
 }
 
-# The net that feeds the driver of a clock net, or NULL at the root
-proc parent_net {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return NULL }
-    set cell [$driver getInst]
-    if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} { return NULL }
-    [$cell findITerm A] getNet
-}
-
-# Parent and child nets across buffers and inverters, for the last resort.
-# A clock gate ends the search, so the macro keeps its registers' gating,
-# other macros' taps are left out, so that taps never chain, and each net
-# carries its parity of inversions from the top, so that a tap never
-# takes the inverted clock.
+# Parent across a buffer or inverter, with the inversion it adds. A clock
+# gate ends the branch.
 proc tree_parent {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return NULL }
@@ -143,6 +140,8 @@ proc tree_parent {net} {
     return NULL
 }
 
+# Nets below a branch's top with their parity of inversions, leaving out
+# other taps, so that taps never chain
 proc tree_nets {net parity} {
     set found [list [list $net $parity]]
     foreach load [$net getITerms] {
@@ -168,89 +167,217 @@ proc input_count {net} {
     llength [lsearch -all [lmap term [$net getITerms] {$term isInputSignal}] 1]
 }
 
+proc pin_arrival {iterm} {
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc net_arrival {net} {
+    pin_arrival [$net getFirstOutput]
+}
+
+# Arrival at a tap's output over its input, from the buffer's Liberty with a
+# typical tap load, before the buffer exists
+set tap_delay 0.2
+
+estimate_parasitics -placement
 set taps {}
+set read_ports {}
 foreach entry $sram_clocks {
+    lassign $entry iterm root
+    set port [string index [[$iterm getMTerm] getName] 0]
+    set registers [read_registers [$iterm getInst] $port]
+    if {[llength $registers]} { lappend read_ports $entry $registers }
+}
+
+proc add_tap {iterm net} {
+    global block tap_master
+    set macro [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] \
+        [string map {. _ \\ {} [ _ ] _} [$macro getName]]_${pin_name}_tap]
+    set tap_net [odb::dbNet_create $block [$buffer getName]_net]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $tap_net
+    $iterm connect $tap_net
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+    $buffer setLocation $dx [expr {$dy + 4000}]
+    $buffer setPlacementStatus PLACED
+}
+
+# A net takes at most three taps, and never one driven by a clock gate or
+# the port: the FFT's sixteen banks on the first nets of its branch, one of
+# them the gate's own output, made the whole branch 0.3 ns late.
+set taps_per_net 3
+
+proc tap_count {net} {
+    llength [lsearch -all [lmap term [$net getITerms] {string match *_tap [[$term getInst] getName]}] 1]
+}
+
+# The tap's own wire to the macro is priced at 0.2 ps a micron. Nets more
+# than 600 um from the pin are passed over, unless none of the nearer ones
+# gives the macro a lead of 0.05 ns.
+set tap_reach      600.0
+set tap_wire       0.0002
+set tap_least_lead 0.05
+foreach {entry registers} $read_ports {
     lassign $entry iterm root
     set macro [$iterm getInst]
     set box [$iterm getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $registers {pin_arrival $pin}]] / [llength $registers]}]
+    set target [expr {$mean - $tap_lead - $tap_delay}]
 
-    # Parents two levels up, else the tap of the macro's other clock pin,
-    # else parents three levels up or the registers' own leaves, as behind
-    # a clock gate that drives its registers directly
+    # Top of the registers' branch and the phase of their leaves
+    set top [[lindex $registers 0] getNet]
+    set leaf_parity 0
+    while {[set up [tree_parent $top]] ne "NULL"} {
+        lassign $up top inversion
+        set leaf_parity [expr {$leaf_parity ^ $inversion}]
+    }
+    set branch [tree_nets $top 0]
     set best NULL
-    set best_rank {}
-    foreach max_level {2 3} {
-        if {$max_level == 3 && [dict exists $taps [$macro getName]]} break
-        set candidates {}
-        foreach clock_pin [read_registers $macro] {
-            set net [$clock_pin getNet]
-            if {$max_level == 3} { dict set candidates $net 0 }
-            for {set level 1} {$level <= $max_level && $net ne "NULL"} {incr level} {
-                set net [parent_net $net]
-                if {$net ne "NULL"} { dict set candidates $net $level }
-            }
-        }
-        dict for {net level} $candidates {
-            if {[input_count $net] >= $max_fanout} continue
-            lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
-            set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-            set rank [list [expr {$distance <= $tap_reach ? -$level : 0}] $distance]
-            if {$best eq "NULL" || [lindex $rank 0] < [lindex $best_rank 0]
-                || ([lindex $rank 0] == [lindex $best_rank 0] && $distance < [lindex $best_rank 1])} {
-                set best $net
-                set best_rank $rank
-            }
-        }
-        if {$best ne "NULL"} break
-    }
-    set best_distance [lindex $best_rank 1]
-    if {$best eq "NULL" && [dict exists $taps [$macro getName]]} {
-        lassign [dict get $taps [$macro getName]] best best_distance
-    }
-
-    # Last, the nearest net with room anywhere in the registers' tree that
-    # carries the registers' own clock phase
-    if {$best eq "NULL" && [llength [read_registers $macro]]} {
-        set top [[lindex [read_registers $macro] 0] getNet]
-        set leaf_parity 0
-        while {[set up [tree_parent $top]] ne "NULL"} {
-            lassign $up top inversion
-            set leaf_parity [expr {$leaf_parity ^ $inversion}]
-        }
-        foreach entry [tree_nets $top 0] {
-            lassign $entry net parity
+    foreach reach [list $tap_reach 1e9] {
+        set best_cost 1e9
+        foreach candidate $branch {
+            lassign $candidate net parity
             if {$parity != $leaf_parity || [input_count $net] >= $max_fanout} continue
-            if {[$net getFirstOutput] eq "NULL"} continue
+            if {[$net getFirstOutput] eq "NULL" || [tap_count $net] >= $taps_per_net} continue
+            if {![regexp {^sg13g2_(buf|inv)_} [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
             lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
-            set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-            if {$best eq "NULL" || $distance < $best_distance} {
+            set distance [expr {(abs($dx - $px) + abs($dy - $py)) / 1000.0}]
+            if {$distance > $reach} continue
+            set cost [expr {abs([net_arrival $net] + $tap_wire * $distance - $target)}]
+            if {$cost < $best_cost} {
                 set best $net
-                set best_distance $distance
+                set best_cost $cost
+                set best_lead [expr {$mean - [net_arrival $net] - $tap_delay - $tap_wire * $distance}]
             }
         }
+        if {$best ne "NULL" && $best_lead >= $tap_least_lead} break
     }
     if {$best eq "NULL"} {
         error "no clock tap found for [$macro getName]/[[$iterm getMTerm] getName]"
     }
-    dict set taps [$macro getName] [list $best $best_distance]
-
-    # A buffer in front of each pin keeps the edge at the macro sharp.
-    set pin_name [[$iterm getMTerm] getName]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] \
-        [string map {. _ \\ {} [ _ ] _} [$macro getName]]_${pin_name}_tap]
-    set tap_net [odb::dbNet_create $block [$buffer getName]_net]
-    $tap_net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm X] connect $tap_net
-    $iterm connect $tap_net
-    set step [expr {[$macro getOrient] eq "R0" ? -8000 : 8000}]
-    $buffer setLocation $px [expr {$py + $step}]
-    $buffer setPlacementStatus PLACED
-    puts [format "sram clock %s/%s on %s, %.0f um from its driver" [$macro getName] \
-        $pin_name [$best getName] [expr {$best_distance / 1000.0}]]
+    dict set taps [$macro getName] $best
+    add_tap $iterm $best
+    lassign [[[$best getFirstOutput] getInst] getLocation] dx dy
+    puts [format "sram clock %s/%s on %s at %.3f ns, %.0f um away, its %d read registers at %.3f ns, lead %.3f ns foreseen" \
+        [$macro getName] [[$iterm getMTerm] getName] [$best getName] [net_arrival $best] \
+        [expr {(abs($dx - $px) + abs($dy - $py)) / 1000.0}] [llength $registers] $mean $best_lead]
 }
+
+# Write ports take their macro's read tap
+foreach entry $sram_clocks {
+    lassign $entry iterm root
+    if {[$iterm getNet] ne "NULL"} continue
+    set macro [$iterm getInst]
+    if {![dict exists $taps [$macro getName]]} {
+        error "no read port found for [$macro getName]"
+    }
+    add_tap $iterm [dict get $taps [$macro getName]]
+}
+
+# ==============================================================================
+# Gated branches against the ungated registers
+# ==============================================================================
+# The builder balances a clock gate's branch against the rest of the tree
+# coarsely, and on the first outline the FFT's branch came 0.3 ns late. A
+# branch whose registers' mean arrival lies more than gate_window from that
+# of the ungated registers has its gate's clock input moved up the tree to
+# an earlier net of the same phase, or given a buffer where it is early,
+# up to three rounds. The SRAM taps of a branch move with it.
+set gate_window 0.08
+set tree_fanout 7
+
+proc branch_registers {net} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master] || [string match *slgcp* $master]} {
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[branch_registers [$output getNet]]
+                }
+            }
+        } elseif {![[$cell getMaster] isBlock] && [$cell findITerm CLK] ne "NULL"} {
+            lappend found [$cell findITerm CLK]
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {iterms} {
+    expr {[tcl::mathop::+ 0.0 {*}[lmap pin $iterms {pin_arrival $pin}]] / [llength $iterms]}
+}
+
+set clk_registers [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    dict set clk_registers [get_full_name $pin] 1
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match *slgcp* [[$inst getMaster] getName]]} continue
+    set registers [branch_registers [[$inst findITerm GCLK] getNet]]
+    if {![llength $registers]} continue
+    set first "[[[lindex $registers 0] getInst] getName]/CLK"
+    if {![dict exists $clk_registers [get_full_name [get_pins $first]]]} continue
+    lappend gates $inst $registers
+}
+set gated [dict create]
+foreach {gate registers} $gates {
+    foreach pin $registers { dict set gated "[[$pin getInst] getName]/CLK" 1 }
+}
+set ungated {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [[$inst getMaster] isBlock] || [string match *slgcp* [[$inst getMaster] getName]]} continue
+    if {[$pin getNet] eq "NULL" || [dict exists $gated "[$inst getName]/CLK"]} continue
+    if {![dict exists $clk_registers [get_full_name [get_pins "[$inst getName]/CLK"]]]} continue
+    lappend ungated $pin
+}
+
+set gate_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set reference [mean_arrival $ungated]
+    set changed 0
+    foreach {gate registers} $gates {
+        set offset [expr {[mean_arrival $registers] - $reference}]
+        puts [format "gate %s round %d: %d registers %+.3f ns from the ungated mean %.3f ns" \
+            [$gate getName] $round [llength $registers] $offset $reference]
+        set clock_pin [$gate findITerm CLK]
+        if {$offset > $gate_window} {
+            set net [$clock_pin getNet]
+            set parity 0
+            set target NULL
+            while {[set up [tree_parent $net]] ne "NULL"} {
+                lassign $up net inversion
+                set parity [expr {$parity ^ $inversion}]
+                if {$parity == 0 && [input_count $net] < $tree_fanout} {
+                    set target $net
+                    break
+                }
+            }
+            if {$target eq "NULL"} continue
+            $clock_pin disconnect
+            $clock_pin connect $target
+            incr changed
+        } elseif {$offset < -$gate_window} {
+            set name [string map {. _ \\ {} [ _ ] _} [$gate getName]]_delay
+            insert_buffer -load_pins [get_pins "[$gate getName]/CLK"] -buffer_cell sg13g2_buf_2 \
+                -buffer_name ${name}_$gate_buffers -net_name ${name}_$gate_buffers
+            incr gate_buffers
+            incr changed
+        }
+    }
+    if {!$changed} break
+}
+
+detailed_placement
 
 # ==============================================================================
 # Constraints behind the tree

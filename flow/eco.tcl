@@ -98,55 +98,14 @@ puts "eco: $port_buffers input ports buffered"
 repair_design -slew_margin 15 -cap_margin 15
 
 # ==============================================================================
-# Macro read registers
+# Setup misses
 # ==============================================================================
-# A macro's read data reaches its pin register late in the cycle, while the
-# paths out of that register have time to spare and its hold from the macro
-# is long. A buffer on the register's clock delays its capture. Registers
-# within the margin of a setup miss get one, one buffer for each clock leaf.
-# This follows the slew repair, whose buffers on the macro outputs add delay.
-set setup_margin  0.15
-set onward_margin 0.60
-# Buffers and inverter pairs that repair put between a macro and its
-# register are followed
-proc register_loads {net} {
-    set found {}
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        if {[[$load getMTerm] getName] eq "D"} {
-            lappend found $inst
-        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[register_loads [$output getNet]]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-set late_pins [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach register [register_loads [$iterm getNet]] {
-            set flop [string map {[ \[ ] \]} [$register getName]]
-            if {[get_property [get_pins $flop/D] slack_max] >= $setup_margin} continue
-            if {[get_property [get_pins $flop/Q] slack_max] < $onward_margin} continue
-            dict lappend late_pins [[[$register findITerm CLK] getNet] getName] $flop/CLK
-        }
-    }
-}
-set leaf_index 0
-dict for {leaf pins} $late_pins {
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pins] \
-        -buffer_name macro_read_skew_$leaf_index -net_name macro_read_skew_$leaf_index
-    puts "eco: clock leaf $leaf delayed for [llength $pins] read registers"
-    incr leaf_index
-}
+# The few ends that the extracted wires leave short, mostly E8's long
+# lock-test compare under its 6 ns bound, are repaired here with the same
+# 0.1 ns in hand as after detailed routing. The SRAMs are clocked ahead of
+# their read registers by the tree stage, so no register clock is delayed
+# here: the clock tree keeps its skew target.
+repair_timing -setup -setup_margin 0.1
 
 legalize_changed
 

@@ -9,6 +9,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source flow/route_layers.tcl
 
+# Estimates foretell extraction from the kit's rules, as in the tree stage,
+# so that repair sees the tree as it was balanced
+set_extraction_rules_file $platform/rcx_patterns.rules
+
 set out $::env(FLOW_OUT)
 set reports $out/reports
 file mkdir $reports

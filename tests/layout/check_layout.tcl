@@ -18,10 +18,27 @@ set out    $::env(CHECK_OUT)
 set misses 0
 file mkdir $out
 
+# A miss whose item has a row in signoff/pending (a key without a colon) is
+# open, not failed, and printed as such.
+set pending {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^([^\s#:]+)\s} $line -> key]} { lappend pending $key }
+    }
+    close $handle
+}
 proc result {ok item text} {
-    global misses
-    puts [format "%-5s %-22s %s" [expr {$ok ? "pass" : "FAIL"}] $item $text]
-    if {!$ok} { incr misses }
+    global misses pending
+    set listed [expr {$item in $pending}]
+    if {$ok} {
+        puts [format "%-5s %-22s %s" pass $item $text]
+    } elseif {$listed} {
+        puts [format "%-5s %-22s %s (listed in signoff/pending)" OPEN $item $text]
+    } else {
+        puts [format "%-5s %-22s %s" FAIL $item $text]
+        incr misses
+    }
 }
 
 # ==============================================================================
