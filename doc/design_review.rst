@@ -345,10 +345,12 @@ the ECO patch as the fix column gives.
        and the stage keeps unchanged cells locked, so the new cells have no
        sites.
      - high
-     - The base layout places about twice as many spare gates per lane, 112
-       gates and 8 flops of the types that the mapping needs. The ECO maps
-       onto them and adds few or no cells. A new cell goes into a free site
-       found by query, and unchanged cells stay locked.
+     - A base layout with 112 spare gates a lane was tried and dropped: it
+       lengthened E8 and overflowed the global route beside lane A
+       (specification, section 8.1.5). The base keeps 40 spare gates and 8
+       flops a lane. The ECO maps what it can onto them, places the other
+       cells in free sites found by query, and keeps unchanged cells
+       locked.
      - the frozen check of the ECO revision's sign-off, cells added and
        moved against the goal of 300
    * - E3

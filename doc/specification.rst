@@ -410,11 +410,21 @@ wire to the register must stay short.
 ----------
 
 The clk tree is rooted at the south-centre pin, in the opening under the
-spine. Its clusters hold at most eight sinks, for the kit's fanout limit. The
-SRAM clock pins are hung on the register tree after it is built, and may be
-tapped up to 0.5 ns ahead of the register leaves, since their address setup
-is negative. The axil_clk and rd_clk trees are small and enter from the east
-edge next to their logic.
+spine. It is balanced on wire delays foretold from the kit's extraction
+rules, and the registers' clock arrivals lie within 0.3 ns of each other at
+every corner once routed. Every net of the tree drives at most seven loads,
+one under the kit's fanout limit of eight, so that each can take an SRAM
+tap.
+
+Each SRAM clock pin is hung on the register tree after it is built. It is
+tapped from the net of its read registers' own branch, below their clock
+gate and with their phase, whose arrival lets the macro lead the mean of
+those registers by 0.2 ns, and it must lead them by 0 to 0.5 ns at every
+corner, since its read data arrives late in the cycle and its address setup
+is negative. The tap buffer stands next to the driver of that net, so the
+tree's nets carry one more input pin and none of the tap's wire. A write
+port shares the tap of its macro's read port. The axil_clk and rd_clk trees
+are small and enter from the east edge next to their logic.
 
 Clock gates are instantiated only through ``rpn_clock_gate``, a latch-based
 gate with a test enable, and test_mode forces every gate open. The gates are
@@ -840,8 +850,7 @@ cones from it.
 The placement stage puts spare gates, spare scan flops and one tie-low and
 one tie-high cell beside the update registers of each lane (spare_a_* and
 spare_b_*). The spare gates have every input on the lane's tie-low net and
-are kept from repair. The table below gives the spares of each lane, which
-are sized so that the ECO maps onto them.
+are kept from repair. The table below gives the spares of each lane.
 
 .. list-table:: Spare cells in each lane
    :header-rows: 1
@@ -851,21 +860,21 @@ are sized so that the ECO maps onto them.
      - Count
    * - sg13g2_sdfrbp_1
      - 8
-   * - sg13g2_and2_1
-     - 24
    * - sg13g2_mux2_1
-     - 16
-   * - sg13g2_xor2_1
-     - 12
+     - 8
    * - sg13g2_nand2_1, sg13g2_nor2_1
-     - 8 each
-   * - sg13g2_inv_1, sg13g2_xnor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1
      - 6 each
-   * - sg13g2_buf_2, sg13g2_nand2b_1, sg13g2_nor2b_1, sg13g2_a21o_1,
-       sg13g2_a22oi_1
+   * - sg13g2_inv_1, sg13g2_and2_1, sg13g2_xor2_1, sg13g2_a21oi_1,
+       sg13g2_o21ai_1
      - 4 each
    * - sg13g2_tielo, sg13g2_tiehi
      - 1 each
+
+A larger set of 112 gates a lane was tried. In the middle of the update
+registers' room it lengthened the E8 paths by up to 0.4 ns, and spread round
+the room's edge its tie-low net of some 250 pins overflowed the global route
+next to lane A. The base therefore keeps 40 gates a lane, and the ECO stage
+places the cells that find no spare in free sites found by query.
 
 The spare flops take the clock net of the delay register before the tree is
 built, so the tree builder hangs them on existing leaves, and they are sinks
