@@ -70,20 +70,24 @@ proc extract {name} {
     read_spef -corner fast $out/$name.spef
 }
 
-# Worst setup slack into the update registers and the counter of each lane,
-# and from the step and the counter into the delay register
+# Worst setup slack at the slow corner into the update registers and the
+# counter of each lane, and from the step and the counter into the delay
+# register, then the worst hold slack at the fast corner into both
 proc report_update_timing {title} {
     global lanes reports
     set file [open $reports/update_timing_$title.rpt w]
     foreach lane $lanes {
-        foreach {label from to} [list \
-                "into delay_q"              {}                                 $lane.delay_q* \
-                "into pulse_count"          {}                                 $lane.pulse_count* \
-                "step_e7 to delay_q"        $lane.u_detector.step_e7*          $lane.delay_q* \
-                "pulse_count to delay_q"    $lane.pulse_count*                 $lane.delay_q*] {
+        foreach {label from to check} [list \
+                "into delay_q"              {}                          $lane.delay_q*      max \
+                "into pulse_count"          {}                          $lane.pulse_count*  max \
+                "step_e7 to delay_q"        $lane.u_detector.step_e7*   $lane.delay_q*      max \
+                "pulse_count to delay_q"    $lane.pulse_count*          $lane.delay_q*      max \
+                "hold into delay_q"         {}                          $lane.delay_q*      min \
+                "hold into pulse_count"     {}                          $lane.pulse_count*  min] {
             set ends [get_pins -quiet $to/D]
             if {![llength $ends]} continue
-            set options [list -corner slow -path_delay max -to $ends -group_path_count 1]
+            set corner [expr {$check eq "max" ? "slow" : "fast"}]
+            set options [list -corner $corner -path_delay $check -to $ends -group_path_count 1]
             if {$from ne ""} {
                 set starts [get_cells -quiet $from]
                 if {![llength $starts]} continue
@@ -656,8 +660,9 @@ if {!$null_eco} {
         }
 
         # Cells onto the nearest free spare of their type. On the way to the
-        # adder a spare that lies farther than the nearest free room by over
-        # step_reach is passed by, since that path has little time for wire.
+        # adder only a spare within step_reach of the cell's point is taken,
+        # because that path has little time for wire and the spares can
+        # stand over 100 um from the adder.
         set names [lmap cell $cone_cells {lindex $cell 0}]
         set points [relax $names $connections $anchors {}]
         set spares [dict create]
@@ -665,16 +670,14 @@ if {!$null_eco} {
         set fixed [dict create]
         set instances [dict create]
         foreach master [lsort -unique [lmap cell $cone_cells {lindex $cell 1}]] {
-            set width [[$db findMaster $master] getWidth]
             set pairs {}
             foreach cell $cone_cells {
                 lassign $cell name
                 if {[lindex $cell 1] ne $master} continue
                 set point [dict get $points $name]
-                set room [lindex [find_room $point $width] 0]
                 foreach inst [expr {[dict exists $spares $master] ? [dict get $spares $master] : {}}] {
                     set gap [distance $point [center $inst]]
-                    if {$name in $step_cells && $room ne "" && $gap > $room + $step_reach} continue
+                    if {$name in $step_cells && $gap > $step_reach} continue
                     lappend pairs [list $name $inst $gap]
                 }
             }
@@ -697,8 +700,12 @@ if {!$null_eco} {
         }
 
         # The rest as new cells in the free room nearest their points, which
-        # follow each cell placed
-        foreach cell $cone_cells {
+        # follow each cell placed. The cells on the way to the adder go
+        # first and take the nearest room.
+        set order {}
+        foreach cell $cone_cells { if {[lindex $cell 0] in $step_cells} { lappend order $cell } }
+        foreach cell $cone_cells { if {[lindex $cell 0] ni $step_cells} { lappend order $cell } }
+        foreach cell $order {
             lassign $cell name master
             if {[dict exists $instances $name]} continue
             set points [relax $names $connections $anchors $fixed]
@@ -841,7 +848,71 @@ set touched [dict create]
 set locked [lock_unchanged]
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.1 -skip_cell_moves -skip_placing_again -skip_last_gasp
+
+# Setup margin for the update paths, which sign-off times with more wire
+# capacitance than this extraction. Other ends under the margin are set
+# aside for the repair, because it stops at the worst end that it may not
+# change and would then never reach the lanes.
+set setup_margin 0.3
+set update_ends [get_pins -quiet [lmap lane $lanes {list $lane.delay_q*/D $lane.pulse_count*/D}]]
+set set_aside {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$path pin] ni $update_ends} { lappend set_aside [$path pin] }
+}
+puts "eco: [llength $set_aside] other ends under the setup margin of $setup_margin ns set aside for repair"
+if {[llength $set_aside]} { set_false_path -setup -to $set_aside }
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
+if {[llength $set_aside]} { unset_path_exceptions -setup -to $set_aside }
+
+# Repair can price a larger size above its gain and stop short of the
+# margin. The new cells on the worst update path are then sized up one at
+# a time, the size that gains most first.
+proc worst_update_path {ends} {
+    lindex [find_timing_paths -path_delay max -to $ends -sort_by_slack -group_path_count 1] 0
+}
+
+proc size_update_paths {ends margin} {
+    set count 0
+    while {$count < 100} {
+        set path [worst_update_path $ends]
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$slack >= $margin} break
+        set best {}
+        set best_slack $slack
+        foreach pin [[$path path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [$pin instance]
+            set inst [sta::sta_to_db_inst $cell]
+            if {[$inst isDoNotTouch] || [base_record $inst] ne ""} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.+)_(\d+)$} $master -> family drive]} continue
+            set drives [lsort -unique -integer [lmap lib_cell [get_lib_cells -quiet */${family}_*] {
+                if {![regexp "^${family}_(\\d+)\$" [get_name $lib_cell] -> size] || $size <= $drive} continue
+                set size
+            }]]
+            foreach size $drives {
+                replace_cell $cell ${family}_$size
+                set trial [sta::time_sta_ui [[worst_update_path $ends] slack]]
+                if {$trial > $best_slack + 0.001} {
+                    set best [list $cell $master ${family}_$size]
+                    set best_slack $trial
+                }
+                replace_cell $cell $master
+            }
+        }
+        if {![llength $best]} break
+        lassign $best cell master size
+        replace_cell $cell $size
+        incr count
+        puts [format "eco: sized %s from %s to %s, worst update slack %.3f ns" [get_full_name $cell] $master $size $best_slack]
+    }
+    set slack [sta::time_sta_ui [[worst_update_path $ends] slack]]
+    if {$slack < $margin} {
+        puts [format "eco: worst update slack %.3f ns stays under the margin of %.3f ns" $slack $margin]
+    }
+}
+
+size_update_paths $update_ends $setup_margin
 repair_timing -hold -hold_margin 0.05
 unlock $locked
 foreach net $kept_nets { $net setDoNotTouch 0 }

@@ -3,9 +3,9 @@
 # ==============================================================================
 # The selected step enters the delay adder, and E8 keeps 2 ns of the clk
 # period for the logic ahead of it (Sirtaki-RPN block specification,
-# section 3.1.3). The wires out to the spares and back are given 0.8 ns of
-# that, because the spares stand about 150 um from the adder. The counter's
-# next state has the cycle, less the flop's setup.
+# section 3.1.3). The wires out to the new cells and back are given 0.8 ns
+# of that, because the free room nearest the adder lies up to about 150 um
+# from it. The counter's next state has the cycle, less the flop's setup.
 
 # ==============================================================================
 # Registers to the delay adder
