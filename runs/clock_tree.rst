@@ -1,0 +1,298 @@
+.. ============================================================================
+.. clock_tree.rst  clk tree and SRAM taps, cause and fix
+.. ============================================================================
+
+=========================================
+Run 8: clk tree and SRAM clock taps
+=========================================
+
+1 Cause
+=======
+
+The run 7 layout spread clk over 0.419 ns at its registers at the slow
+corner (0.231 ns fast), against the design's own target of 0.3 ns, and 12
+of its 23 SRAM read ports were clocked after the mean of their own read
+registers, down to -0.239 ns of lead. The arrivals of every register clock
+pin were read by flow/clock_arrivals.tcl, one corner a session, with the
+router's own extraction of the final layout, and grouped by region, by
+clock gate and by depth of the tree.
+
+The table below gives run 7 at the slow corner, with the maximum rise
+arrival of each group. The late end was not a region: it was the FFT's
+and the cross-spectrum's gated branches, whose registers sit in the bank
+columns of the centre and along the north band.
+
+.. list-table:: Run 7, slow corner, max-rise arrivals (ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Early
+     - Late
+     - Spread
+   * - centre
+     - 1.662
+     - 2.022
+     - 0.360
+   * - north band
+     - 1.691
+     - 2.021
+     - 0.330
+   * - west band
+     - 1.663
+     - 1.836
+     - 0.173
+   * - FFT gate branch
+     - 1.792
+     - 2.022
+     - 0.230
+   * - cross-spectrum gate branch
+     - 1.785
+     - 2.021
+     - 0.236
+   * - all registers
+     - 1.662
+     - 2.022
+     - 0.360
+
+Two causes were found. The tree builder priced wires with the kit's fitted
+wire values, which put 2.5 ohm on each micron of Metal2 against 0.5 in the
+extraction rules that the router and sign-off use. Its model therefore gave
+latencies of 1.92 to 2.03 ns where the routed tree reached about 1.77 ns,
+and it balanced long trunks (north band, gated branches) against a delay
+that the routed wires did not have. Second, the SRAM taps had been hung on
+second-level nets of the tree after it was built. They loaded those nets
+with a long wire each, so the branches behind them came out late, which
+made the FFT's read registers late and left their macros with no lead.
+
+2 Designs tried
+===============
+
+Each design was judged on the tree's estimate before routing, and only
+those that the estimate put inside 0.3 ns with setup nearly met were
+routed. Figures are max-rise register spreads at the slow corner, and
+"check" is the project's check of the routed layout (slow / fast).
+
+.. list-table:: Tree designs
+   :header-rows: 1
+   :widths: 8 40 26 26
+
+   * - Trial
+     - Idea and reason
+     - Judged
+     - Outcome
+   * - run 7
+     - stock builder, kit wire values, clusters of 8, taps on second-level
+       nets
+     - routed, 0.360; check 0.419 / 0.231
+     - SRAM leads -0.239 to 0.135 ns, 12 of 23 ports fail
+   * - T2
+     - taps beside the driver of a leaf net, clusters of 8
+     - estimate 0.121
+     - rejected: SRAM leads failed, because nets of 8 loads had no room
+       for a tap
+   * - T4, T5
+     - every net held to 7 loads so that each can take a tap, kit wire
+       values
+     - routed 0.328, where the estimate with extraction rules gave 0.272
+     - rejected, over 0.3 ns
+   * - T5 + repair
+     - T5 with the tree repaired on the routed layout
+     - routed 0.259
+     - rejected: 0.25 ns more insertion delay, which the port budgets
+       cannot take
+   * - T6
+     - T5 balanced on wires foretold from the extraction rules, on the
+       run 7 placement
+     - estimate 0.138, routed 0.233; check 0.292 / 0.224
+     - rejected: twiddle table lead -0.004 ns and setup -0.272 ns at the
+       route stage (lock_q of lane B)
+   * - new1
+     - T6 design on a new placement, taps allowed on a gate's own output,
+       leaf delays set in the routed-layout repair
+     - routed 0.455
+     - rejected: sixteen FFT bank taps on the gate's first nets made the
+       whole FFT branch 0.3 ns late
+   * - new2
+     - at most three taps a net, none on a gate or port output
+     - routed, check 0.345 / 0.228
+     - kept as a base for the next step
+   * - new5
+     - new2 with taps beside their net's driver and priced at 0.2 ps/um,
+       gated branches balanced against the ungated leaves
+     - routed, check 0.334 / 0.231
+     - **built** (commit 8eec077)
+   * - D60
+     - new5 with clusters bounded to a 60 um diameter as well as 7 sinks
+     - routed, check 0.338 / 0.240
+     - rejected: no gain, 0.15 ns more insertion delay
+
+A larger set of spare cells round each lane (112 gates) was tried on the
+new5 tree. It lengthened E8 (lane B delay_q -0.133 ns, lock_q -0.27 ns) and,
+spread round the lanes' edge, overflowed the global route beside lane A.
+The base keeps 40 spare gates a lane.
+
+The estimate with extraction rules still reads 0.06 to 0.1 ns under the
+routed spread, because the router takes longer paths round the SRAM rows
+than the placement's Steiner trees.
+
+3 As built
+==========
+
+The built tree (new5) was read again on the final layout of the clean
+checkout's make signoff at commit c7dfd13 (build/flow/final, router's own
+extraction). The tables below give each group at both corners.
+
+.. list-table:: Built tree, max-rise arrivals by region (ns)
+   :header-rows: 1
+   :widths: 22 10 12 12 12 12 12 8
+
+   * - Region
+     - Pins
+     - Slow early
+     - Slow late
+     - Slow spread
+     - Fast early
+     - Fast late
+     - Fast spread
+   * - centre
+     - 4,558
+     - 1.664
+     - 1.820
+     - 0.155
+     - 0.793
+     - 0.859
+     - 0.067
+   * - north band
+     - 2,423
+     - 1.687
+     - 1.911
+     - 0.224
+     - 0.796
+     - 0.972
+     - 0.176
+   * - west band
+     - 11,084
+     - 1.651
+     - 1.783
+     - 0.132
+     - 0.786
+     - 0.860
+     - 0.073
+   * - all registers
+     - 18,065
+     - 1.651
+     - 1.911
+     - 0.260
+     - 0.786
+     - 0.972
+     - 0.186
+
+The next table gives each clock gate's branch against the ungated leaves.
+The sixteen readout FIFO slot gates hold 65 registers each and are shown as
+one row.
+
+.. list-table:: Built tree, max-rise arrivals by gating (ns)
+   :header-rows: 1
+   :widths: 30 10 12 12 12 12
+
+   * - Branch
+     - Pins
+     - Slow early
+     - Slow late
+     - Fast early
+     - Fast late
+   * - ungated
+     - 13,360
+     - 1.651
+     - 1.862
+     - 0.786
+     - 0.905
+   * - FFT gate
+     - 2,915
+     - 1.713
+     - 1.792
+     - 0.802
+     - 0.845
+   * - cross-spectrum gate
+     - 750
+     - 1.704
+     - 1.911
+     - 0.812
+     - 0.972
+   * - readout FIFO slot gates
+     - 16 x 65
+     - 1.732
+     - 1.822
+     - 0.829
+     - 0.871
+
+By depth, the ungated registers sit 10 buffers or inverters below the root
+and the gated ones 11, with the gate counted.
+
+.. list-table:: Built tree, max-rise arrivals by depth (ns)
+   :header-rows: 1
+   :widths: 20 14 16 16 16 16
+
+   * - Depth
+     - Pins
+     - Slow early
+     - Slow late
+     - Fast early
+     - Fast late
+   * - 10
+     - 13,425
+     - 1.651
+     - 1.862
+     - 0.786
+     - 0.905
+   * - 11
+     - 4,640
+     - 1.704
+     - 1.911
+     - 0.802
+     - 0.972
+
+runs/clock_arrivals_run7.png and runs/clock_arrivals_new.png map the
+register arrivals of run 7 and of the built tree at the slow corner, on one
+colour scale from 1.64 ns (blue) to 2.03 ns (red). Run 7's red rows are the
+FFT bank columns and the north band's cross-spectrum registers. In the
+built tree the late end is some 40 cross-spectrum registers under their gate
+in the north band, whose leaf inverters drive long wires.
+
+4 SRAM clock taps
+=================
+
+tests/layout/check_layout.tcl prints each SRAM port's lead over the mean of
+its own read registers and fails where it lies outside 0 to 0.5 ns. On the
+run 7 layout it failed 12 of the 23 read ports at the slow corner (least
+lead -0.239 ns) and several at the fast corner (least -0.099 ns). On the
+built tree every port passes.
+
+.. list-table:: SRAM leads over their read registers (ns)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layout
+     - Slow
+     - Fast
+   * - run 7
+     - -0.239 to 0.135
+     - -0.099 to 0.043
+   * - built tree
+     - 0.046 to 0.297
+     - 0.023 to 0.138
+
+5 Open
+======
+
+The built tree spreads 0.334 ns over the clk registers at the slow corner
+as the check reads it (0.231 ns fast), over the design's own 0.3 ns, so the
+miss stays in signoff/pending under clock_skew. Three designs that reached
+routing (T5, new5, D60) missed it, and the one that met it (T6) lost the
+twiddle table's lead and 0.27 ns of setup. The late end is a few dozen
+cross-spectrum registers in the north band on long leaf wires. Setup and
+hold pass at every corner and mode with it. The run 7 layout and the trial
+layouts were not kept, so their tables above are those printed at the time,
+and run 7's figures by depth and at the fast corner by group were not
+recorded.
