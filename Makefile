@@ -170,10 +170,16 @@ VIEW_THREADS := 3
 
 # The flow builds the base revision's layout. That of the ECO revision comes
 # from its own stage, so it is only required here.
+# Its views are written where the patched constraints stand under their
+# usual names.
 ifeq ($(REVISION),sirtaki_rpn)
 VIEW_LAYOUT := $(FINAL)
+VIEW_ROOT    = $(CURDIR)
+VIEW_LINKS   = true
 else
 VIEW_LAYOUT := $(BUILD)/final/sirtaki_rpn.odb
+VIEW_ROOT    = $(CURDIR)/$(ECO_ROOT)
+VIEW_LINKS   = $(ECO_LINKS)
 endif
 
 .PHONY: check-views
@@ -184,15 +190,16 @@ views: $(VIEWS)/sirtaki_rpn.v
 $(VIEWS)/sirtaki_rpn.v: $(VIEW_LAYOUT) flow/views.tcl
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
+	$(VIEW_LINKS)
 	for corner in slow fast typ; do \
-	    FLOW_CORNERS=$$corner FLOW_THREADS=$(VIEW_THREADS) FLOW_REVISION=$(REVISION) \
-	    FLOW_IN=$(BUILD)/final FLOW_OUT=$(VIEWS) \
-	        $(LAYOUT) flow/views.tcl > $(VIEWS)/logs/views_$$corner.log 2>&1 \
+	    (cd $(VIEW_ROOT) && FLOW_CORNERS=$$corner FLOW_THREADS=$(VIEW_THREADS) FLOW_REVISION=$(REVISION) \
+	        FLOW_IN=$(CURDIR)/$(BUILD)/final FLOW_OUT=$(CURDIR)/$(VIEWS) \
+	        $(LAYOUT) flow/views.tcl) > $(VIEWS)/logs/views_$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS)/logs/views_$$corner.log; exit 1; }; \
 	done
-	FLOW_CORNERS=slow FLOW_THREADS=$(VIEW_THREADS) FLOW_REVISION=$(REVISION) FLOW_VIEW_MODE=scan_shift \
-	    FLOW_IN=$(BUILD)/final FLOW_OUT=$(VIEWS) \
-	    $(LAYOUT) flow/views.tcl > $(VIEWS)/logs/views_scan_shift.log 2>&1 \
+	(cd $(VIEW_ROOT) && FLOW_CORNERS=slow FLOW_THREADS=$(VIEW_THREADS) FLOW_REVISION=$(REVISION) \
+	    FLOW_VIEW_MODE=scan_shift FLOW_IN=$(CURDIR)/$(BUILD)/final FLOW_OUT=$(CURDIR)/$(VIEWS) \
+	    $(LAYOUT) flow/views.tcl) > $(VIEWS)/logs/views_scan_shift.log 2>&1 \
 	    || { tail -20 $(VIEWS)/logs/views_scan_shift.log; exit 1; }
 	cp $(BUILD)/final/sirtaki_rpn.gds $(BUILD)/final/sirtaki_rpn.v $(VIEWS)/
 
@@ -288,11 +295,24 @@ check-layout: $(FINAL)
 # ==============================================================================
 # Every level and the project's own scripts. The command's verdict is kept
 # in a file, so that its failure does not hide the scripts' results.
+# Both revisions, one whole run at a time. The ECO revision is built from the
+# base's final layout, so the base comes first.
+SIGNOFF_STEPS := full checks eco_layout eco_full eco_checks
+
 signoff: $(FINAL)
 	mkdir -p build/signoff
+	rm -f $(foreach step,$(SIGNOFF_STEPS),build/signoff/$(step).status)
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full; echo $$? > build/signoff/full.status
-	$(MAKE) -k xprop trace check-scan check-layout check-equiv check-floorplan check-start
-	test "$$(cat build/signoff/full.status)" = 0
+	$(MAKE) -k xprop trace check-scan check-layout check-equiv check-floorplan check-start; \
+	    echo $$? > build/signoff/checks.status
+	$(MAKE) eco-layout eco-null; echo $$? > build/signoff/eco_layout.status
+	signoff run $(ECO_CONFIG) --record --out build/signoff/eco_full; echo $$? > build/signoff/eco_full.status
+	$(MAKE) -k eco-xprop eco-trace eco-check-scan eco-check-layout eco-check-equiv eco-check-floorplan; \
+	    echo $$? > build/signoff/eco_checks.status
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	    status=$$(cat build/signoff/$$step.status 2>/dev/null || echo "not run"); \
+	    echo "signoff: $$step $$status"; test "$$status" = 0 || failed=1; \
+	done; exit $$failed
 
 # ==============================================================================
 # Continuous integration
@@ -452,9 +472,11 @@ eco-trace: $(ECO_DESIGN)
 # The patched copy is synthesized whole with the base's script, for the
 # equivalence check and the counter's register names. The ECO stage then
 # changes the base's final layout and finishes it as the base does. ECO_BASE
-# names the base layout's folder.
+# names the base layout's folder. It does not follow BUILD, so that the ECO
+# revision's views, made with BUILD set to its folder, leave the stage's
+# stamps as they are.
 ECO_FLOW           := build/eco/flow
-ECO_BASE           := $(BUILD)/final
+ECO_BASE           := build/flow/final
 ECO_NETLIST        := $(ECO_FLOW)/synth/sirtaki_rpn.v
 ECO_CHANGED        := $(ECO_FLOW)/eco/6_route.odb
 ECO_FINAL          := $(ECO_FLOW)/final/sirtaki_rpn.gds
@@ -470,9 +492,9 @@ ECO_LINKS := mkdir -p $(ECO_ROOT) && ln -sfn $(CURDIR)/flow $(ECO_ROOT)/flow \
              && ln -sfn $(CURDIR)/tools $(ECO_ROOT)/tools \
              && ln -sfn $(CURDIR)/$(ECO_SOURCE)/constraints $(ECO_ROOT)/constraints
 
-eco_stamp = $(shell mkdir -p $(ECO_FLOW)/stamps; \
+eco_stamp = $(shell mkdir -p $(ECO_FLOW)/eco_stamps; \
     hash=$$( (cat $(2); echo '$(TOOL_VERSIONS) $(ECO_LAYOUT_THREADS) $(3)') | sha256sum | cut -c1-64); \
-    file=$(ECO_FLOW)/stamps/$(1).hash; \
+    file=$(ECO_FLOW)/eco_stamps/$(1).hash; \
     [ -f $$file ] && [ "$$(cat $$file)" = "$$hash" ] || echo $$hash > $$file; \
     echo $$file)
 
@@ -530,6 +552,40 @@ $(ECO_NULL): $(ECO_NULL_STAMP) $(ECO_DESIGN) $(ECO_BASE)/sirtaki_rpn.odb
 	    || (tail -20 $(CURDIR)/$(ECO_FLOW)/null/6_eco.log; exit 1)
 	grep -E '^eco: cells (added|moved) ' $(ECO_FLOW)/null/6_eco.log
 	grep -q '^eco: cells added and moved 0 of' $(ECO_FLOW)/null/6_eco.log
+
+# ==============================================================================
+# ECO revision: own checks of the layout
+# ==============================================================================
+# The same scripts as for the base, on the ECO layout and the patched copy.
+# The clock check runs where the patched constraints and the pending list
+# are found under their usual names.
+ECO_RTL := $(ECO_SOURCE)/rtl/rpn_pkg.sv $(addprefix $(ECO_SOURCE)/rtl/,$(sort $(filter-out rpn_pkg.sv,$(notdir $(RTL)) $(ECO_MODULE).sv)))
+
+.PHONY: eco-xprop eco-check-equiv eco-check-scan eco-check-layout eco-check-floorplan
+
+eco-xprop: $(ECO_DESIGN)
+	$(XPROP) $(ECO_SOURCE)/rtl
+
+eco-check-equiv: $(ECO_FINAL)
+	EQUIV_THREADS=$(CHECK_THREADS) $(EQUIV) $(ECO_FLOW)/final/sirtaki_rpn.v $(ECO_FLOW)/synth/stages $(ECO_RTL)
+
+eco-check-scan: $(ECO_FINAL)
+	$(SCAN_SHIFT) $(ECO_FLOW)/final/sirtaki_rpn.v
+
+eco-check-layout: $(ECO_FINAL)
+	$(ECO_LINKS) && ln -sfn $(CURDIR)/tests $(ECO_ROOT)/tests && ln -sfn $(CURDIR)/signoff $(ECO_ROOT)/signoff
+	mkdir -p build/checks/eco_layout
+	status=0; for corner in slow fast; do \
+	    (cd $(ECO_ROOT) && FLOW_CORNERS=$$corner FLOW_IN=$(CURDIR)/$(ECO_FLOW)/final \
+	        CHECK_OUT=$(CURDIR)/build/checks/eco_layout $(LAYOUT) tests/layout/check_layout.tcl) || status=1; \
+	done; exit $$status
+
+# The floorplan check reads a placed database by its stage name
+eco-check-floorplan: $(ECO_FINAL)
+	mkdir -p $(ECO_FLOW)/check_floorplan
+	ln -sfn ../final/sirtaki_rpn.odb $(ECO_FLOW)/check_floorplan/4_place.odb
+	FLOW_IN=$(ECO_FLOW)/check_floorplan FLOW_SDC=$(ECO_SOURCE)/constraints/sirtaki_rpn_flow.sdc \
+	    FLOW_THREADS=$(CHECK_THREADS) $(LAYOUT) flow/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD)
