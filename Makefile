@@ -300,18 +300,22 @@ signoff: $(FINAL)
 # Three lanes share the machine's 15 cores. The flow lane builds the layout
 # at THREADS (8) and then gives those cores to the two layout runs. The lane
 # beside it checks the floorplan and the placed design, and equivalence once
-# the layout is final. The function lane runs the RTL checks and tests. A
-# lane takes one part at a time (.WAIT), and a failed part stops only the
-# parts that need its files. Each part is a make of its own with its log in
-# CI_LOGS, and only the flow lane's makes build flow files.
+# the layout is final, and then makes the ECO revision's layout from it. The
+# function lane runs the RTL checks and tests of both revisions. A lane
+# takes one part at a time (.WAIT), and a failed part stops only the parts
+# that need its files. Each part is a make of its own with its log in
+# CI_LOGS, and only the flow lane's makes build the base's flow files.
 CI_LOGS          := build/ci
 CI_FUNCTION_JOBS := 4
 CI_BESIDE_JOBS   := 3
 CI_LAYOUT_JOBS   := 4
 
+# The ECO revision's mutants (eco-mutants) are left out, because their 11
+# minutes would make the function lane about as long as the flow lane.
 CI_FLOW     := ci-place ci-finish ci-layout-routing ci-layout-timing
-CI_BESIDE   := ci-check-start ci-check-floorplan ci-early ci-check-equiv
-CI_FUNCTION := ci-function ci-coverage ci-mutants ci-unit-tests ci-trace ci-xprop
+CI_BESIDE   := ci-check-start ci-check-floorplan ci-early ci-check-equiv ci-eco-null ci-eco-layout
+CI_FUNCTION := ci-eco-source ci-function ci-eco-function ci-coverage ci-eco-coverage ci-mutants \
+               ci-unit-tests ci-trace ci-xprop ci-eco-unit-tests ci-eco-trace
 
 .PHONY: ci ci-lanes ci-flow-lane ci-beside-lane ci-function-lane $(CI_FLOW) $(CI_BESIDE) $(CI_FUNCTION)
 
@@ -341,8 +345,10 @@ ci:
 ci-lanes: ci-flow-lane ci-beside-lane ci-function-lane
 
 ci-flow-lane: $(CI_FLOW)
-ci-beside-lane: ci-check-start .WAIT ci-check-floorplan .WAIT ci-early .WAIT ci-check-equiv
-ci-function-lane: ci-function .WAIT ci-coverage .WAIT ci-mutants .WAIT ci-unit-tests .WAIT ci-trace .WAIT ci-xprop
+ci-beside-lane: ci-check-start .WAIT ci-check-floorplan .WAIT ci-early .WAIT ci-check-equiv \
+    .WAIT ci-eco-null .WAIT ci-eco-layout
+ci-function-lane: ci-eco-source .WAIT ci-function .WAIT ci-eco-function .WAIT ci-coverage .WAIT ci-eco-coverage \
+    .WAIT ci-mutants .WAIT ci-unit-tests .WAIT ci-trace .WAIT ci-xprop .WAIT ci-eco-unit-tests .WAIT ci-eco-trace
 
 # Flow lane: eight threads through the final layout, then four for each layout run
 ci-place:
@@ -370,6 +376,16 @@ ci-early: ci-place
 ci-check-equiv: ci-finish
 	@+$(call ci_part,check-equiv,CHECK_THREADS=$(CI_BESIDE_JOBS))
 
+# The ECO stage keeps ECO_LAYOUT_THREADS (4), because it enters the stage's
+# stamps. Beside both layout runs and a sign-off part of the function lane
+# that would ask for 16 threads, so the function lane runs its sign-off
+# parts first and its two-thread benches while the ECO stage runs.
+ci-eco-null: ci-finish ci-eco-source
+	@+$(call ci_part,eco-null)
+
+ci-eco-layout: ci-finish ci-eco-source
+	@+$(call ci_part,eco-layout)
+
 # Function lane: four cores for sign-off, two for the project's own benches
 ci-function:
 	@+$(call ci_part,function,SIGNOFF_JOBS=$(CI_FUNCTION_JOBS))
@@ -388,6 +404,23 @@ ci-trace:
 
 ci-xprop:
 	@+$(call ci_part,xprop)
+
+# The patched copy is made once, ahead of every part that reads it, because
+# remaking it empties the folder under a running part
+ci-eco-source:
+	@+$(call ci_part,eco-source)
+
+ci-eco-function: ci-eco-source
+	@+$(call ci_part,eco-function,ECO_THREADS=$(CI_FUNCTION_JOBS))
+
+ci-eco-coverage: ci-eco-source
+	@+$(call ci_part,eco-coverage,ECO_THREADS=$(CI_FUNCTION_JOBS))
+
+ci-eco-unit-tests: ci-eco-source
+	@+$(call ci_part,eco-unit-tests)
+
+ci-eco-trace: ci-eco-source
+	@+$(call ci_part,eco-trace)
 
 # ==============================================================================
 # ECO revision: patched copy of the sources
