@@ -53,9 +53,13 @@ and its ECO stage with the early sign-off, the floorplan and
 starting-utilization checks, the routed layout's sign-off checks
 (placement, macros, supplies, routing, antennas, slack, electrical and
 constraint coverage) against signoff/pending, and equivalence of the routed
-netlist. `make signoff` runs the whole sign-off command `signoff`, which the
-project needs installed, and the project's own scripts; `make views` writes
-the hand-off views. The tools behind synthesis, layout, the four-state
-simulator and equivalence are described in tools/README.rst. The
-specification is doc/specification.rst, the interface doc/interface.rst and
-the integration notes doc/integration.rst.
+netlist. For the ECO revision it runs the function checks with coverage,
+the unit tests, the loop trace, the null ECO and the ECO stage on the new
+base layout. The ECO revision's mutants and the sign-off of its layout are
+not part of CI (tool notes, section 5.1). `make signoff` runs the whole
+sign-off command `signoff`, which the project needs installed, and the
+project's own scripts; `make views` writes the hand-off views. The tools
+behind synthesis, layout, the four-state simulator and equivalence are
+described in tools/README.rst. The specification is doc/specification.rst,
+the interface doc/interface.rst and the integration notes
+doc/integration.rst.
