@@ -16,9 +16,9 @@ revision ``sirtaki_rpn`` and the functional ECO revision ``sirtaki_rpn_eco``
 (section 9). The interface description specifies every port and register, and
 the specification describes the function, floorplan and clock structure.
 
-Measured figures in these notes come from the whole sign-off run of the
-frozen layout (run 7 of the run records), which ended SIGNOFF PASS. Budgets
-are the specification's limits.
+Measured figures in these notes come from the layouts of release 1.0, run
+8 for the base revision and run 9 for the ECO revision in the run records,
+built at commit c7dfd13. Budgets are the specification's limits.
 
 2 Clocks
 ========
@@ -314,10 +314,12 @@ refer to the clock pin of the block register nearest the mean clock arrival
 ``make check-views``, with the same ``BUILD`` and ``REVISION``, reads each
 view as the chip reads it and holds it to the routed layout. It fails on any
 miss, on a file that is missing, empty or not a view, and on any view or tool
-that it cannot read. The checks and their results on the run 7 layout are
-listed in the table below.
+that it cannot read. It passed all 135 checks on the views of both
+revisions, made from the final layouts of run 8 (base) and run 9 (ECO) at
+commit c7dfd13. The checks and their results on the base revision's views
+are listed in the table below.
 
-.. list-table:: Checks of the views, run 7 layout
+.. list-table:: Checks of the views, run 8 layout
    :header-rows: 1
    :widths: 12 54 34
 
@@ -336,12 +338,12 @@ listed in the table below.
    * - GDS
      - Read by KLayout. One top cell, sirtaki_rpn, whose extent is the LEF
        outline from the origin, and no placed cell without shapes.
-     - 83 placed cell layouts
+     - 87 placed cell layouts
    * - Netlist
      - Read by the timer with the kit's slow Liberty of the cells and of the
        four SRAM macros, and linked as sirtaki_rpn, without a warning and
        without an instance that lacks a Liberty cell.
-     - 152,525 instances
+     - 152,561 instances (152,693 in the ECO revision)
    * - SDC
      - Each mode's file read against the linked netlist. Any warning fails,
        since it names an object that the chip's timer would drop.
@@ -351,7 +353,8 @@ listed in the table below.
        the netlist's ports. The library name, every port, the three clock
        pins with their insertion delay arcs, and the minimum period and pulse
        widths at the clock pins. Port timing against the layout, below.
-     - minimum period of clk 7.77 ns at slow, against 8.0 ns
+     - minimum period of clk 7.65 ns at slow (7.69 ns in the ECO revision),
+       against 8.0 ns
 
 Port timing is compared for every port that the func SDC constrains. Each
 port is timed at each corner in two sessions, in the layout tool on the
@@ -363,11 +366,11 @@ longest or shortest delay. The layout session keeps the SDC's derates and
 exceptions, except the bound from the reset pins (section 7.2). The Liberty
 session applies the same derate as the chip does. A requirement that differs
 by more than 50 ps fails, as does a check timed in one session only. The
-results on the run 7 layout are given in the table below. The 23 checks that
+results are given in the table below, and are the same in both revisions. The 23 checks that
 neither session times are the ten unread address and protection inputs and
 the hold side of the three reset pins.
 
-.. list-table:: Port timing of the Liberty views against the layout, run 7
+.. list-table:: Port timing of the Liberty views against the layout, runs 8 and 9
    :header-rows: 1
    :widths: 20 40 40
 
@@ -376,13 +379,13 @@ the hold side of the three reset pins.
      - Largest difference
    * - slow
      - 713
-     - 3 ps
+     - 4 ps
    * - typical
      - 713
-     - 2 ps
+     - 4 ps
    * - fast
      - 713
-     - 2 ps
+     - 3 ps
 
 The requirements that the views give at the block's pins are summarized in
 the table below, setup and longest delay at the slow corner and hold and
@@ -391,7 +394,7 @@ Input times count from the clock's edge at the block's clock pin, setup
 before it and hold after it, and output delays run from that edge to the
 output pin. They include the block's clock insertion delay.
 
-.. list-table:: Port requirements of the Liberty views, run 7 layout (ns)
+.. list-table:: Port requirements of the Liberty views, run 8 layout (ns)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -401,25 +404,27 @@ output pin. They include the block's clock insertion delay.
      - Output longest, slow
      - Output shortest, fast
    * - Samples
-     - 0.955
-     - 0.442
-     - 2.950
-     - 1.122
+     - 1.466
+     - 0.487
+     - 3.466
+     - 1.285
    * - Pulse timing
-     - -0.228
-     - 0.552
-     - 3.638
-     - 1.053
+     - -0.204
+     - 0.490
+     - 3.330
+     - 1.120
    * - Control
-     - 1.640
-     - 0.570
-     - 3.681
-     - 1.035
+     - 1.558
+     - 0.447
+     - 3.189
+     - 0.895
    * - Results
-     - 1.828
-     - -0.056
-     - 1.433
-     - 0.392
+     - 1.459
+     - -0.042
+     - 1.349
+     - 0.405
+
+The ECO revision's views give the same requirements within 4 ps (run 9).
 
 The checks leave some properties to others. The GDS shapes are checked by
 the DRC and LVS of sign-off on the final GDS, which the view copies. The
@@ -487,7 +492,7 @@ clocks sees each check as a crossing, and takes it off with
 ``set_false_path -to [get_pins {u_rpn/rst_n u_rpn/s_axil_aresetn
 u_rpn/rd_rst_n}]``, where u_rpn is the block's instance.
 
-.. list-table:: Recovery checks of the reset pins in the Liberty views, run 7 layout (ns)
+.. list-table:: Recovery checks of the reset pins in the Liberty views, runs 8 and 9 (ns)
    :header-rows: 1
    :widths: 25 21 18 18 18
 
@@ -498,19 +503,19 @@ u_rpn/rd_rst_n}]``, where u_rpn is the block's instance.
      - Fast
    * - rst_n
      - clk
-     - -1.170
-     - -0.747
-     - -0.518
+     - -1.038
+     - -0.703
+     - -0.513
    * - s_axil_aresetn
      - axil_clk
-     - -1.419
-     - -0.894
-     - -0.618
+     - -1.091
+     - -0.693
+     - -0.481
    * - rd_rst_n
      - rd_clk
-     - 0.956
-     - 0.578
-     - 0.361
+     - 0.719
+     - 0.428
+     - 0.265
 
 8 Scan
 ======
@@ -564,3 +569,41 @@ a pulse of 5 to 16 gated samples moves them by half steps only. A slot
 without a sample has its gate off, so a gap in the sample stream inside a
 pulse starts the hold again. The interface description of the ECO revision
 gives the rule in its section 6.1.
+
+No port, register address, reset value or clock changes. The ECO adds one
+5-bit counter (pulse_count) to each lane, on spare scan flip-flops that were
+already in the base revision's scan chains 7 and 8, so the chain lengths and
+the shift time stay as section 8 gives. The counter is not visible in the
+register map, and CAPABILITY.VERSION reads 1 in both revisions, so software
+cannot tell them apart by a register. A system that needs to know must keep
+the revision in its own records.
+
+The revision is chosen by the view folder that the chip reads, since both
+hand over the cell ``sirtaki_rpn``. The base revision updates the loop from
+the first gated sample of a pulse. The ECO revision ignores the first 4
+and takes half steps for the next 12, so its loops need pulses of more than
+16 gated samples to take full steps. The table below gives which views
+differ between the two folders.
+
+.. list-table:: Views of the two revisions
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - ECO revision against the base
+   * - LEF
+     - equal in pins, outline and obstructions
+   * - GDS
+     - differs inside the two lanes' update logic only, with 132 cells added
+       and 30 spare gates and 10 spare flops reconnected
+   * - Netlist
+     - 132 more instances, and 10 spare flops renamed to
+       u_lane_a.pulse_count[0] to [4] and u_lane_b.pulse_count[0] to [4]
+   * - SPEF
+     - differs on the 206 nets that the ECO stage routed
+   * - Liberty
+     - library names sirtaki_rpn_eco_slow, _typ and _fast, and port timing
+       within 4 ps of the base's
+   * - SDC
+     - the func SDC lacks the base's 6 ns bound on the lanes' update
+       registers (specification, section 8.1.3), and scan_shift is equal

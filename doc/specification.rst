@@ -825,12 +825,10 @@ AND gate on each bit that forces the zero step.
      -
      - 79
 
-Both lanes take 158 cells. Every one of them has a spare of its type, or of
-an equivalent (an sg13g2_a21o_1 with its OR input on the tie-low net, or a
-nand2 and an inv, for an and2), among the spares of section 8.1.5. The ECO
-therefore adds no cell where the stage's mapping fits the spares. A cell
-that it cannot map is added in a free site found by query next to its loads,
-and no unchanged cell is moved for it. Spares are reconnected in place and
+Both lanes take about 158 cells, against 40 spare gates and 8 spare flops a
+lane (section 8.1.5), so most of the gates are added. A cell is mapped onto
+a free spare of its type, and one that finds none is added in a free site
+found by query next to its loads. No unchanged cell is moved for it. Spares are reconnected in place and
 count as neither added nor moved. Hold repair of the new paths and slew
 repair of the reset net (section 8.1.6) can add a few buffers and delay
 cells to the count.
@@ -910,11 +908,8 @@ netlist, so that equivalence checking pairs the two by name. If the frozen
 check of sign-off counts a renamed instance as added, the spares keep their
 names and the equivalence job gets a register map instead.
 
-As an example, the final database of run 7 held the spares of the earlier,
-smaller set. There the counter would have taken spare_a_flop_0, 4, 5, 6 and
-7 on clknet_leaf_310_clk in chain 7, and spare_b_flop_2, 3, 4, 6 and 7 on
-clknet_leaf_389_clk and clknet_leaf_390_clk in chain 8. These names change
-with every new base layout.
+These names change with every new base layout. Section 8.1.8 gives those of
+the released layout.
 
 8.1.6 Reset and scan of the counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -927,7 +922,7 @@ RESET_B is on the lane's tie-high net (spare_a_high, spare_b_high). The ECO
 moves D of the five used flops to the counter's next state and their RESET_B
 to the reset net that already clears the lane registers beside them, which
 the stage finds by query from the RESET_B pins of the nearest lane registers
-(net16862 in lane A and net16537 in lane B in run 7). That net carries rst_n
+(net16862 in lane A and net16537 in lane B in the released layout). That net carries rst_n
 of the clk domain after its synchronizer, and the reset pin itself in test
 mode, so the counter resets with its lane and stays controllable in scan.
 The net gains five loads and its slew is repaired. The unused spare flops
@@ -968,6 +963,55 @@ run with the unpatched netlist, must report 0 cells added and 0 moved
 before the real change is made. It also shows whether the frozen check
 counts fillers. If it does not, the stage may remove and put back every
 filler of the block.
+
+8.1.8 ECO as built
+~~~~~~~~~~~~~~~~~~
+
+The released ECO revision was made by the ECO stage on the base layout of
+commit c7dfd13 (run 9). The patched copy's synthesis maps each lane's
+rpn_lane_eco_step onto 80 cells (12 inv, 24 nand2, 14 nor2, 3 and2, 9 a21oi,
+4 xor2 and 14 o21ai), 65 of them on the way to the adder. Synthesis builds
+the half step's carry from NAND and NOR gates rather than the AND prefix of
+section 8.1.3. The table below gives what the stage did.
+
+.. list-table:: ECO stage on the released base layout
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Lane A
+     - Lane B
+   * - spare gates reused
+     - 15
+     - 15
+   * - new cells in free sites
+     - 65
+     - 65
+   * - repair buffers added
+     - 1
+     - 1
+   * - spare flops renamed to pulse_count[0] to [4]
+     - spare_a_flop_3, 4, 2, 0, 7
+     - spare_b_flop_7, 4, 3, 6, 2
+   * - clock leaves of the counter
+     - clknet_leaf_1343_clk, clknet_leaf_1344_clk
+     - clknet_leaf_1406_clk
+   * - scan chain of the counter
+     - 7
+     - 8
+   * - reset net of the counter
+     - net16862
+     - net16537
+
+The stage added 132 cells, moved and resized none of the base's, rerouted
+206 nets and put back 338 fillers for the 537 that it removed. Each counter
+flop's clock arrival equals that of its leaf's other sinks, and the
+counter's leaves drive 5 and 6 loads. The chain lengths are those of the base. Two of
+the new cells on lane A's select path were sized up (an inv_4 and an inv_2)
+to keep the stage's setup margin of 0.3 ns, which it holds against the
+sign-off extraction's heavier wires. At the slow corner of the stage's own
+extraction, the E8 paths into delay_q keep +0.307 ns in lane A and
++0.658 ns in lane B, against +2.322 and +2.460 ns before the change.
 
 9 RTL freeze
 ============
