@@ -17,43 +17,95 @@ pin were read by flow/clock_arrivals.tcl, one corner a session, with the
 router's own extraction of the final layout, and grouped by region, by
 clock gate and by depth of the tree.
 
-The table below gives run 7 at the slow corner, with the maximum rise
-arrival of each group. The late end was not a region: it was the FFT's
-and the cross-spectrum's gated branches, whose registers sit in the bank
-columns of the centre and along the north band.
+The run 7 layout was built again at its commit (679bd0b) in a build folder
+of its own at eight threads, and its route and ECO stage slacks (+0.099 and
++0.098 ns) equal those recorded for run 7. The table below gives its
+arrivals at both corners, max-rise, by region, gating and depth. The late
+end was not a region: it was the FFT's and the cross-spectrum's gated
+branches, whose registers sit in the bank columns of the centre and along
+the north band, one level deeper than the ungated leaves.
 
-.. list-table:: Run 7, slow corner, max-rise arrivals (ns)
+.. list-table:: Run 7, max-rise arrivals (ns)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 10 12 12 12 12 14
 
    * - Group
-     - Early
-     - Late
-     - Spread
+     - Pins
+     - Slow early
+     - Slow late
+     - Fast early
+     - Fast late
+     - Spread slow / fast
    * - centre
+     - 4,557
      - 1.662
      - 2.022
-     - 0.360
+     - 0.751
+     - 0.904
+     - 0.360 / 0.153
    * - north band
+     - 2,422
      - 1.691
      - 2.021
-     - 0.330
+     - 0.791
+     - 0.959
+     - 0.330 / 0.168
    * - west band
+     - 11,086
      - 1.663
      - 1.836
-     - 0.173
+     - 0.780
+     - 0.838
+     - 0.173 / 0.059
+   * - ungated
+     - 13,360
+     - 1.662
+     - 1.926
+     - 0.751
+     - 0.899
+     - 0.264 / 0.148
    * - FFT gate branch
+     - 2,915
      - 1.792
      - 2.022
-     - 0.230
+     - 0.810
+     - 0.904
+     - 0.230 / 0.093
    * - cross-spectrum gate branch
+     - 750
      - 1.785
      - 2.021
-     - 0.236
+     - 0.804
+     - 0.959
+     - 0.236 / 0.155
+   * - readout FIFO slot gates
+     - 16 x 65
+     - 1.790
+     - 1.892
+     - 0.804
+     - 0.846
+     - 0.102 / 0.042
+   * - depth 11
+     - 14,110
+     - 1.662
+     - 2.021
+     - 0.751
+     - 0.959
+     - 0.359 / 0.209
+   * - depth 12
+     - 3,955
+     - 1.790
+     - 2.022
+     - 0.804
+     - 0.904
+     - 0.232 / 0.100
    * - all registers
+     - 18,065
      - 1.662
      - 2.022
-     - 0.360
+     - 0.751
+     - 0.959
+     - 0.360 / 0.209
 
 Two causes were found. The tree builder priced wires with the kit's fitted
 wire values, which put 2.5 ohm on each micron of Metal2 against 0.5 in the
@@ -140,8 +192,11 @@ than the placement's Steiner trees.
 ==========
 
 The built tree (new5) was read again on the final layout of the clean
-checkout's make signoff at commit c7dfd13 (build/flow/final, router's own
-extraction). The tables below give each group at both corners.
+checkout's make signoff at commit c7dfd13 (run 8, router's own extraction).
+The tables below give each group at both corners. Against run 7 the
+insertion delay fell by about 0.1 ns (register mean 1.711 against 1.774 ns
+at the slow corner in the check), the gated branches came back level with
+the ungated leaves, and the hold buffers fell from 4,067 to 3,108.
 
 .. list-table:: Built tree, max-rise arrivals by region (ns)
    :header-rows: 1
@@ -265,9 +320,10 @@ in the north band, whose leaf inverters drive long wires.
 
 tests/layout/check_layout.tcl prints each SRAM port's lead over the mean of
 its own read registers and fails where it lies outside 0 to 0.5 ns. On the
-run 7 layout it failed 12 of the 23 read ports at the slow corner (least
-lead -0.239 ns) and several at the fast corner (least -0.099 ns). On the
-built tree every port passes.
+rebuilt run 7 layout it failed 12 of the 23 read ports at the slow corner
+(least lead -0.239 ns, FFT bank g_set[1].g_bank[1]) and 11 at the fast
+corner (least -0.099 ns), among them the twiddle table at -0.155 ns. On the
+built tree every port passes at both corners (runs 8 and 9).
 
 .. list-table:: SRAM leads over their read registers (ns)
    :header-rows: 1
@@ -292,7 +348,5 @@ miss stays in signoff/pending under clock_skew. Three designs that reached
 routing (T5, new5, D60) missed it, and the one that met it (T6) lost the
 twiddle table's lead and 0.27 ns of setup. The late end is a few dozen
 cross-spectrum registers in the north band on long leaf wires. Setup and
-hold pass at every corner and mode with it. The run 7 layout and the trial
-layouts were not kept, so their tables above are those printed at the time,
-and run 7's figures by depth and at the fast corner by group were not
-recorded.
+hold pass at every corner and mode with it. The trial layouts (T2 to D60)
+were not kept, so their figures above are those printed when they ran.
