@@ -46,7 +46,7 @@ proc legalize_changed {} {
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         if {![dict exists $::existing [$inst getName]]} continue
-        if {[lindex [dict get $::existing [$inst getName]] 0] ne [$inst getLocation]} continue
+        if {[dict get $::existing [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -58,6 +58,106 @@ proc legalize_changed {} {
 
 remove_fillers
 global_route -start_incremental
+
+# ==============================================================================
+# Clock sinks with slow edges
+# ==============================================================================
+# The tree builder can leave a register a few hundred microns from its leaf
+# driver, or a leaf on a small buffer. Sign-off holds every register clock
+# pin to 150 ps of slew at the typical corner, which read 1.2 times the slow
+# corner's slew here. A register over clock_slew at the slow corner moves to
+# the nearest leaf of its own branch that has room and an arrival within
+# arrival_window of its own, if it lies over far_sink from its driver. The
+# SRAM clock pins hang on taps of their own and are left to the tree stage.
+# Otherwise the leaf driver takes the next size up.
+set clock_slew     0.12
+set far_sink       200.0
+set arrival_window 0.03
+set leaf_loads     7
+set releafed [dict create]
+set moved_sinks 0
+
+proc driver_distance {net inst} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+    lassign [$inst getLocation] x y
+    expr {(abs($x - $dx) + abs($y - $dy)) / 1000.0}
+}
+
+proc leaf_arrival {net} {
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            return [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] arrival_max_rise]
+        }
+    }
+    return ""
+}
+
+set leaves [dict create]
+foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> branch]} continue
+    dict lappend leaves $branch $net
+}
+
+set slow_sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} continue
+    if {[get_property $pin slew_max] <= $clock_slew} continue
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    set term [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$term eq "NULL"} { set term [$inst findITerm CLK] }
+    lappend slow_sinks [list $term [get_property $pin slew_max]]
+}
+
+set upsized {}
+foreach sink $slow_sinks {
+    lassign $sink term slew
+    set inst [$term getInst]
+    set net  [$term getNet]
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> branch]} continue
+    set distance [driver_distance $net $inst]
+    set moved 0
+    if {$distance > $far_sink} {
+        set arrival [get_property [get_pins "[$inst getName]/[[$term getMTerm] getName]"] arrival_max_rise]
+        set best {}
+        foreach leaf [dict get $leaves $branch] {
+            if {$leaf eq $net || [llength [$leaf getITerms]] > $leaf_loads} continue
+            set leaf_time [leaf_arrival $leaf]
+            if {$leaf_time eq "" || abs($leaf_time - $arrival) > $arrival_window} continue
+            set gap [driver_distance $leaf $inst]
+            if {$gap >= $distance / 2} continue
+            if {$best eq "" || $gap < [lindex $best 1]} { set best [list $leaf $gap $leaf_time] }
+        }
+        if {$best ne ""} {
+            lassign $best leaf gap leaf_time
+            $term disconnect
+            $term connect $leaf
+            dict set releafed [$net getName] $net
+            dict set releafed [$leaf getName] $leaf
+            puts [format "eco: clock sink %s slew %.3f ns, %.0f um from %s, moved to %s at %.0f um (arrival %.3f for %.3f ns)" \
+                [$inst getName] $slew $distance [$net getName] [$leaf getName] $gap $leaf_time $arrival]
+            set moved 1
+            incr moved_sinks
+        }
+    }
+    if {$moved} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {$driver in $upsized} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size]} {
+        puts [format "eco: clock sink %s slew %.3f ns, driver %s is %s, left" [$inst getName] $slew [$driver getName] $master]
+        continue
+    }
+    set next [dict get {1 2 2 4 4 8 8 16 16 16} $size]
+    if {$next == $size} {
+        puts [format "eco: clock sink %s slew %.3f ns, driver %s is at its largest size, left" [$inst getName] $slew [$driver getName]]
+        continue
+    }
+    replace_cell [get_cells [$driver getName]] ${family}_$next
+    lappend upsized $driver
+    puts [format "eco: clock sink %s slew %.3f ns, %.0f um from %s, driver %s sized from %s to %s_%d" \
+        [$inst getName] $slew $distance [$net getName] [$driver getName] $master $family $next]
+}
+puts "eco: [llength $slow_sinks] clock sinks over $clock_slew ns, $moved_sinks moved to another leaf, [llength $upsized] leaf drivers sized up"
 
 # ==============================================================================
 # Port buffers
@@ -107,6 +207,9 @@ repair_design -slew_margin 15 -cap_margin 15
 # here: the clock tree keeps its skew target.
 repair_timing -setup -setup_margin 0.1
 
+# The moved and faster clock sinks shift their arrivals by up to 30 ps
+repair_timing -hold -hold_margin 0.05
+
 legalize_changed
 
 # ==============================================================================
@@ -122,6 +225,7 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+dict for {name net} $releafed { dict set touched $name $net }
 puts "eco: [dict size $touched] nets rewired"
 dict for {name net} $touched {
     set wire [$net getWire]
