@@ -16,9 +16,8 @@ revision ``sirtaki_rpn`` and the functional ECO revision ``sirtaki_rpn_eco``
 (section 9). The interface description specifies every port and register, and
 the specification describes the function, floorplan and clock structure.
 
-Measured figures in these notes come from the layouts of release 1.0, run
-8 for the base revision and run 9 for the ECO revision in the run records,
-built at commit c7dfd13. Budgets are the specification's limits.
+Measured figures in these notes come from the layouts of release 1.0, both
+built by run 9 of the run records at commit cb70389. Budgets are the specification's limits.
 
 2 Clocks
 ========
@@ -315,11 +314,11 @@ refer to the clock pin of the block register nearest the mean clock arrival
 view as the chip reads it and holds it to the routed layout. It fails on any
 miss, on a file that is missing, empty or not a view, and on any view or tool
 that it cannot read. It passed all 135 checks on the views of both
-revisions, made from the final layouts of run 8 (base) and run 9 (ECO) at
-commit c7dfd13. The checks and their results on the base revision's views
-are listed in the table below.
+revisions, made from the final layouts of run 9 at commit cb70389. The
+checks and their results on the base revision's views are listed in the
+table below.
 
-.. list-table:: Checks of the views, run 8 layout
+.. list-table:: Checks of the views, run 9 base layout
    :header-rows: 1
    :widths: 12 54 34
 
@@ -338,12 +337,12 @@ are listed in the table below.
    * - GDS
      - Read by KLayout. One top cell, sirtaki_rpn, whose extent is the LEF
        outline from the origin, and no placed cell without shapes.
-     - 87 placed cell layouts
+     - 86 placed cell layouts
    * - Netlist
      - Read by the timer with the kit's slow Liberty of the cells and of the
        four SRAM macros, and linked as sirtaki_rpn, without a warning and
        without an instance that lacks a Liberty cell.
-     - 152,561 instances (152,693 in the ECO revision)
+     - 152,567 instances (152,699 in the ECO revision)
    * - SDC
      - Each mode's file read against the linked netlist. Any warning fails,
        since it names an object that the chip's timer would drop.
@@ -353,8 +352,8 @@ are listed in the table below.
        the netlist's ports. The library name, every port, the three clock
        pins with their insertion delay arcs, and the minimum period and pulse
        widths at the clock pins. Port timing against the layout, below.
-     - minimum period of clk 7.65 ns at slow (7.69 ns in the ECO revision),
-       against 8.0 ns
+     - minimum period of clk 7.66 ns at slow in both revisions, against
+       8.0 ns
 
 Port timing is compared for every port that the func SDC constrains. Each
 port is timed at each corner in two sessions, in the layout tool on the
@@ -370,7 +369,7 @@ results are given in the table below, and are the same in both revisions. The 23
 neither session times are the ten unread address and protection inputs and
 the hold side of the three reset pins.
 
-.. list-table:: Port timing of the Liberty views against the layout, runs 8 and 9
+.. list-table:: Port timing of the Liberty views against the layout, run 9
    :header-rows: 1
    :widths: 20 40 40
 
@@ -394,7 +393,7 @@ Input times count from the clock's edge at the block's clock pin, setup
 before it and hold after it, and output delays run from that edge to the
 output pin. They include the block's clock insertion delay.
 
-.. list-table:: Port requirements of the Liberty views, run 8 layout (ns)
+.. list-table:: Port requirements of the Liberty views, run 9 base layout (ns)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -405,26 +404,26 @@ output pin. They include the block's clock insertion delay.
      - Output shortest, fast
    * - Samples
      - 1.466
-     - 0.487
-     - 3.466
-     - 1.285
+     - 0.498
+     - 3.478
+     - 1.289
    * - Pulse timing
-     - -0.204
+     - -0.209
      - 0.490
-     - 3.330
-     - 1.120
+     - 3.332
+     - 1.122
    * - Control
-     - 1.558
+     - 1.556
      - 0.447
-     - 3.189
+     - 3.192
      - 0.895
    * - Results
-     - 1.459
-     - -0.042
-     - 1.349
-     - 0.405
+     - 1.460
+     - -0.043
+     - 1.347
+     - 0.401
 
-The ECO revision's views give the same requirements within 4 ps (run 9).
+The ECO revision's views give the same requirements within 3 ps.
 
 The checks leave some properties to others. The GDS shapes are checked by
 the DRC and LVS of sign-off on the final GDS, which the view copies. The
@@ -492,7 +491,7 @@ clocks sees each check as a crossing, and takes it off with
 ``set_false_path -to [get_pins {u_rpn/rst_n u_rpn/s_axil_aresetn
 u_rpn/rd_rst_n}]``, where u_rpn is the block's instance.
 
-.. list-table:: Recovery checks of the reset pins in the Liberty views, runs 8 and 9 (ns)
+.. list-table:: Recovery checks of the reset pins in the Liberty views, run 9 (ns)
    :header-rows: 1
    :widths: 25 21 18 18 18
 
@@ -513,9 +512,9 @@ u_rpn/rd_rst_n}]``, where u_rpn is the block's instance.
      - -0.481
    * - rd_rst_n
      - rd_clk
-     - 0.719
-     - 0.428
-     - 0.265
+     - 0.691
+     - 0.410
+     - 0.254
 
 8 Scan
 ======

@@ -227,6 +227,11 @@ so the design uses B = 1, with one twiddle table and a minimum decimation
 of 7. The workload run measures record_cycles = 11,345 against the limit of
 12,364.
 
+The requirements count 24 SRAM macros, those of B = 4, where two twiddle
+tables each serve two butterfly units. At B = 1 one twiddle table serves the
+single unit, so the block holds 23: four record buffer macros, sixteen FFT
+banks, one twiddle table and two cross-spectrum banks.
+
 5 Numeric formats
 =================
 
@@ -968,7 +973,7 @@ filler of the block.
 ~~~~~~~~~~~~~~~~~~
 
 The released ECO revision was made by the ECO stage on the base layout of
-commit c7dfd13 (run 9). The patched copy's synthesis maps each lane's
+commit cb70389 (run 9). The patched copy's synthesis maps each lane's
 rpn_lane_eco_step onto 80 cells (12 inv, 24 nand2, 14 nor2, 3 and2, 9 a21oi,
 4 xor2 and 14 o21ai), 65 of them on the way to the adder. Synthesis builds
 the half step's carry from NAND and NOR gates rather than the AND prefix of
@@ -1004,14 +1009,15 @@ section 8.1.3. The table below gives what the stage did.
      - net16537
 
 The stage added 132 cells, moved and resized none of the base's, rerouted
-206 nets and put back 338 fillers for the 537 that it removed. Each counter
+206 nets and put back 340 fillers for the 537 that it removed. Each counter
 flop's clock arrival equals that of its leaf's other sinks, and the
 counter's leaves drive 5 and 6 loads. The chain lengths are those of the base. Two of
-the new cells on lane A's select path were sized up (an inv_4 and an inv_2)
-to keep the stage's setup margin of 0.3 ns, which it holds against the
-sign-off extraction's heavier wires. At the slow corner of the stage's own
-extraction, the E8 paths into delay_q keep +0.307 ns in lane A and
-+0.658 ns in lane B, against +2.322 and +2.460 ns before the change.
+the new inverters on lane A's select path were sized up (to inv_2 and
+inv_4) to keep the stage's setup margin of 0.3 ns, which it holds against
+the sign-off extraction's heavier wires. At the slow corner of the stage's
+own extraction, the E8 paths into delay_q keep +0.434 ns in lane A and
++0.788 ns in lane B, against +2.313 and +2.474 ns to the period before the
+change.
 
 9 RTL freeze
 ============

@@ -11,7 +11,7 @@ Run 8: clk tree and SRAM clock taps
 
 The run 7 layout spread clk over 0.419 ns at its registers at the slow
 corner (0.231 ns fast), against the design's own target of 0.3 ns, and 12
-of its 23 SRAM read ports were clocked after the mean of their own read
+of its 27 SRAM clock pins were clocked after the mean of their own read
 registers, down to -0.239 ns of lead. The arrivals of every register clock
 pin were read by flow/clock_arrivals.tcl, one corner a session, with the
 router's own extraction of the final layout, and grouped by region, by
@@ -137,7 +137,7 @@ routed. Figures are max-rise register spreads at the slow corner, and
      - stock builder, kit wire values, clusters of 8, taps on second-level
        nets
      - routed, 0.360; check 0.419 / 0.231
-     - SRAM leads -0.239 to 0.135 ns, 12 of 23 ports fail
+     - SRAM leads -0.239 to 0.135 ns, 12 of 27 pins fail
    * - T2
      - taps beside the driver of a leaf net, clusters of 8
      - estimate 0.121
@@ -320,7 +320,7 @@ in the north band, whose leaf inverters drive long wires.
 
 tests/layout/check_layout.tcl prints each SRAM port's lead over the mean of
 its own read registers and fails where it lies outside 0 to 0.5 ns. On the
-rebuilt run 7 layout it failed 12 of the 23 read ports at the slow corner
+rebuilt run 7 layout it failed 12 of the 27 SRAM clock pins at the slow corner
 (least lead -0.239 ns, FFT bank g_set[1].g_bank[1]) and 11 at the fast
 corner (least -0.099 ns), among them the twiddle table at -0.155 ns. On the
 built tree every port passes at both corners (runs 8 and 9).
@@ -339,11 +339,20 @@ built tree every port passes at both corners (runs 8 and 9).
      - 0.046 to 0.297
      - 0.023 to 0.138
 
+The released layout (run 9, commit cb70389) has this tree with one change
+made by the routed-layout repair. Run 8's whole sign-off failed its clock
+slew check at the typical corner on two registers, each 335 um from its
+leaf driver (209 ps against 150 ps). The repair now moves such a register
+to a nearer leaf of its branch and sizes up weak leaf drivers: it moved
+u_xspec.stage_bin[5][1] and sample_word[95] and made one buf_2 leaf a
+buf_4. Their arrivals moved by 3 and -24 ps, so the figures above stand.
+
 5 Open
 ======
 
 The built tree spreads 0.334 ns over the clk registers at the slow corner
-as the check reads it (0.231 ns fast), over the design's own 0.3 ns, so the
+as the check reads it (0.231 ns fast), and 0.338 ns (0.232 ns fast) on the
+released layout of run 9, over the design's own 0.3 ns, so the
 miss stays in signoff/pending under clock_skew. Three designs that reached
 routing (T5, new5, D60) missed it, and the one that met it (T6) lost the
 twiddle table's lead and 0.27 ns of setup. The late end is a few dozen

@@ -117,3 +117,22 @@ placed cell area with macros over the core.
      - 5,170 / 11,261
      - 0
      - 74 %
+   * - 8
+     - clean-checkout make signoff at c7dfd13, rebuilt clk tree
+       (clock_tree.rst, signoff.rst)
+     - sign-off, FAIL (clock slew)
+     - +0.358
+     - 0
+     - +0.023
+     -
+     - 0
+     - 73.8 %
+   * - 9
+     - clean-checkout make signoff at cb70389, base revision (signoff.rst)
+     - sign-off, PASS
+     - +0.338
+     - 0
+     - +0.030
+     -
+     - 0
+     - 73.8 %
