@@ -416,10 +416,16 @@ wire to the register must stay short.
 
 The clk tree is rooted at the south-centre pin, in the opening under the
 spine. It is balanced on wire delays foretold from the kit's extraction
-rules, and the registers' clock arrivals lie within 0.3 ns of each other at
-every corner once routed. Every net of the tree drives at most seven loads,
+rules, and the design's own target is a spread of the registers' clock
+arrivals within 0.3 ns at every corner once routed. The released layouts
+spread 0.338 ns at the slow corner and 0.232 ns at the fast corner, so the
+target is missed at the slow corner and listed as open. Every net of the tree drives at most seven loads,
 one under the kit's fanout limit of eight, so that each can take an SRAM
-tap.
+tap. Every register clock pin must see a slew of at most 150 ps at the
+typical corner. The routed-layout repair moves a register that lies over
+200 um from its leaf driver to a nearer leaf of the same branch with an
+arrival within 30 ps, and sizes up a leaf driver whose loads still see slow
+edges.
 
 Each SRAM clock pin is hung on the register tree after it is built. It is
 tapped from the net of its read registers' own branch, below their clock

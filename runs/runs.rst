@@ -136,3 +136,12 @@ placed cell area with macros over the core.
      -
      - 0
      - 73.8 %
+   * - 9
+     - ECO revision on run 9's base layout, same make signoff (eco.rst)
+     - sign-off, PASS
+     - +0.400
+     - 0
+     - +0.030
+     -
+     - 0
+     - 73.8 %

@@ -9,43 +9,68 @@ conjugate B is averaged and streamed out. The block is one flat level,
 `sirtaki_rpn`, with 23 SRAM macros. The RTL is frozen from commit 48977b5,
 and the outline is fixed with it (specification, sections 6.2 and 9).
 
-The block is **signed off**: the whole sign-off run of `signoff` on the
-layout built by `make finish` ended SIGNOFF PASS with nothing pending
-(build/signoff/full3, runs/signoff.rst, runs/signoff_full_excerpt.txt).
-runs/runs.rst lists every run that decided something.
+Release 1.0 delivers two revisions with the same pins, outline and register
+map. The base revision `sirtaki_rpn` is the frozen RTL. The ECO revision
+`sirtaki_rpn_eco` makes each alignment loop hold its delay for the first 4
+gated samples of a pulse and take half steps for the next 12 (specification,
+section 3.1.11). It was made on the base's routed database by changing 132
+cells, with the macros, pins and clock tree frozen.
 
-![Routed layout](runs/layout.png)
+![Routed layout of the base revision](runs/layout.png)
 
-The table compares the specification's targets with that run and with the
-project's own checks on the same layout.
+## Status
 
-| Target | Specification | Measured (run 7) |
-|---|---|---|
-| Core clock, slow corner | 8.0 ns, setup slack >= 0 | +0.195 ns (func), +1.894 ns (scan_shift) |
-| Hold, every corner and mode | >= 0 | +0.063 ns (fast) |
-| Record period, B = 1 | <= 12,364 cycles | 11,345 cycles (bench workload) |
-| Static IR drop | <= 3% per rail | 0.067% |
-| DRC, LVS, antenna, routing | clean | clean, 0 router violations |
-| Synthesized cells | about 110,000 | 130,782 |
-| Starting utilization | 62% | 62.0% (flow/check_start.tcl) |
-| Outline | rectangle, fixed at freeze | die 2,433.6 x 2,562.8 um, core 2,413.4 x 2,540.2 um |
-| Coverage, lines and branches | >= 90% | 98.4%, 96.4% |
-| Mutants | 85% and 70% caught | 93.3%, 90.0% |
-| Alignment loop latency | <= 10 cycles | 8 cycles (trace compare) |
-| Power (bench workload) | | 175.7 mW |
+Both revisions passed the whole sign-off command `signoff` in run 9, a
+`make signoff` from a clean checkout at commit cb70389 (SIGNOFF PASS,
+runs/signoff.rst and runs/eco.rst, lines in runs/signoff_full_excerpt.txt
+and runs/eco_full_excerpt.txt). @RELEASE@
+
+The block is **not fully signed off**, because one of the project's own
+checks misses its target and stands in signoff/pending: the clk registers
+spread 0.338 ns at the slow corner (0.232 ns fast) against the design's own
+0.3 ns, on both layouts. The specification sets no skew limit, and setup and
+hold pass at every corner and mode with it. Three tree designs missed the
+target, and runs/clock_tree.rst gives them with the arrivals by region,
+gating and depth. Every other own check passes on both layouts.
+
+## Targets
+
+The table compares the specification's targets with run 9. Figures are from
+the whole sign-off run unless the row names an own check.
+
+| Target | Specification | Base `sirtaki_rpn` | ECO `sirtaki_rpn_eco` |
+|---|---|---|---|
+| Core clock, slow corner | 8.0 ns, setup slack >= 0 | +0.338 ns (func), +1.641 ns (scan_shift) | +0.400 ns (func), +1.621 ns (scan_shift) |
+| Hold, every corner and mode | >= 0 | +0.030 ns (fast) | +0.030 ns (fast) |
+| E8 update paths, slow corner | base keeps 2 ns of the period (6 ns bound) | +0.338 ns under the 6 ns bound | +0.455 ns (lane A), +0.758 ns (lane B) to the period |
+| Record period, B = 1 | <= 12,364 cycles | 11,345 cycles (bench workload) | 11,345 cycles |
+| Static IR drop | <= 3% per rail | 0.124% | 0.124% |
+| DRC, LVS, antenna, routing | clean | clean, 0 router violations | clean, 0 router violations |
+| Synthesized cells | about 110,000 | 130,782 | 131,138 (patched copy) |
+| SRAM macros | 24 at B = 4 | 23 at B = 1, since one twiddle table serves the one butterfly unit (specification, section 4) | 23 |
+| Starting utilization | 62% | 62.0% (flow/check_start.tcl) | same layout |
+| Outline | rectangle, fixed at freeze | die 2,433.6 x 2,562.8 um | same |
+| ECO cells added and moved | <= 300 | | 142 added (132 new, 10 renamed spares), 0 moved |
+| Coverage, lines and branches | >= 90% | 98.4%, 96.4% | 98.4%, 96.4% |
+| Mutants | 85% and 70% caught | 93.3%, 90.0% | 93.3%, 90.0% |
+| Alignment loop latency | <= 10 cycles | 8 cycles (loop trace) | 8 cycles (loop trace) |
+| clk register skew (own check) | design's own 0.3 ns | 0.338 ns slow, open | 0.338 ns slow, open |
+| Power (bench workload) | | 175.6 mW | 175.8 mW |
 
 Misses and weaknesses that the sign-off does not judge:
 
-- The clk tree spreads 0.419 ns over its registers at the slow corner
-  (tests/layout/check_layout.tcl), over the design's own 0.3 ns target; the
-  specification sets no skew limit, and setup and hold pass with it.
-- Some FFT banks are clocked up to 0.29 ns after the mean of their registers,
-  where the plan taps SRAM clocks ahead of them, because the tree left their
-  read registers' leaves full.
-- Four mutant survivors cannot be caught by a bench run; the design review,
-  section 3.2, gives the reasons.
+- The clk register skew above, listed in signoff/pending.
+- Four mutant survivors of the base bench cannot be caught by a bench run;
+  the design review, section 3.2, gives the reasons.
+- CAPABILITY.VERSION reads 1 in both revisions, so software cannot tell them
+  apart (integration notes, section 9).
 - The Liberty views leave out path exceptions with -through or -to, so they
-  are slightly pessimistic.
+  are slightly pessimistic (integration notes, section 7.2).
+- `make ci` was not rehearsed end to end after it was split into lanes. Its
+  parts were timed one by one, and the lanes are expected to take 38 to 44
+  minutes, over the specification's aim of 30 (tool notes, section 5).
+
+## Use
 
 The test command is `make ci`: the function checks with coverage and
 mutants, the unit and project tests, the flow at full size through routing
@@ -55,11 +80,14 @@ starting-utilization checks, the routed layout's sign-off checks
 constraint coverage) against signoff/pending, and equivalence of the routed
 netlist. For the ECO revision it runs the function checks with coverage,
 the unit tests, the loop trace, the null ECO and the ECO stage on the new
-base layout. The ECO revision's mutants and the sign-off of its layout are
-not part of CI (tool notes, section 5.1). `make signoff` runs the whole
-sign-off command `signoff`, which the project needs installed, and the
-project's own scripts; `make views` writes the hand-off views. The tools
-behind synthesis, layout, the four-state simulator and equivalence are
-described in tools/README.rst. The specification is doc/specification.rst,
-the interface doc/interface.rst and the integration notes
-doc/integration.rst.
+base layout. `make signoff` rebuilds both revisions from a clean checkout to
+GDS, runs the whole sign-off command on each and the project's own scripts
+on each layout, and fails if any of them fails. `make views` writes the
+hand-off views of a revision (integration notes, section 7).
+
+The project needs the sign-off command `signoff` installed, and the tools
+for synthesis, layout, the four-state simulator and equivalence that
+tools/README.rst describes. The specification is doc/specification.rst,
+the interface doc/interface.rst, the integration notes doc/integration.rst
+and the design review doc/design_review.rst. runs/runs.rst lists every run
+that decided something.
