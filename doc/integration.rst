@@ -233,8 +233,8 @@ The block's own static IR drop is at most 3% of the supply on each rail, the
 specification's limit, with the TopMetal1 supply pins taken as the feed. In a
 hierarchy the drops of the levels add, so the chip's own drop up to those
 pins, including the drop along TopMetal1 between its TopMetal2 straps, must
-fit in the chip's budget beside the block's 3%. Sign-off measured 0.067%
-(0.80 mV) on the worse rail.
+fit in the chip's budget beside the block's 3%. Sign-off measured 0.124%
+(1.48 mV) on the worse rail in run 9, in both revisions.
 
 7 Hand-off views
 ================
@@ -243,7 +243,9 @@ Each revision is delivered as one folder of views, built by ``make views``
 from the revision's final routed database. ``BUILD`` names the build folder
 that holds that database and ``REVISION`` names the revision, so that
 ``make views BUILD=build/flow REVISION=sirtaki_rpn`` writes
-build/flow/views. Both revisions hand over the cell ``sirtaki_rpn``, because
+build/flow/views, and ``make views BUILD=build/eco/flow
+REVISION=sirtaki_rpn_eco`` writes build/eco/flow/views from the ECO layout
+that ``make eco-layout`` (or ``make signoff``) builds. Both revisions hand over the cell ``sirtaki_rpn``, because
 the chip swaps one for the other. The folder tells them apart, and so does
 the name of each Liberty library, which is that of the revision and the
 corner (``sirtaki_rpn_slow`` or ``sirtaki_rpn_eco_slow``).
