@@ -87,7 +87,7 @@ were full, one of them behind an inverter leaf under the FFT's clock gate,
 so the SRAM tap search was extended to three levels, the leaves, and any
 net of the same phase in the registers' tree. In that first version the
 search climbed past the FFT's clock gate, and equivalence of the routed
-netlist failed (eqcheck NOT-EQUIVALENT on the A_CLK pins of seven FFT banks,
+netlist failed (not equivalent on the A_CLK pins of seven FFT banks,
 which were clocked ungated). The same search also hung taps on other
 macros' tap buffers, so that taps chained and the last FFT banks were
 clocked up to 0.7 ns after their registers. The search now stops at a clock
