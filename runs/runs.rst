@@ -145,3 +145,12 @@ placed cell area with macros over the core.
      -
      - 0
      - 73.8 %
+   * - 10
+     - release runs of both revisions on run 9's layouts (release.rst)
+     - release, PASS and PASS
+     - +0.338 and +0.400
+     - 0
+     - +0.030
+     -
+     - 0
+     - 73.8 %

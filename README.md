@@ -13,8 +13,9 @@ Release 1.0 delivers two revisions with the same pins, outline and register
 map. The base revision `sirtaki_rpn` is the frozen RTL. The ECO revision
 `sirtaki_rpn_eco` makes each alignment loop hold its delay for the first 4
 gated samples of a pulse and take half steps for the next 12 (specification,
-section 3.1.11). It was made on the base's routed database by changing 132
-cells, with the macros, pins and clock tree frozen.
+section 3.1.11). It was made on the base's routed database by adding 132
+cells and reusing 30 spare gates and 10 spare flops, with the macros, pins
+and clock tree frozen.
 
 ![Routed layout of the base revision](runs/layout.png)
 
@@ -23,7 +24,9 @@ cells, with the macros, pins and clock tree frozen.
 Both revisions passed the whole sign-off command `signoff` in run 9, a
 `make signoff` from a clean checkout at commit cb70389 (SIGNOFF PASS,
 runs/signoff.rst and runs/eco.rst, lines in runs/signoff_full_excerpt.txt
-and runs/eco_full_excerpt.txt). @RELEASE@
+and runs/eco_full_excerpt.txt). The release runs of both configurations,
+`signoff run --release` at commit 33fd0d1 on the same layouts, ended
+SIGNOFF PASS as well (runs/release.rst).
 
 The block is **not fully signed off**, because one of the project's own
 checks misses its target and stands in signoff/pending: the clk registers
