@@ -26,7 +26,9 @@ Both revisions passed the whole sign-off command `signoff` in run 9, a
 runs/signoff.rst and runs/eco.rst, lines in runs/signoff_full_excerpt.txt
 and runs/eco_full_excerpt.txt). The release runs of both configurations,
 `signoff run --release` at commit 33fd0d1 on the same layouts, ended
-SIGNOFF PASS as well (runs/release.rst).
+SIGNOFF PASS as well (runs/release.rst). The hand-off views of both
+revisions pass all 135 checks of `make check-views` (integration notes,
+section 7.1).
 
 The block is **not fully signed off**, because one of the project's own
 checks misses its target and stands in signoff/pending: the clk registers
@@ -69,13 +71,12 @@ Misses and weaknesses that the sign-off does not judge:
   apart (integration notes, section 9).
 - The Liberty views leave out path exceptions with -through or -to, so they
   are slightly pessimistic (integration notes, section 7.2).
-- `make ci` was not rehearsed end to end after it was split into lanes. Its
-  parts were timed one by one, and the lanes are expected to take 38 to 44
-  minutes, over the specification's aim of 30 (tool notes, section 5).
 
 ## Use
 
-The test command is `make ci`: the function checks with coverage and
+The test command is `make ci`, which `.ci/run` calls. From a fresh checkout
+it passed all 21 parts in 24 minutes at commit eb79432 (tool notes, section
+5). It runs the function checks with coverage and
 mutants, the unit and project tests, the flow at full size through routing
 and its ECO stage with the early sign-off, the floorplan and
 starting-utilization checks, the routed layout's sign-off checks
