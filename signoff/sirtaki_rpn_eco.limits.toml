@@ -85,9 +85,9 @@ min = 6230000
 max = 6240000
 
 # Power recovery of release 1.1: the sustained workload's power, at least
-# 20 % under release 1.0's 175.6 mW
-[power]
-workload = "+test=workload"
+# 20 % under release 1.0's 175.6 mW. The workload is this revision's own
+# bench run named after it (the default), which reads the ECO revision's
+# own cases.
 
 [[goal]]
 figure = "power_mw"
