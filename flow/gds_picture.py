@@ -15,6 +15,9 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+# Pin and supply labels are left out: at this scale they overlap into an
+# unreadable band along the top and right edges
+view.set_config("text-visible", "false")
 view.load_layout(gds_file, True)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.max_hier()
