@@ -688,7 +688,9 @@ included) raises EXE.
    * -
      - 11:8
      - VERSION
-     - 1
+     - 1 in ``sirtaki_rpn`` and ``sirtaki_rpn_eco``; 2 in the metal-only
+       revision ``sirtaki_rpn_eco_m1``, which runs the ECO revision's loop
+       rule (the specification's section on the metal-only revision)
    * - CONTROL
      - 0
      - RUN

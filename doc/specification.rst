@@ -1165,6 +1165,205 @@ to the period before the change. Lane B stays 0.01 ns under the stage's
 margin of 0.3 ns, which the sign-off extraction's heavier wires were meant
 to use up.
 
+8.2 Metal-only revision (release 1.2)
+-------------------------------------
+
+Both revisions of release 1.1 read CAPABILITY.VERSION = 1, so instrument
+firmware cannot tell which loop rule it drives. The third revision,
+``sirtaki_rpn_eco_m1``, is the ECO revision with VERSION = 2 in bits 11:8
+of CAPABILITY, and it is the revision for production of the ECO function.
+The ECO revision's base layers are taken as committed to masks: every cell
+of its layout, its master, its place and orientation, and every filler,
+stay as they are. The change is made with metal and via masks only, on the
+ECO revision's final routed layout, and the base and ECO revisions stay as
+released in 1.1.1.
+
+8.2.1 Logic
+~~~~~~~~~~~
+
+VERSION changes from 4'd1 to 4'd2, so CAPABILITY read data bit 8 falls
+from 1 to 0 and bit 9 rises from 0 to 1, at B = 1 from 0x0000_0101 to
+0x0000_0201. No other register or bit changes. The RTL change is one line
+of rpn_regs (the VERSION parameter), a patch of its own on the ECO
+revision's patched copy; the bench copy of this revision expects VERSION 2
+through its own patch, and the root testbench keeps VERSION 1.
+
+Read data is registered: at the read handshake s_axil_rdata takes the
+decoded value (rpn_regs, read data), so bits 8 and 9 each have a cone of
+AND-OR terms, one for each register that has the bit, selected by the
+access_word decode. In the ECO layout (which takes the register bank
+unchanged from the base) the cones end as follows, with synthesis names:
+
+.. list-table:: Cones of read data bits 8 and 9 in the ECO layout
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Bit
+     - Cell
+     - Terms
+   * - 8
+     - u_regs._0984_ (a221oi_1)
+     - A: DECIMATION (select u_regs._0059_, data _0265_); B: DELAY_INIT
+       (select net34127, data _0197_ = delay_init_a[8]); C1: the CAPABILITY
+       hit _1355_ (nor2 _2163_)
+   * - 8
+     - u_regs._0986_ (a22oi_1), u_regs._0985_ (nand2_1)
+     - AVERAGES and SCALE; LOCK_LEVEL
+   * - 8
+     - u_regs._0987_ (nand3_1)
+     - joins the three above, input C from _0984_ (net u_regs._0170_)
+   * - 9
+     - u_regs._0995_ (a22oi_1)
+     - A: DELAY_INIT (select net34127, data _0198_ = delay_init_a[9]); B:
+       SCALE (data _0176_ = scale[9], select net26073)
+   * - 9
+     - u_regs._0996_, u_regs._0993_, rebuffer35278
+     - AVERAGES and LOCK_LEVEL; LANE_STATE; RECORDS and PULSES
+   * - 9
+     - u_regs._0997_ (nand4_1)
+     - joins the four above, input C from _0995_ (net u_regs._0181_)
+
+The CAPABILITY hit enters bit 8 at _0984_.C1 alone and bit 9 nowhere. The
+other terms of both bits (ENGINE, DROPPED, LANE_STATE and the handshake
+selection) sit in cells that the change does not touch.
+
+8.2.2 Cells
+~~~~~~~~~~~
+
+The change uses two existing gates whose inputs can be exchanged, and no
+spare, tie or new cell. Three kinds of cell were weighed.
+
+- Spare gates with tied inputs: every spare of the base lies by the lanes,
+  at x 575 to 830 um and y 1,720 to 1,950 um, and the register bank at x
+  1,430 to 1,470 um and y 1,930 to 1,985 um, 600 to 880 um away. An OR of
+  the CAPABILITY hit into bit 9 through a spare would need two wires of
+  that length, on Metal4 and Metal5, and a tie-low for bit 8's C1.
+- Tie cells: the nearest tie-low outside the lanes, _2837_, lies at
+  (1,079, 1,077) um, over 900 um from _0984_.
+- Swapped inputs: _0984_ and _0995_ are both AND-OR-invert gates whose
+  output enters a NAND of their own bit, 38 um apart, and they share the
+  DELAY_INIT select net34127 on the same kind of pin. _0984_ moves to bit 9
+  and keeps the CAPABILITY hit on C1; its A pair takes bit 9's SCALE term
+  and its B pair bit 9's DELAY_INIT data. _0995_ moves to bit 8 and takes
+  bit 8's DELAY_INIT data on its A pair and the DECIMATION term on its B
+  pair. Bit 8 then holds every term it held but CAPABILITY, and bit 9 every
+  term it held and CAPABILITY, which is VERSION = 2.
+
+.. list-table:: Pin moves
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Pin
+     - Net before
+     - Net after
+   * - u_regs._0984_ A1
+     - u_regs._0059_ (DECIMATION select)
+     - net26073 (SCALE select)
+   * - u_regs._0984_ A2
+     - _0265_ (decimation[8])
+     - _0176_ (scale[9])
+   * - u_regs._0984_ B2
+     - _0197_ (delay_init_a[8])
+     - _0198_ (delay_init_a[9])
+   * - u_regs._0995_ A2
+     - _0198_ (delay_init_a[9])
+     - _0197_ (delay_init_a[8])
+   * - u_regs._0995_ B1
+     - _0176_ (scale[9])
+     - _0265_ (decimation[8])
+   * - u_regs._0995_ B2
+     - net26073 (SCALE select)
+     - u_regs._0059_ (DECIMATION select)
+   * - u_regs._0987_ C
+     - u_regs._0170_ (from _0984_)
+     - u_regs._0181_ (from _0995_)
+   * - u_regs._0997_ C
+     - u_regs._0181_ (from _0995_)
+     - u_regs._0170_ (from _0984_)
+
+The names follow synthesis and the base layout. The stage checks each
+pin's cell master and its net before the move, and fails if the layout is
+not the one planned; a new base layout needs the plan done again.
+
+8.2.3 Wires and masks
+~~~~~~~~~~~~~~~~~~~~~
+
+Eight nets change their pins; every other net keeps its wiring shape for
+shape. Six of them (u_regs._0059_, _0265_, _0197_, _0198_, _0176_,
+net26073) reach six to nine pins over Metal1 to Metal5, and each loses one
+pin and gains one; the two gate outputs (u_regs._0170_, u_regs._0181_)
+are two-pin wires on Metal1 to Metal3 that change their load. For each pin
+that a net leaves, only the shapes on Metal1, Via1, Metal2 and Via2 that
+serve that pin alone are removed, so no net's wiring on Metal3 and above
+is cut, and each kept Via3 keeps its Metal3 landing. Each new connection
+is routed from the pin that joins the net to the nearest pin already on
+it, on Metal1 to Metal3. The wiring of both outputs goes as a whole and is
+routed again, since it served the old load alone.
+
+The router holds every other wire by taking it as fixed special wiring in
+a scratch session read from the DEF, routes the new connections there, and
+the stage splices their wiring into a copy of the ECO layout's DEF in
+which only the eight nets differ. The masks planned to change and their
+reasons:
+
+.. list-table:: Masks of the change
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mask
+     - Reason
+   * - Metal1
+     - the cells' pins are on Metal1, so pin access shapes go and come
+   * - Via1
+     - each of the eight pins is left through one Via1 and reached through
+       another
+   * - Metal2
+     - the access stubs of the left pins go, and new wires run north to
+       south on Metal2
+   * - Via2
+     - access stacks that go up to Metal3 are removed, and new wires turn
+       onto Metal3
+   * - Metal3
+     - new wires run east to west on Metal3; no Metal3 shape is removed
+
+Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+held, and the sign-off configuration lists them as frozen. If the router
+needs fewer masks, the list of frozen masks grows to match what the stage
+reports.
+
+8.2.4 Timing, scan and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed paths run from access_word and the register flops to
+s_axil_rdata[8] and [9] on axil_clk (16 ns). On the base layout of
+release 1.1.1 (run 15, flow extraction) the paths through _0984_ keep
++8.673 ns of setup at the slow corner and +0.733 ns of hold at the fast
+one, and those through _0995_ +9.104 ns and +0.745 ns. The new wires are
+under 60 um between cells 38 um apart, worth a few tens of picoseconds,
+and the hold buffers on both D pins (hold37246, hold37251) stay. A longer
+wire only adds hold margin. In scan_shift (40 ns) these are capture paths;
+no flop's D, SCD, SCE, CLK, RESET_B or Q changes net, so the 16 scan chains,
+their order and their lengths are those of the ECO revision.
+
+CAPABILITY is a constant decoded from access_word, which resets to 0 (the
+ID word), and s_axil_rdata resets to 0, so a read during or just after any
+of the three resets behaves as in the ECO revision with only the value of
+bits 8 and 9 changed. No reset net, clock net or clock gate is touched.
+
+8.2.5 Checks
+~~~~~~~~~~~~
+
+The stage writes the patched DEF, its netlist and GDS, and a table of the
+shapes added and removed on each layer, which names the masks that
+changed. The revision is signed off as ``sirtaki_rpn_eco_m1`` with the
+frozen check against the ECO layout (base layers, ports, pins, pin order,
+outline and clock tree) and the goal base_layer_changes = 0, equivalence
+of its final netlist to its patched RTL (VERSION is a constant; no register
+holds it, so it stands in the next state of s_axil_rdata[8] and [9]
+alone), setup and hold at every corner and mode, antennas (met by a hop
+between Metal2 and Metal3 if a new wire needs it, never by a diode), power
+and IR drop.
+
 9 RTL freeze
 ============
 
