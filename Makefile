@@ -643,5 +643,7 @@ eco-check-floorplan: $(ECO_FINAL)
 	FLOW_IN=$(ECO_FLOW)/check_floorplan FLOW_SDC=$(ECO_SOURCE)/constraints/sirtaki_rpn_flow.sdc \
 	    FLOW_THREADS=$(CHECK_THREADS) $(LAYOUT) flow/check_floorplan.tcl
 
+include eco_m1/revision.mk
+
 clean:
 	rm -rf $(BUILD)
