@@ -1288,17 +1288,21 @@ not the one planned; a new base layout needs the plan done again.
 8.2.3 Wires and masks
 ~~~~~~~~~~~~~~~~~~~~~
 
-Eight nets change their pins; every other net keeps its wiring shape for
-shape. Six of them (u_regs._0059_, _0265_, _0197_, _0198_, _0176_,
-net26073) reach six to nine pins over Metal1 to Metal5, and each loses one
-pin and gains one; the two gate outputs (u_regs._0170_, u_regs._0181_)
-are two-pin wires on Metal1 to Metal3 that change their load. For each pin
-that a net leaves, only the shapes on Metal1, Via1, Metal2 and Via2 that
-serve that pin alone are removed, so no net's wiring on Metal3 and above
-is cut, and each kept Via3 keeps its Metal3 landing. Each new connection
-is routed from the pin that joins the net to the nearest pin already on
-it, on Metal1 to Metal3. The wiring of both outputs goes as a whole and is
-routed again, since it served the old load alone.
+Eight nets change their pins, and every other net keeps its wiring shape
+for shape. Five of them (u_regs._0059_, _0197_, _0198_, _0176_, net26073)
+reach six to nine pins over Metal1 to Metal5, and each loses one pin and
+gains one. For each pin that such a net leaves, the stage removes the
+shapes on Metal1 to Metal3 and Via1 and Via2 that serve that pin alone,
+and keeps every shape on Via3 and above with its Metal3 landing. A patch
+that fills a notch or an area of kept wiring stays. Where a removed Via2
+was the end of a kept Metal3 wire, its Metal3 enclosure stays as a patch,
+so that wire keeps its area. The new pin is then joined by a branch routed
+from the nearest pin that the net reaches through a Via1 on the pin. The
+other three nets (_0265_ and the two gate outputs u_regs._0170_ and
+u_regs._0181_) run on Metal1 to Metal3 alone and are routed again as a
+whole. Partial rerouting of _0265_ was tried first: its Metal2 wire past
+_0984_'s A2 pin, which that net leaves, left the router no legal access
+to A1, A2 and Y together in any of six trials (section 8.2.6).
 
 The router holds every other wire by taking it as fixed special wiring in
 a scratch session read from the DEF, routes the new connections there, and
@@ -1324,7 +1328,9 @@ reasons:
      - access stacks that go up to Metal3 are removed, and new wires turn
        onto Metal3
    * - Metal3
-     - new wires run east to west on Metal3; no Metal3 shape is removed
+     - new wires run east to west on Metal3, and the Metal3 wiring of the
+       three nets routed again as a whole, and of stubs that served a left
+       pin alone, is removed
 
 Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
 held, and the sign-off configuration lists them as frozen. If the router
