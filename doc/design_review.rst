@@ -584,3 +584,156 @@ registers), and every read of a gated register (fill_delta, delta_1 and the
 reference error are each read only under a gate mark). The four-state reset
 run passed from an all-unknown and from a random start with the gates in
 place.
+
+6 Metal-only revision review
+============================
+
+The plan of the metal-only revision, specification section 8.2, was
+reviewed before its stage was written, by cases run on the netlist and DEF
+of the base and ECO layouts of release 1.1.1. Both read data cones were
+evaluated for every access word, with and without a read handshake, before
+and after the pin moves: before them the netlist gives the RTL with
+VERSION = 1, after them with VERSION = 2, and the same evaluation fails on
+the outputs swapped alone, on a SCALE select of the wrong polarity and on
+a twin net name. Severity is as in section 1.
+
+.. list-table:: Review of the metal-only plan
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - M1
+     - Removing only Metal1, Via1, Metal2 and Via2 at a left pin leaves
+       Metal3 pieces without a path (2.7 um on _0198_ at _0995_.A2, the
+       outputs' Metal3 if routed again as a whole), and on _0176_ a Metal4
+       jog with two Via3 hangs over _0995_.B1.
+     - medium
+     - The stage removes the Metal1 to Metal3, Via1 and Via2 shapes that
+       serve only the left pin, keeps each shape on Via3 and above with its
+       Metal3 landing, and keeps a patch that fills a notch of kept wiring.
+       The Metal4 jog of _0176_ stays as a stub of its net, since Via3 and
+       Metal4 are frozen.
+     - the stage fails if a changed net falls apart or keeps a wire with
+       no path to a pin, before and after the splice; sign-off LVS
+   * - M2
+     - Every synthesis net name of the pin table has a twin under the other
+       prefix (_0176_ is scale[9], u_regs._0176_ a net of bit 8's cone), and
+       the stage checked only the net that a pin leaves.
+     - medium
+     - The pin table gives the driver of each net that a pin joins, and the
+       stage checks it.
+     - ``make m1-stage-test``: the table tests/cases/metal_twin_name.tsv is
+       refused
+   * - M3
+     - The eight nets have 28 other loads: four carry scan shift links and
+       _0197_ and _0198_ reach lane A's delay_q across axil_clk to clk. The
+       plan argued hold for the read data only.
+     - medium
+     - Specification section 8.2.4 names them. The change adds capacitance
+       to these nets, which only adds hold margin, and moves no flop pin.
+     - sign-off setup and hold at every corner in func and scan_shift over
+       all endpoints; scan flush of the final netlist
+   * - M4
+     - Pin access at _0984_ is tight: _0265_'s Metal2 wire passes the edge
+       of the A2 pin, and the plan had no fallback if Metal1 to Metal3 did
+       not close.
+     - medium
+     - Seen: with that wire held the router left shorts at _0984_ in six
+       trials. _0265_ and both outputs, which run on Metal1 to Metal3
+       alone, are routed again as a whole. The fallback, Via3 and Metal4 as
+       changed masks, was not needed.
+     - the router's violations on the new wiring fail the stage; sign-off
+       DRC
+   * - M5
+     - The stage's own checks were not seen to fail, there was no null
+       edit, and its start copy was not compared with the ECO layout.
+     - medium
+     - A null table must reproduce the start byte for byte, a twin net name
+       must be refused, and the start copy is compared with the ECO DEF.
+     - ``make m1-stage-test``; the start rule's compare
+   * - M6
+     - The slacks quoted in the plan name a run that had no record.
+     - low
+     - The run record of release 1.1.1 gives run 15.
+     - none needed beyond the record
+   * - M7
+     - The new wires are longer than the plan's 60 um: 78.9 um from
+       _0984_.A2 to the nearest remaining pin of _0176_, 58.9 um from
+       _0995_.Y to _0987_.C, about 320 um in all.
+     - low
+     - The routed lengths are in the stage's log and the run record.
+     - stage log
+   * - M8
+     - A hop between Metal2 and Metal3 cannot mend a Metal3 antenna, since
+       Metal4 is frozen and diodes are not allowed. The longest new wire
+       gives a ratio of about 66 against 200.
+     - low
+     - A Metal3 antenna would need Via3 and Metal4 as changed masks and
+       would be listed. None was found.
+     - the stage's antenna check; sign-off antenna
+   * - M9
+     - The CAPABILITY term moves from bit 8's endpoint, behind a
+       dlygate4sd3, to bit 9's, behind a dlygate4sd2, about 0.12 ns
+       faster, so its hold margin falls to roughly +0.6 ns.
+     - low
+     - Measured at the stage's extraction: the least hold slack through
+       _0984_ is +0.842 ns at the fast corner.
+     - sign-off hold at the fast corner
+   * - M10
+     - The nearest tie-low is an SRAM tie cell 110 um from _0984_, not
+       _2837_.
+     - low
+     - Specification section 8.2.2 corrected. A tie alone still gives no
+       OR input in bit 9.
+     - none needed beyond the text
+   * - M11
+     - _0265_ has 4 pins on Metal1 to Metal3, and only _0197_ and _0198_
+       reach Metal5. Bit 8's RECORDS and PULSES term was left out of the
+       cone list.
+     - low
+     - Specification sections 8.2.1 and 8.2.3 corrected.
+     - none needed beyond the text
+   * - M12
+     - The register map gave CAPABILITY's reset value for the base alone.
+     - low
+     - The interface specification gives the value of each revision.
+     - the metal-only revision's bench and register unit test
+   * - M13
+     - Scan capture of s_axil_rdata[8] and [9] differs in the metal-only
+       revision, so test patterns made for the ECO netlist miss there.
+     - low
+     - The integration notes say that patterns are made from this
+       revision's netlist.
+     - none in the project: pattern generation is the integrator's
+
+The review found no fault in the other cases: a CAPABILITY read during and
+just after each of the three resets, back-to-back reads of ID, CAPABILITY
+and CONTROL, a read in the cycle of a write, every other register whose
+bit 8 or 9 runs through the two gates, scan shift through the eight nets,
+the reasoning against spares, and the equivalence check's view of the
+constant, which stands only in the next state of s_axil_rdata[8] and [9].
+
+6.1 Provision for the next metal-only change
+--------------------------------------------
+
+This change needed eight pin moves, because synthesis folded VERSION into
+the read data decode, and the router had to reach four pins of one small
+gate with every neighbour held. A base revision should carry:
+
+- each bit of VERSION and of any other read-only constant on a tie cell of
+  its own, kept through synthesis and placed by the read data logic, so
+  that a new value is one Via1 moved;
+- spare gates by every unit, not only by the lanes: a cluster by the
+  register bank's read data, the status unit and the readout, of nand2,
+  nor2, inv, a21oi, o21ai, a22oi, a221oi and mux2, with two scan flops on
+  the local chain;
+- a tie-low and a tie-high in each cluster on short nets, so that a spare
+  input is freed by a cut on Metal1 or Via1 at the spare;
+- lower placement density and free Metal2 and Metal3 tracks over the spare
+  pins and the read data logic;
+- a table of cell and net names with the cone of each register read, kept
+  with each released layout's run record.

@@ -566,7 +566,8 @@ reset value. Offsets 0x038, 0x03C and 0x058 to 0xFFC are unmapped.
      - CAPABILITY
      - RO
      - 0x00000104
-     - version and butterfly units (reset value for B = 4)
+     - version and butterfly units (reset value for B = 4; 0x00000204 in
+       ``sirtaki_rpn_eco_m1``, and 0x00000101 and 0x00000201 at B = 1)
    * - 0x008
      - CONTROL
      - RW

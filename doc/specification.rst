@@ -1208,7 +1208,8 @@ unchanged from the base) the cones end as follows, with synthesis names:
        hit _1355_ (nor2 _2163_)
    * - 8
      - u_regs._0986_ (a22oi_1), u_regs._0985_ (nand2_1)
-     - AVERAGES and SCALE; LOCK_LEVEL
+     - AVERAGES and SCALE; LOCK_LEVEL (RECORDS, PULSES and DROPPED join
+       further on, through u_regs._0983_ and u_regs._0988_)
    * - 8
      - u_regs._0987_ (nand3_1)
      - joins the three above, input C from _0984_ (net u_regs._0170_)
@@ -1238,8 +1239,9 @@ spare, tie or new cell. Three kinds of cell were weighed.
   1,430 to 1,470 um and y 1,930 to 1,985 um, 600 to 880 um away. An OR of
   the CAPABILITY hit into bit 9 through a spare would need two wires of
   that length, on Metal4 and Metal5, and a tie-low for bit 8's C1.
-- Tie cells: the nearest tie-low outside the lanes, _2837_, lies at
-  (1,079, 1,077) um, over 900 um from _0984_.
+- Tie cells: the nearest tie-low is a tie cell of an SRAM's unused
+  inputs, 110 um from _0984_. A tie can take the CAPABILITY hit off bit 8,
+  but gives bit 9 no OR input for it.
 - Swapped inputs: _0984_ and _0995_ are both AND-OR-invert gates whose
   output enters a NAND of their own bit, 38 um apart, and they share the
   DELAY_INIT select net34127 on the same kind of pin. _0984_ moves to bit 9
@@ -1289,9 +1291,9 @@ not the one planned; a new base layout needs the plan done again.
 ~~~~~~~~~~~~~~~~~~~~~
 
 Eight nets change their pins, and every other net keeps its wiring shape
-for shape. Five of them (u_regs._0059_, _0197_, _0198_, _0176_, net26073)
-reach six to nine pins over Metal1 to Metal5, and each loses one pin and
-gains one. For each pin that such a net leaves, the stage removes the
+for shape. Five of them reach six to nine pins and run up to Metal4
+(u_regs._0059_, _0176_, net26073) or Metal5 (_0197_, _0198_), and each
+loses one pin and gains one. For each pin that such a net leaves, the stage removes the
 shapes on Metal1 to Metal3 and Via1 and Via2 that serve that pin alone,
 and keeps every shape on Via3 and above with its Metal3 landing. A patch
 that fills a notch or an area of kept wiring stays. Where a removed Via2
@@ -1344,12 +1346,22 @@ The changed paths run from access_word and the register flops to
 s_axil_rdata[8] and [9] on axil_clk (16 ns). On the base layout of
 release 1.1.1 (run 15, flow extraction) the paths through _0984_ keep
 +8.673 ns of setup at the slow corner and +0.733 ns of hold at the fast
-one, and those through _0995_ +9.104 ns and +0.745 ns. The new wires are
-under 60 um between cells 38 um apart, worth a few tens of picoseconds,
-and the hold buffers on both D pins (hold37246, hold37251) stay. A longer
-wire only adds hold margin. In scan_shift (40 ns) these are capture paths;
-no flop's D, SCD, SCE, CLK, RESET_B or Q changes net, so the 16 scan chains,
-their order and their lengths are those of the ECO revision.
+one, and those through _0995_ +9.104 ns and +0.745 ns. The CAPABILITY term
+moves from bit 8's endpoint, behind a dlygate4sd3_1 hold buffer, to bit
+9's, behind a dlygate4sd2_1, about 0.12 ns faster, so its hold margin
+falls to roughly +0.6 ns. Both hold buffers stay.
+
+The eight nets have 28 other loads, and their timing changes only by the
+capacitance of the new wire. Four of the nets carry scan shift links
+(delay_init_a[8] to delay_init_a[4].SCD, delay_init_a[9] to
+averages[12].SCD, scale[9] to scale[10].SCD, and decimation[8] to
+loop_enable.SCD through two inverters), and _0197_ and _0198_ reach lane
+A's delay_q[8] and [9] from axil_clk. No flop's D, SCD, SCE, CLK, RESET_B
+or Q changes net, so the 16 scan chains, their order and their lengths
+are those of the ECO revision. In scan_shift (40 ns) the read data paths
+are capture paths, whose captured values in s_axil_rdata[8] and [9]
+differ from the ECO revision's, so test patterns for this revision are
+made from its own netlist.
 
 CAPABILITY is a constant decoded from access_word, which resets to 0 (the
 ID word), and s_axil_rdata resets to 0, so a read during or just after any
@@ -1366,9 +1378,10 @@ frozen check against the ECO layout (base layers, ports, pins, pin order,
 outline and clock tree) and the goal base_layer_changes = 0, equivalence
 of its final netlist to its patched RTL (VERSION is a constant; no register
 holds it, so it stands in the next state of s_axil_rdata[8] and [9]
-alone), setup and hold at every corner and mode, antennas (met by a hop
-between Metal2 and Metal3 if a new wire needs it, never by a diode), power
-and IR drop.
+alone), setup and hold at every corner and mode, antennas, power and IR
+drop. A new wire with an antenna fault is mended by a hop between Metal1,
+Metal2 and Metal3, never by a diode. A fault on Metal3 would need Via3
+and Metal4, which are frozen, and would be listed.
 
 9 RTL freeze
 ============
