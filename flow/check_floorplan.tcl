@@ -303,6 +303,7 @@ result [expr {$direct <= 8}] scan_enable "scan_en pin drives $direct scan flops 
 # Routing layers
 # ==============================================================================
 # Signals stay on Metal1 to Metal5, and the grid leaves TopMetal2 empty.
+# The metal-only stage routes within Metal1 to Metal3.
 set layer_settings {}
 foreach script [glob flow/*.tcl] {
     set file [open $script]
@@ -312,7 +313,7 @@ foreach script [glob flow/*.tcl] {
     close $file
 }
 foreach setting $layer_settings {
-    result [regexp -- {-signal Metal1-Metal5( |$)} $setting] routing_layers $setting
+    result [regexp -- {-signal Metal[1-5]-Metal[1-5]( |$)} $setting] routing_layers $setting
 }
 result [expr {[llength $layer_settings] > 0}] routing_layers "[llength $layer_settings] settings found in flow/"
 set top_metal2 0
