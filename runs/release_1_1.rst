@@ -145,12 +145,16 @@ passed on both layouts, as the table below gives.
      - 0 misses, 62.0 %
      - 0 misses
    * - null ECO
-     - 
+     - not applicable
      - 0 cells added or moved
 
 The table below compares run 13 with release 1.0's run 9. Power is the
 sign-off power of the sustained workload at the typical corner, split by
-tests/power/power_groups.py from the command's instance table.
+tests/power/power_groups.py from the command's instance table. The ECO
+column's power and IR drop come from run 15 of release 1.1.1 (run record
+"Release 1.1.1"), a clean-checkout ``make signoff`` at commit abbdb76 that
+rebuilt both layouts from the same flow: its figures for the base and the
+rest of the ECO column equal run 13's to the last digit.
 
 .. list-table:: Release 1.0 against 1.1
    :header-rows: 1
@@ -159,43 +163,43 @@ tests/power/power_groups.py from the command's instance table.
    * - Figure
      - Run 9, base
      - Run 13, base
-     - Run 13, ECO
-   * - power, sign-off workload (mW)
+     - Run 13, ECO (power and IR drop: run 15)
+   * - power, sign-off workload (mW), goal 140
      - 175.6
      - 127.0
-     - not measured (section 3)
+     - 127.2
    * - registers, four CORDICs (mW)
      - 27.3
      - 3.4
-     -
+     - 3.4
    * - registers, two phase paths (mW)
      - 17.9
      - 8.0
-     -
+     - 8.0
    * - registers, two lanes (mW)
      - 31.5
      - 31.3
-     -
+     - 31.4
    * - registers, spectrum engine, record buffer, readout and rest (mW)
      - 26.4
      - 25.9
-     -
+     - 26.0
    * - clock tree (mW)
      - 28.7
      - 21.3
-     -
+     - 21.3
    * - clock gates (mW)
      - 0.04
      - 0.06
-     -
+     - 0.06
    * - other logic (mW)
      - 29.4
      - 22.7
-     -
+     - 22.8
    * - SRAM macros (mW)
      - 14.3
      - 14.3
-     -
+     - 14.3
    * - setup, func slow / typ / fast (ns)
      - +0.338 / +1.533 / +1.915
      - +0.355 / +1.517 / +1.954
@@ -259,7 +263,7 @@ tests/power/power_groups.py from the command's instance table.
    * - static IR drop, sign-off, worst rail
      - 0.124 % (1.48 mV)
      - 0.076 % (0.92 mV)
-     - not measured (section 3)
+     - 0.077 % (0.92 mV)
    * - coverage, lines and branches
      - 98.4 %, 96.4 %
      - 96.9 %, 92.4 %
@@ -270,7 +274,7 @@ tests/power/power_groups.py from the command's instance table.
      - 96.7 %, 90.0 %
    * - ECO cells added and moved, goal 300
      - 142 (release 1.0)
-     -
+     - not applicable
      - 148 (138 new, 10 renamed), 0 moved
 
 Branch coverage fell from 96.4 to 92.4 %, still over the bar of 90 %. The
@@ -291,7 +295,7 @@ Release 1.0's tree drew 28.7 mW of the 175.6 mW (sign-off power of run 9),
 in 3,850 cells. Its leaf drivers carried most of it: 2,286 sg13g2_buf_2,
 each charging seven clock pins and their wire in every cycle. The gates of
 release 1.1 stop the leaves below them with their registers, and the tree
-fell to TREE_AFTER mW in run 13. The tree builder's own report gives the
+fell to 21.3 mW in run 13. The tree builder's own report gives the
 bound on the leaves (LPN-0154: they aim at a slew of 103.6 ps and drive 7
 pins at most, set_max_fanout), so four variants of the tree step were
 built on one placement of release 1.1 and their clock power compared at
@@ -383,8 +387,9 @@ workload reaches the ECO revision's own case.
 7 Unchecked and open
 ====================
 
-The ECO revision's power, IR drop and power goal are open as section 3
-gives. The views of both revisions were written and checked from a
+The ECO revision's power, IR drop and power goal were open in release 1.1
+as section 3 gives. Release 1.1.1 closes them with the ECO revision's own
+workload: run 15 signs off both revisions (run record "Release 1.1.1"). The views of both revisions were written and checked from a
 scratch build at commit 5ff8bdc whose DEFs and netlists equal run 13's
 byte for byte: 135 of 135 checks passed for each. Glitch power is not in
 any power figure. The ECO stage keeps lane B's update paths 0.01 ns under

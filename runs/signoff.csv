@@ -26,6 +26,7 @@ sirtaki_rpn_eco,exceptions,10
 sirtaki_rpn_eco,hold_slack_ns,0.05754
 sirtaki_rpn_eco,max_delays_ns,49
 sirtaki_rpn_eco,period_ns,8
+sirtaki_rpn_eco,power_mw,127.182
 sirtaki_rpn_eco,record_period_margin_cycles,1019
 sirtaki_rpn_eco,setup_slack_ns,0.194558
 sirtaki_rpn_eco,synth_cells,131217
