@@ -144,7 +144,7 @@ $(M1_FINAL): $(M1_ROUTED) $(M1_NETLIST)
 	$(M1_LINKS)
 	rm -rf $(M1_FLOW)/final
 	mkdir -p $(M1_FLOW)/final
-	$(PYTHON) flow/metal_wires.py splice $(M1_FLOW)/metal/patched.def $(M1_ROUTED) $(word 1,$(M1_LEFS)) \
+	$(PYTHON) flow/metal_wires.py splice $(M1_FLOW)/metal/patched.def $(M1_ROUTED) $(M1_LEFS) \
 	    $(M1_FLOW)/metal/tasks.tcl $(M1_START) $(M1_FLOW)/final/sirtaki_rpn.def $(M1_FLOW)/final/masks.rpt \
 	    $(M1_FLOW)/metal/metal_route_drc.rpt > $(M1_FLOW)/final/3_splice.log 2>&1 \
 	    || (tail -20 $(M1_FLOW)/final/3_splice.log; exit 1)

@@ -70,6 +70,78 @@ def read_tech_vias(path):
     return vias
 
 
+def read_layer_rules(path):
+    """Default width and least spacing of each layer of the technology view."""
+    widths, spacings, layer, table = {}, {}, None, False
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2:
+            layer, table = words[1], False
+        elif words[0] == "END" and layer and len(words) > 1 and words[1] == layer:
+            layer = None
+        elif layer and words[0] == "WIDTH" and len(words) == 3 and words[2] == ";":
+            widths[layer] = round(float(words[1]) * 1000)
+        elif layer and words[0] == "SPACING" and len(words) == 3 and layer not in spacings:
+            spacings[layer] = round(float(words[1]) * 1000)
+        elif layer and words[0] == "SPACINGTABLE":
+            table = True
+        elif layer and table and words[0] == "WIDTH" and layer not in spacings:
+            spacings[layer] = round(float(words[2]) * 1000)
+    return widths, spacings
+
+
+def shape_rects(statement, shape, tech_vias, widths):
+    """Drawn rectangles of one routing statement, by layer."""
+    if shape["kind"] == "via":
+        x, y = shape["point"]
+        name = statement.split()[-1]
+        if name not in tech_vias:
+            fail(f"via {name} is not in the technology view")
+        return [(layer, (x + r[0], y + r[1], x + r[2], y + r[3]))
+                for layer, rects in tech_vias[name].items() for r in rects]
+    if shape["kind"] == "patch":
+        return [(shape["layers"][0], shape["box"])]
+    (x1, y1), (x2, y2) = shape["ends"]
+    half = widths[shape["layers"][0]] // 2
+    return [(shape["layers"][0], (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))]
+
+
+def bridges(old, new, tech_vias, widths, spacings):
+    """Patches that join new wiring to kept wiring of the same net where the
+    two come closer than the layer's spacing without touching. The router
+    did not see the kept access of a branch's start pin."""
+    kept = [r for statement, shape in old for r in shape_rects(statement, shape, tech_vias, widths)]
+    added = [r for statement, shape in new for r in shape_rects(statement, shape, tech_vias, widths)]
+    patches = []
+    for layer, a in added:
+        for other_layer, b in kept:
+            if other_layer != layer:
+                continue
+            gap_x = max(a[0], b[0]) - min(a[2], b[2])
+            gap_y = max(a[1], b[1]) - min(a[3], b[3])
+            if gap_x <= 0 and gap_y <= 0:
+                continue
+            if max(gap_x, 0) ** 2 + max(gap_y, 0) ** 2 >= spacings[layer] ** 2:
+                continue
+            if layer.startswith("Via") or (gap_x > 0 and gap_y > 0):
+                fail(f"new wiring comes {max(gap_x, gap_y)} nm from kept wiring of its net on {layer} at {a}")
+            # The patch reaches into both shapes, to their centre lines
+            centre_a = ((a[0] + a[2]) // 2, (a[1] + a[3]) // 2)
+            centre_b = ((b[0] + b[2]) // 2, (b[1] + b[3]) // 2)
+            if gap_y > 0:
+                box = (max(a[0], b[0]), min(centre_a[1], centre_b[1]), min(a[2], b[2]), max(centre_a[1], centre_b[1]))
+            else:
+                box = (min(centre_a[0], centre_b[0]), max(a[1], b[1]), max(centre_a[0], centre_b[0]), min(a[3], b[3]))
+            across = box[2] - box[0] if gap_y > 0 else box[3] - box[1]
+            if across < widths[layer]:
+                fail(f"gap on {layer} at {box} is narrower than a wire")
+            x, y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+            patches.append(f"{layer} ( {x} {y} ) RECT ( {box[0] - x} {box[1] - y} {box[2] - x} {box[3] - y} )")
+    return sorted(set(patches))
+
+
 def place_box(box, origin, orient, size):
     x, y = origin
     width, height = size
@@ -494,8 +566,10 @@ def read_violations(path):
     return violations
 
 
-def splice(patched_def, routed_def, lef_file, tasks_file, start_def, out_def, table_file, drc_file):
+def splice(patched_def, routed_def, lef_file, tech_lef, tasks_file, start_def, out_def, table_file, drc_file):
     layout = Layout(patched_def, lef_file)
+    tech_vias = read_tech_vias(tech_lef)
+    widths, spacings = read_layer_rules(tech_lef)
     design = layout.design
     routed = Def(routed_def)
     tasks = [line.strip().strip("{}").split() for line in open(tasks_file) if line.strip()]
@@ -531,8 +605,13 @@ def splice(patched_def, routed_def, lef_file, tasks_file, start_def, out_def, ta
 
     lines = list(design.lines)
     for net in sorted(added, key=lambda n: -design.nets[n][0]):
-        connections, attributes, statements, _ = parse_block(design.block(net), design.vias)
-        statements = statements + added[net]
+        connections, attributes, statements, shapes = parse_block(design.block(net), design.vias)
+        _, _, _, new_shapes = parse_block(format_block(net, connections, attributes, added[net]), design.vias)
+        joins = bridges(list(zip(statements, shapes)), list(zip(added[net], new_shapes)),
+                        tech_vias, widths, spacings)
+        for patch in joins:
+            print(f"metal: bridge on {net}: {patch}")
+        statements = statements + added[net] + joins
         _, _, _, shapes = parse_block(format_block(net, connections, attributes, statements), design.vias)
         check_connected(net, shapes, set(range(len(shapes))), connections, layout)
         start, end = design.nets[net]
@@ -582,6 +661,6 @@ if __name__ == "__main__":
     if sys.argv[1] == "prepare":
         prepare(*sys.argv[2:8])
     elif sys.argv[1] == "splice":
-        splice(*sys.argv[2:10])
+        splice(*sys.argv[2:11])
     else:
         fail(f"unknown step {sys.argv[1]}")
