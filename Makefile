@@ -318,9 +318,10 @@ onpulse-power:
 # ==============================================================================
 # Every level and the project's own scripts. The command's verdict is kept
 # in a file, so that its failure does not hide the scripts' results.
-# Both revisions, one whole run at a time. The ECO revision is built from the
-# base's final layout, so the base comes first.
-SIGNOFF_STEPS := full checks eco_layout eco_full eco_checks
+# Three revisions, one whole run at a time. The ECO revision is built from
+# the base's final layout and the metal-only revision from the ECO
+# revision's, so they come in that order.
+SIGNOFF_STEPS := full checks eco_layout eco_full eco_checks m1_layout m1_full m1_checks
 
 signoff: $(FINAL)
 	mkdir -p build/signoff
@@ -332,6 +333,10 @@ signoff: $(FINAL)
 	signoff run $(ECO_CONFIG) --record --out build/signoff/eco_full; echo $$? > build/signoff/eco_full.status
 	$(MAKE) -k eco-xprop eco-trace eco-check-scan eco-check-layout eco-check-equiv eco-check-floorplan; \
 	    echo $$? > build/signoff/eco_checks.status
+	$(MAKE) m1-layout m1-stage-test; echo $$? > build/signoff/m1_layout.status
+	signoff run $(M1_CONFIG) --record --out build/signoff/m1_full; echo $$? > build/signoff/m1_full.status
+	$(MAKE) -k m1-xprop m1-trace m1-unit-tests m1-check-scan m1-check-layout m1-check-equiv m1-check-floorplan; \
+	    echo $$? > build/signoff/m1_checks.status
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    status=$$(cat build/signoff/$$step.status 2>/dev/null || echo "not run"); \
 	    echo "signoff: $$step $$status"; test "$$status" = 0 || failed=1; \
