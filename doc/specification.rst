@@ -1383,6 +1383,86 @@ drop. A new wire with an antenna fault is mended by a hop between Metal1,
 Metal2 and Metal3, never by a diode. A fault on Metal3 would need Via3
 and Metal4, which are frozen, and would be listed.
 
+8.2.6 Metal stage as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage ran on the ECO layout of release 1.1.1 (run 15, commit abbdb76),
+whose DEF the stage's start copy equals byte for byte. It added, removed,
+moved and resized no cell, and rerouted the eight nets of section 8.2.3:
+five by a branch from the nearest pin that the net reaches through a Via1
+on the pin, three (_0265_, u_regs._0170_, u_regs._0181_) as a whole. The
+router left no violation on the new wiring. The two that it reported, a
+minimum area on Metal2 of _0197_ and of _0198_, lie on the kept access of
+a branch's start pin, which the scratch session leaves out and the splice
+puts back. Five patches join new wiring to that kept access where the two
+came closer than the spacing of Metal1 or Metal2. Before _0265_ was
+routed as a whole, six trials with its wiring held (Metal1 to Metal3 or
+to Metal4, the A pair of _0984_ swapped, twice the router's rounds, the
+outputs' driver access held or left open) each ended with shorts on
+Metal2 between the new accesses of _0984_'s A1, A2 and Y. The table below
+gives the routing statements added and removed on each mask.
+
+.. list-table:: Shapes changed by the metal stage
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mask
+     - Added
+     - Removed
+   * - Metal1
+     - 2
+     - 1
+   * - Via1
+     - 12
+     - 11
+   * - Metal2
+     - 75
+     - 24
+   * - Via2
+     - 56
+     - 11
+   * - Metal3
+     - 42
+     - 5
+   * - Via3 to TopMetal2
+     - 0
+     - 0
+
+The new wiring is 437 um long, 22.6 to 98.3 um a net, and 59 um of wire
+was removed. The antenna check of the stage found no fault. The least
+slack of a path through each rewired gate at the stage's own extraction is
+given below.
+
+.. list-table:: Slack through the rewired gates, stage extraction (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Gate
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - u_regs._0984_ (bit 9)
+     - +9.027
+     - +13.020
+     - +2.171
+     - +0.842
+   * - u_regs._0995_ (bit 8)
+     - +8.483
+     - +12.790
+     - +2.029
+     - +0.804
+   * - u_regs._0987_ (bit 8)
+     - +8.483
+     - +12.790
+     - +1.908
+     - +0.755
+   * - u_regs._0997_ (bit 9)
+     - +4.233
+     - +6.116
+     - +1.296
+     - +0.353
+
 9 RTL freeze
 ============
 
