@@ -199,3 +199,39 @@ placed cell area with macros over the core.
      -
      - 0
      - 73.9 %
+   * - 15
+     - clean-checkout make signoff at abbdb76, release 1.1.1, base (release_1_1_1.rst)
+     - sign-off, PASS
+     - +0.355
+     - 0
+     - +0.058
+     -
+     - 0
+     - 73.9 %
+   * - 15
+     - ECO revision on run 15's base, same make signoff (release_1_1_1.rst)
+     - sign-off, PASS
+     - +0.195
+     - 0
+     - +0.058
+     -
+     - 0
+     - 73.9 %
+   * - 16
+     - release run of the base on run 15's layouts (release_1_1_1.rst)
+     - release, PASS
+     - +0.355
+     - 0
+     - +0.058
+     -
+     - 0
+     - 73.9 %
+   * - 17
+     - release run of the ECO revision on run 15's layouts (release_1_1_1.rst)
+     - release, PASS
+     - +0.195
+     - 0
+     - +0.058
+     -
+     - 0
+     - 73.9 %
