@@ -108,6 +108,46 @@ def shape_rects(statement, shape, tech_vias, widths):
     return [(shape["layers"][0], (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))]
 
 
+def merge_vias(old, new, tech_vias):
+    """New vias whose cut overlaps a kept cut of the same net give way to the
+    kept via. A patch on the top layer covers both enclosures, so that the
+    new wire still lands on the kept via."""
+    kept_cuts = []
+    for statement, shape in old:
+        if shape["kind"] == "via":
+            name = statement.split()[-1]
+            x, y = shape["point"]
+            kept_cuts.append((shape, name, x, y))
+    statements, patches = [], []
+    for statement, shape in new:
+        if shape["kind"] != "via":
+            statements.append(statement)
+            continue
+        name = statement.split()[-1]
+        x, y = shape["point"]
+        cut = shape["cut"]
+        overlap = None
+        for kept, kept_name, kept_x, kept_y in kept_cuts:
+            if kept["cut"] != cut:
+                continue
+            a = [(x + r[0], y + r[1], x + r[2], y + r[3]) for r in tech_vias[name][cut]][0]
+            b = [(kept_x + r[0], kept_y + r[1], kept_x + r[2], kept_y + r[3]) for r in tech_vias[kept_name][cut]][0]
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                overlap = (kept_name, kept_x, kept_y)
+        if overlap is None:
+            statements.append(statement)
+            continue
+        kept_name, kept_x, kept_y = overlap
+        top = shape["layers"][1]
+        boxes = [(x + r[0], y + r[1], x + r[2], y + r[3]) for r in tech_vias[name][top]]
+        boxes += [(kept_x + r[0], kept_y + r[1], kept_x + r[2], kept_y + r[3]) for r in tech_vias[kept_name][top]]
+        box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        patches.append(f"{top} ( {kept_x} {kept_y} ) RECT ( {box[0] - kept_x} {box[1] - kept_y} "
+                       f"{box[2] - kept_x} {box[3] - kept_y} )")
+        print(f"metal: via {name} at {x} {y} gives way to the kept {kept_name} at {kept_x} {kept_y}")
+    return statements + patches
+
+
 def bridges(old, new, tech_vias, widths, spacings):
     """Patches that join new wiring to kept wiring of the same net where the
     two come closer than the layer's spacing without touching. The router
@@ -606,6 +646,8 @@ def splice(patched_def, routed_def, lef_file, tech_lef, tasks_file, start_def, o
     lines = list(design.lines)
     for net in sorted(added, key=lambda n: -design.nets[n][0]):
         connections, attributes, statements, shapes = parse_block(design.block(net), design.vias)
+        _, _, _, new_shapes = parse_block(format_block(net, connections, attributes, added[net]), design.vias)
+        added[net] = merge_vias(list(zip(statements, shapes)), list(zip(added[net], new_shapes)), tech_vias)
         _, _, _, new_shapes = parse_block(format_block(net, connections, attributes, added[net]), design.vias)
         joins = bridges(list(zip(statements, shapes)), list(zip(added[net], new_shapes)),
                         tech_vias, widths, spacings)
