@@ -362,9 +362,9 @@ CI_LAYOUT_JOBS   := 4
 # minutes would make the function lane about as long as the flow lane.
 CI_FLOW     := ci-place ci-finish ci-layout-routing ci-layout-timing
 CI_BESIDE   := ci-check-start ci-check-floorplan ci-early ci-check-equiv ci-eco-null ci-eco-layout \
-               ci-m1-layout ci-m1-stage-test ci-m1-check-equiv
-CI_FUNCTION := ci-eco-source ci-m1-source ci-function ci-eco-function ci-m1-function ci-coverage \
-               ci-eco-coverage ci-mutants ci-unit-tests ci-trace ci-xprop ci-eco-unit-tests ci-eco-trace
+               ci-m1-layout ci-m1-stage-test ci-m1-check-equiv ci-m1-function
+CI_FUNCTION := ci-eco-source ci-m1-source ci-function ci-eco-function ci-coverage ci-eco-coverage \
+               ci-mutants ci-unit-tests ci-trace ci-xprop ci-eco-unit-tests ci-eco-trace
 
 .PHONY: ci ci-lanes ci-flow-lane ci-beside-lane ci-function-lane $(CI_FLOW) $(CI_BESIDE) $(CI_FUNCTION)
 
@@ -395,9 +395,10 @@ ci-lanes: ci-flow-lane ci-beside-lane ci-function-lane
 
 ci-flow-lane: $(CI_FLOW)
 ci-beside-lane: ci-check-start .WAIT ci-check-floorplan .WAIT ci-early .WAIT ci-check-equiv \
-    .WAIT ci-eco-null .WAIT ci-eco-layout .WAIT ci-m1-layout .WAIT ci-m1-stage-test .WAIT ci-m1-check-equiv
-ci-function-lane: ci-eco-source .WAIT ci-m1-source .WAIT ci-function .WAIT ci-eco-function .WAIT ci-m1-function \
-    .WAIT ci-coverage .WAIT ci-eco-coverage .WAIT ci-mutants .WAIT ci-unit-tests .WAIT ci-trace .WAIT ci-xprop \
+    .WAIT ci-eco-null .WAIT ci-eco-layout .WAIT ci-m1-layout .WAIT ci-m1-stage-test .WAIT ci-m1-check-equiv \
+    .WAIT ci-m1-function
+ci-function-lane: ci-eco-source .WAIT ci-m1-source .WAIT ci-function .WAIT ci-eco-function .WAIT ci-coverage \
+    .WAIT ci-eco-coverage .WAIT ci-mutants .WAIT ci-unit-tests .WAIT ci-trace .WAIT ci-xprop \
     .WAIT ci-eco-unit-tests .WAIT ci-eco-trace
 
 # Flow lane: eight threads through the final layout, then four for each layout run
@@ -436,7 +437,8 @@ ci-eco-null: ci-finish ci-eco-source
 ci-eco-layout: ci-finish ci-eco-source
 	@+$(call ci_part,eco-layout)
 
-# The metal-only stage on the ECO layout, its own test and its equivalence
+# The metal-only stage on the ECO layout, its own test, its equivalence and
+# its bench runs, which the function lane has no room for
 ci-m1-layout: ci-eco-layout ci-m1-source
 	@+$(call ci_part,m1-layout)
 
