@@ -2,9 +2,9 @@
 .. runs.rst  Table of the design's runs
 .. ============================================================================
 
-=================
+==================
 Runs of the design
-=================
+==================
 
 Each run that decided something is listed below, with its record. Setup is
 the worst slack at the slow corner and hold the worst at the fast corner.
@@ -229,6 +229,33 @@ placed cell area with macros over the core.
    * - 17
      - release run of the ECO revision on run 15's layouts (release_1_1_1.rst)
      - release, PASS
+     - +0.195
+     - 0
+     - +0.058
+     -
+     - 0
+     - 73.9 %
+   * - 18
+     - whole sign-off of the first metal-only layout, commit 74948b5 (metal_revision.rst)
+     - sign-off, FAIL (Via1 cuts at three start pins, no record row)
+     - +0.195
+     - 0
+     - +0.058
+     -
+     - 1
+     - 73.9 %
+   * - 19
+     - .ci/run from a fresh clone at e50938b, 26 parts, 1,809 s (tool notes, section 5.3)
+     - CI, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 20
+     - whole sign-off of the metal-only layout, commit e50938b, with --record (metal_revision.rst)
+     - sign-off, PASS
      - +0.195
      - 0
      - +0.058

@@ -32,3 +32,20 @@ sirtaki_rpn_eco,setup_slack_ns,0.194558
 sirtaki_rpn_eco,synth_cells,131217
 sirtaki_rpn_eco,timed_endpoints,89985
 sirtaki_rpn_eco,wire_length_um,8.42692e+06
+sirtaki_rpn_eco_m1,base_layer_changes,0
+sirtaki_rpn_eco_m1,bench_butterfly_units,1
+sirtaki_rpn_eco_m1,bench_record_cycles,11345
+sirtaki_rpn_eco_m1,cell_area_um2,2.44706e+06
+sirtaki_rpn_eco_m1,core_area_um2,6.13052e+06
+sirtaki_rpn_eco_m1,die_area_um2,6.23693e+06
+sirtaki_rpn_eco_m1,excepted_endpoints,13644
+sirtaki_rpn_eco_m1,exceptions,10
+sirtaki_rpn_eco_m1,hold_slack_ns,0.05754
+sirtaki_rpn_eco_m1,max_delays_ns,49
+sirtaki_rpn_eco_m1,period_ns,8
+sirtaki_rpn_eco_m1,power_mw,127.182
+sirtaki_rpn_eco_m1,record_period_margin_cycles,1019
+sirtaki_rpn_eco_m1,setup_slack_ns,0.194558
+sirtaki_rpn_eco_m1,synth_cells,131057
+sirtaki_rpn_eco_m1,timed_endpoints,89985
+sirtaki_rpn_eco_m1,wire_length_um,8.42729e+06
