@@ -192,7 +192,7 @@ before the stage was written, and its bench runs again in every CI run.
      - Result
    * - stage test (null table, twin net name)
      - PASS
-   * - eqcheck, final netlist to patched RTL
+   * - equivalence, final netlist to patched RTL
      - PASS (run 19, in CI)
    * - scan flush
      - PASS, 16 chains
