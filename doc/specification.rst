@@ -1386,8 +1386,9 @@ and Metal4, which are frozen, and would be listed.
 8.2.6 Metal stage as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage ran on the ECO layout of release 1.1.1 (run 15, commit abbdb76),
-whose DEF the stage's start copy equals byte for byte. It added, removed,
+The stage at commit e50938b ran on the ECO layout of release 1.1.1 (run
+15, commit abbdb76), whose DEF the stage's start copy equals byte for
+byte. It added, removed,
 moved and resized no cell, and rerouted the eight nets of section 8.2.3:
 five by a branch from the nearest pin that the net reaches through a Via1
 on the pin, three (_0265_, u_regs._0170_, u_regs._0181_) as a whole. The
@@ -1395,7 +1396,11 @@ router left no violation on the new wiring. The two that it reported, a
 minimum area on Metal2 of _0197_ and of _0198_, lie on the kept access of
 a branch's start pin, which the scratch session leaves out and the splice
 puts back. Five patches join new wiring to that kept access where the two
-came closer than the spacing of Metal1 or Metal2. Before _0265_ was
+came closer than the spacing of Metal1 or Metal2, and three new Via1 whose
+cuts overlapped a kept cut there give way to the kept via, with a patch
+over both enclosures on Metal2. The whole sign-off of this layout passed
+(run 20); a first layout without the via rule failed the router's check
+and DRC on those three cuts (run 18). Before _0265_ was
 routed as a whole, six trials with its wiring held (Metal1 to Metal3 or
 to Metal4, the A pair of _0984_ swapped, twice the router's rounds, the
 outputs' driver access held or left open) each ended with shorts on
@@ -1413,10 +1418,10 @@ gives the routing statements added and removed on each mask.
      - 2
      - 1
    * - Via1
-     - 12
+     - 11
      - 11
    * - Metal2
-     - 75
+     - 78
      - 24
    * - Via2
      - 56
