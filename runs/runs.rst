@@ -262,3 +262,12 @@ placed cell area with macros over the core.
      -
      - 0
      - 73.9 %
+   * - 21
+     - .ci/run from a fresh clone at de7c072, 26 parts, 1,462 s (tool notes, section 5.3)
+     - CI, PASS
+     -
+     -
+     -
+     -
+     -
+     -
