@@ -214,7 +214,16 @@ stage and its checks ran beside it at four threads for about 15 minutes,
 and run 17 ran alone. The ECO configuration's release run, which release 1.1 could not
 make, now passes.
 
-4 Unchecked and open
+4 CI time
+=========
+
+``.ci/run`` was timed in a fresh clone with an empty build folder and an
+empty HOME on the machine's 15 cores, otherwise idle. Run 19, at commit
+e50938b, passed all 26 parts in 1,809 s; run 21, at commit de7c072 with
+the metal-only bench runs moved beside the flow, in 1,462 s. Tool notes,
+section 5.3, give the lanes.
+
+5 Unchecked and open
 ====================
 
 Nothing is pending for either revision. Glitch power is not in any power
