@@ -171,18 +171,24 @@ VIEWS        := $(BUILD)/views
 VIEW_CHECKS  := $(BUILD)/checks/views
 VIEW_THREADS := 3
 
-# The flow builds the base revision's layout. That of the ECO revision comes
-# from its own stage, so it is only required here.
-# Its views are written where the patched constraints stand under their
-# usual names.
+# The flow builds the base revision's layout. Those of the ECO and the
+# metal-only revisions come from their own stages, so they are only required
+# here. Their views are written where each one's patched constraints stand
+# under their usual names.
 ifeq ($(REVISION),sirtaki_rpn)
 VIEW_LAYOUT := $(FINAL)
 VIEW_ROOT    = $(CURDIR)
 VIEW_LINKS   = true
-else
+else ifeq ($(REVISION),sirtaki_rpn_eco)
 VIEW_LAYOUT := $(BUILD)/final/sirtaki_rpn.odb
 VIEW_ROOT    = $(CURDIR)/$(ECO_ROOT)
 VIEW_LINKS   = $(ECO_LINKS)
+else ifeq ($(REVISION),sirtaki_rpn_eco_m1)
+VIEW_LAYOUT := $(BUILD)/final/sirtaki_rpn.odb
+VIEW_ROOT    = $(CURDIR)/$(M1_ROOT)
+VIEW_LINKS   = $(M1_LINKS)
+else
+$(error REVISION is sirtaki_rpn, sirtaki_rpn_eco or sirtaki_rpn_eco_m1, not $(REVISION))
 endif
 
 .PHONY: check-views
@@ -564,6 +570,11 @@ ECO_FINAL          := $(ECO_FLOW)/final/sirtaki_rpn.gds
 ECO_NULL           := $(ECO_FLOW)/null/6_route.odb
 ECO_MODULE         := rpn_lane_eco_step
 ECO_LAYOUT_THREADS := 4
+
+# From an empty build folder, the ECO stages build the base layout first
+ifeq ($(BUILD)/final,$(ECO_BASE))
+$(ECO_BASE)/sirtaki_rpn.odb: | $(FINAL)
+endif
 
 # The scripts read the constraints by relative paths, so they run in a
 # folder whose constraints are the patched copy's and whose scripts are
