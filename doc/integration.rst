@@ -11,9 +11,11 @@ Sirtaki-RPN integration notes
 
 ``sirtaki_rpn`` is one flat hard block in IHP SG13G2 with 23 SRAM macros at
 B = 1. It
-is delivered in two revisions with the same pins and outline, the base
-revision ``sirtaki_rpn`` and the functional ECO revision ``sirtaki_rpn_eco``
-(section 9). The interface description specifies every port and register, and
+is delivered in three revisions with the same pins and outline: the base
+revision ``sirtaki_rpn``, the functional ECO revision ``sirtaki_rpn_eco``
+(section 9), and the metal-only revision ``sirtaki_rpn_eco_m1`` of release
+1.2, which is the ECO revision with CAPABILITY.VERSION = 2 and the revision
+for production of the ECO function (section 10). The interface description specifies every port and register, and
 the specification describes the function, floorplan and clock structure.
 
 Measured figures in these notes come from the layouts of release 1.0, both
@@ -496,12 +498,17 @@ Each revision is delivered as one folder of views, built by ``make views``
 from the revision's final routed database. ``BUILD`` names the build folder
 that holds that database and ``REVISION`` names the revision, so that
 ``make views BUILD=build/flow REVISION=sirtaki_rpn`` writes
-build/flow/views, and ``make views BUILD=build/eco/flow
+build/flow/views, ``make views BUILD=build/eco/flow
 REVISION=sirtaki_rpn_eco`` writes build/eco/flow/views from the ECO layout
-that ``make eco-layout`` (or ``make signoff``) builds. Both revisions hand over the cell ``sirtaki_rpn``, because
-the chip swaps one for the other. The folder tells them apart, and so does
-the name of each Liberty library, which is that of the revision and the
-corner (``sirtaki_rpn_slow`` or ``sirtaki_rpn_eco_slow``).
+that ``make eco-layout`` (or ``make signoff``) builds, and ``make views
+BUILD=build/eco_m1/flow REVISION=sirtaki_rpn_eco_m1`` writes
+build/eco_m1/flow/views from the metal-only layout that ``make m1-layout``
+(or ``make signoff``) builds. The ECO and metal-only views need their
+layout built first. Every revision hands over the cell ``sirtaki_rpn``,
+because the chip swaps one for another. The folder tells them apart, and
+so does the name of each Liberty library, which is that of the revision
+and the corner (``sirtaki_rpn_slow``, ``sirtaki_rpn_eco_slow`` or
+``sirtaki_rpn_eco_m1_slow``).
 
 A view folder holds exactly the files in the table below, and the logs of
 the sessions that wrote them in logs/.
@@ -571,7 +578,9 @@ miss, on a file that is missing, empty or not a view, and on any view or tool
 that it cannot read. It passed all 135 checks on the views of both
 revisions, made from the final layouts of run 9 at commit cb70389, and again
 on the views of both revisions of release 1.1, made from layouts at commit
-5ff8bdc whose DEF and netlist equal run 13's. The
+5ff8bdc whose DEF and netlist equal run 13's, and in run 23 on the views
+of all three revisions of release 1.2, made from layouts at commit
+d6e646b (section 10). The
 checks and their results on the base revision's views are listed in the
 table below.
 
@@ -832,7 +841,9 @@ already in the base revision's scan chains 7 and 8, so the chain lengths and
 the shift time stay as section 8 gives. The counter is not visible in the
 register map, and CAPABILITY.VERSION reads 1 in both revisions, so software
 cannot tell them apart by a register. A system that needs to know must keep
-the revision in its own records.
+the revision in its own records. The metal-only revision of section 10 is
+the ECO revision with VERSION = 2, and it is the one for production of the
+ECO function.
 
 The revision is chosen by the view folder that the chip reads, since both
 hand over the cell ``sirtaki_rpn``. The base revision updates the loop from
@@ -864,3 +875,89 @@ differ between the two folders.
    * - SDC
      - the func SDC lacks the base's 6 ns bound on the lanes' update
        registers (specification, section 8.1.3), and scan_shift is equal
+
+10 Metal-only revision
+======================
+
+The metal-only revision ``sirtaki_rpn_eco_m1`` of release 1.2 is the ECO
+revision with CAPABILITY.VERSION = 2 in bits 11:8, so CAPABILITY reads
+0x0000_0201 at B = 1 where the other two revisions read 0x0000_0101. It
+runs the ECO revision's loop rule of section 9 and is the revision for
+production of the ECO function. The base revision and the ECO revision stay
+as released in 1.1.1.
+
+The revision is made on the ECO revision's final layout with metal and via
+masks alone (specification, section 8.2). It adds, removes, resizes and
+moves no cell, and every cell, filler and SRAM keeps its master, place and
+orientation. In the register bank's read data, two AND-OR-invert gates
+exchange inputs and two NAND gates take each other's input, so that the
+CAPABILITY hit reaches read data bit 9 instead of bit 8. Eight nets are
+routed again, on Metal1 to Metal3. The masks Metal1, Via1, Metal2, Via2 and
+Metal3 change; every base layer and Via3 to TopMetal2 stay those of the ECO
+revision, which the sign-off's frozen check holds against the ECO layout.
+Pins, outline, supply pins, the clock tree, the scan chains and every
+constraint are those of the ECO revision.
+
+Firmware reads CAPABILITY.VERSION to choose the loop rule that it drives:
+
+.. list-table:: Revisions, view folders and VERSION
+   :header-rows: 1
+   :widths: 22 30 24 8 16
+
+   * - Revision
+     - View folder (``make views``)
+     - Liberty libraries
+     - VERSION
+     - Use
+   * - ``sirtaki_rpn``
+     - build/flow/views
+     - sirtaki_rpn_slow, _typ, _fast
+     - 1
+     - base loop rule
+   * - ``sirtaki_rpn_eco``
+     - build/eco/flow/views
+     - sirtaki_rpn_eco_slow, _typ, _fast
+     - 1
+     - ECO loop rule, release 1.1.1 parts
+   * - ``sirtaki_rpn_eco_m1``
+     - build/eco_m1/flow/views
+     - sirtaki_rpn_eco_m1_slow, _typ, _fast
+     - 2
+     - ECO loop rule, production
+
+VERSION = 1 therefore leaves the loop rule open between the first two
+revisions, as section 9 says, and VERSION = 2 names the ECO rule.
+
+The metal-only revision's views, made by ``make views
+BUILD=build/eco_m1/flow REVISION=sirtaki_rpn_eco_m1`` from the layout that
+``make m1-layout`` built at commit d6e646b (run 23 of the run records),
+passed all 135 checks of ``make check-views``, as the views of the other
+two revisions made in the same run did. ``make m1-compare-views`` then
+compared them with the ECO revision's views of that run; the table below
+gives its result.
+
+.. list-table:: Views of the metal-only revision against the ECO revision, run 23
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Metal-only revision against the ECO revision
+   * - LEF
+     - the same lines, pins, outline and obstructions; only the supply
+       pins come first in the file
+   * - GDS
+     - differs on Metal1, Via1, Metal2, Via2 and Metal3 in the register
+       bank only
+   * - Netlist
+     - the same 152,040 instances with the same masters; 8 pin connections
+       differ, on u_regs._0984_ (A1, A2, B2), u_regs._0995_ (A2, B1, B2),
+       u_regs._0987_ (C) and u_regs._0997_ (C)
+   * - SPEF
+     - the 8 rerouted nets gain 5.7 to 22.6 fF each; 265 neighbouring nets
+       change by 1.8 fF at most through coupling
+   * - Liberty
+     - library names sirtaki_rpn_eco_m1_slow, _typ and _fast; the port
+       timing of all 713 port checks within 1 ps of the ECO revision's at
+       each corner
+   * - SDC
+     - equal, func and scan_shift

@@ -186,3 +186,14 @@ m1-check-floorplan: $(M1_FINAL)
 	ln -sfn ../final/sirtaki_rpn.odb $(M1_FLOW)/check_floorplan/4_place.odb
 	FLOW_IN=$(M1_FLOW)/check_floorplan FLOW_SDC=$(M1_SOURCE)/constraints/sirtaki_rpn_flow.sdc \
 	    FLOW_THREADS=$(CHECK_THREADS) $(LAYOUT) flow/check_floorplan.tcl
+
+# ==============================================================================
+# Metal-only revision: its views against the ECO revision's
+# ==============================================================================
+# A report for the integration notes, once make check-views has run on both
+# revisions' view folders (integration notes, section 10)
+.PHONY: m1-compare-views
+
+m1-compare-views:
+	$(PYTHON) tests/views/compare_views.py $(ECO_FLOW)/views $(ECO_FLOW)/checks/views \
+	    $(M1_FLOW)/views $(M1_FLOW)/checks/views
