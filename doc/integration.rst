@@ -881,7 +881,8 @@ differ between the two folders.
 
 The metal-only revision ``sirtaki_rpn_eco_m1`` of release 1.2 is the ECO
 revision with CAPABILITY.VERSION = 2 in bits 11:8, so CAPABILITY reads
-0x0000_0201 at B = 1 where the other two revisions read 0x0000_0101. It
+0x0000_0201 at B = 1 (0x0000_0204 at B = 4) where the other two revisions
+read 0x0000_0101 (0x0000_0104), and software can tell it from both. It
 runs the ECO revision's loop rule of section 9 and is the revision for
 production of the ECO function. The base revision and the ECO revision stay
 as released in 1.1.1.
