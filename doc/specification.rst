@@ -1400,7 +1400,9 @@ came closer than the spacing of Metal1 or Metal2, and three new Via1 whose
 cuts overlapped a kept cut there give way to the kept via, with a patch
 over both enclosures on Metal2. The whole sign-off of this layout passed
 (run 20); a first layout without the via rule failed the router's check
-and DRC on those three cuts (run 18). Before _0265_ was
+and DRC on those three cuts (run 18). Release 1.2's clean ``make signoff``
+(run 22) made the same layout from an empty build folder, with the same
+log lines and counts, and signed it off. Before _0265_ was
 routed as a whole, six trials with its wiring held (Metal1 to Metal3 or
 to Metal4, the A pair of _0984_ swapped, twice the router's rounds, the
 outputs' driver access held or left open) each ended with shorts on
@@ -1435,37 +1437,51 @@ gives the routing statements added and removed on each mask.
 
 The new wiring is 437 um long, 22.6 to 98.3 um a net, and 59 um of wire
 was removed. The antenna check of the stage found no fault. The least
-slack of a path through each rewired gate at the stage's own extraction is
-given below.
+slack of a path through each rewired gate at the stage's own extraction,
+in func mode, is given below, one session a corner (``make
+m1-changed-paths``, run 23 on a layout equal to run 22's). Every worst path
+ends at s_axil_rdata[8] or [9] on axil_clk. In scan_shift the same paths
+have the same hold slack and at least 24 ns more setup slack, since the
+shift clock's period is 40 ns.
 
-.. list-table:: Slack through the rewired gates, stage extraction (ns)
+.. list-table:: Slack through the rewired gates, stage extraction, func (ns)
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 13 13 13 13 13 13
 
    * - Gate
      - Setup, slow
+     - Setup, typ
      - Setup, fast
      - Hold, slow
+     - Hold, typ
      - Hold, fast
    * - u_regs._0984_ (bit 9)
      - +9.027
+     - +11.558
      - +13.020
      - +2.171
+     - +1.329
      - +0.842
    * - u_regs._0995_ (bit 8)
      - +8.483
+     - +11.223
      - +12.790
      - +2.029
+     - +1.241
      - +0.804
    * - u_regs._0987_ (bit 8)
      - +8.483
+     - +11.223
      - +12.790
      - +1.908
+     - +1.169
      - +0.755
    * - u_regs._0997_ (bit 9)
      - +4.233
+     - +5.416
      - +6.116
      - +1.296
+     - +0.705
      - +0.353
 
 9 RTL freeze

@@ -197,3 +197,18 @@ m1-check-floorplan: $(M1_FINAL)
 m1-compare-views:
 	$(PYTHON) tests/views/compare_views.py $(ECO_FLOW)/views $(ECO_FLOW)/checks/views \
 	    $(M1_FLOW)/views $(M1_FLOW)/checks/views
+
+# ==============================================================================
+# Metal-only revision: slack through the rewired gates
+# ==============================================================================
+# A report for the run record, one session for each corner and mode, on the
+# stage's own extraction
+.PHONY: m1-changed-paths
+
+m1-changed-paths: $(M1_FINAL)
+	$(M1_LINKS) && ln -sfn $(CURDIR)/tests $(M1_ROOT)/tests
+	status=0; for mode in func scan_shift; do for corner in slow typ fast; do \
+	    (cd $(M1_ROOT) && FLOW_CORNERS=$$corner CHECK_MODE=$$mode FLOW_THREADS=$(CHECK_THREADS) \
+	        FLOW_IN=$(CURDIR)/$(M1_FLOW)/final FLOW_EDITS=$(CURDIR)/flow/metal_edits.tsv \
+	        $(LAYOUT) tests/layout/changed_paths.tcl) | grep -E '^(path|Error)' || status=1; \
+	done; done; exit $$status
