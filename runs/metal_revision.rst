@@ -176,7 +176,12 @@ the ECO revision's of run 15.
      - 96.7 %, 90.0 %
    * - wire length (m), vias
      - 8.427, 1,164,572
-     - 8.427, 1,164,620
+     - 8.427, 1,164,617 (run 22; see below)
+
+The via count of the metal-only column is run 22's (run record "Runs 22
+to 26: sign-off of release 1.2", section 3): this table first gave
+1,164,620 for run 20, which disagrees with the net gain of 45 vias in
+section 2's mask table, and run 20's report could not be read again.
 
 The worst paths of every corner and mode lie outside the register bank,
 so the change leaves them as they were. The table below gives the
@@ -210,9 +215,9 @@ before the stage was written, and its bench runs again in every CI run.
 5 Unchecked and open
 ====================
 
-The revision is not released: release 1.2's clean ``make signoff`` of all
-three revisions, its renewed runs/signoff.csv, the release runs of the
-three configurations and the views of this revision are still to be made.
+Release 1.2's clean ``make signoff`` of all three revisions, its release
+runs and the views of this revision are in the run record "Runs 22 to 26:
+sign-off of release 1.2".
 The scratch session sees none of a start pin's kept access, so the splice
 checks the new wiring against it alone, for overlapping cuts and for gaps
 under the spacing, and the sign-off's router check and DRC judge the

@@ -271,3 +271,48 @@ placed cell area with macros over the core.
      -
      -
      -
+   * - 22
+     - make signoff from a fresh clone at 1a59da7, all three revisions with --record (release_1_2.rst)
+     - sign-off, PASS (base, ECO, metal-only)
+     - +0.355, +0.195, +0.195
+     - 0
+     - +0.058
+     -
+     - 0
+     - 73.9 %
+   * - 23
+     - make check-views on the three revisions and make m1-compare-views, layouts from d6e646b (release_1_2.rst)
+     - views, 135 of 135 checks on each
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 24
+     - signoff run --release, base, on run 22's layouts at 1a59da7 (release_1_2.rst)
+     - release, PASS, 30 checks
+     - +0.355
+     - 0
+     - +0.058
+     -
+     - 0
+     - 73.9 %
+   * - 25
+     - signoff run --release, ECO revision, on run 22's layouts (release_1_2.rst)
+     - release, PASS, 31 checks
+     - +0.195
+     - 0
+     - +0.058
+     -
+     - 0
+     - 73.9 %
+   * - 26
+     - signoff run --release, metal-only revision, on run 22's layouts (release_1_2.rst)
+     - release, PASS, 31 checks
+     - +0.195
+     - 0
+     - +0.058
+     -
+     - 0
+     - 73.9 %

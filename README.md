@@ -10,8 +10,8 @@ conjugate B is averaged and streamed out. The block is one flat level,
 of commit 48977b5, and the RTL is frozen again from commit f2fedc4, which
 added the clock gates of release 1.1 (specification, sections 6.2 and 9).
 
-Release 1.1 delivers two revisions with the same pins, outline and register
-map. The base revision `sirtaki_rpn` adds eight clock gates to the RTL of
+Release 1.2 delivers three revisions with the same pins, outline and
+register map. The base revision `sirtaki_rpn` adds eight clock gates to the RTL of
 release 1.0, which stop the CORDICs' data registers, the phase paths'
 difference and step line and the short-gap slope stages between pulses
 (specification, section 7.4). The ECO revision `sirtaki_rpn_eco` makes each
@@ -20,48 +20,53 @@ take half steps for the next 12 (specification, section 3.1.11). It is made
 on the base's routed database by the ECO stage, with the macros, pins and
 clock tree frozen. Every output, every loop register and the loop latency
 are those of release 1.0, and the testbench and its cases are as released.
+The metal-only revision `sirtaki_rpn_eco_m1` is the ECO revision with
+CAPABILITY.VERSION = 2, made on the ECO layout with metal and via masks
+alone (specification, section 8.2), and is the revision for production of
+the ECO function. The base and ECO revisions read VERSION = 1 and are
+those of release 1.1.1.
 
-![Routed layout of the base revision, run 15 at commit abbdb76](runs/layout.png)
+![Routed layout of the base revision, run 22 at commit 1a59da7, equal to run 15's](runs/layout.png)
 
 ## Status
 
-Release 1.1.1 signs off both revisions. Run 15, a `make signoff` from a
-clean checkout at commit abbdb76, ended SIGNOFF PASS for the base revision
-(29 checks) and for the ECO revision (30 checks), with nothing pending and
-every own script passing on both layouts (runs/release_1_1_1.rst). The
-sign-off power of the sustained workload is 127.0 mW for the base and 127.2
-mW for the ECO revision, on its own workload, against the 140 mW goal
-(release 1.0: 175.6 mW), and the static IR drop is 0.076 % and 0.077 % of
-the supply. The release runs of both configurations on run 15's layouts,
-`signoff run --release` with run 15's record, ended SIGNOFF PASS with 30
-checks for the base (run 16) and 31 for the ECO revision (run 17). The
-layouts of run 15 equal those of run 13 (release 1.1, commit 5ff8bdc)
-figure for figure, and the hand-off views made from layouts at commit
-5ff8bdc pass all 135 checks of `make check-views` (integration notes,
-section 7.1). The clk register skew of release 1.0 (0.338 ns) is closed:
-both layouts spread 0.255 ns at the slow corner, inside the design's own
-0.3 ns.
+Release 1.2 signs off all three revisions. Run 22, a `make signoff` from a
+clean checkout at commit 1a59da7, ended SIGNOFF PASS for the base revision
+(29 checks), the ECO revision (30 checks) and the metal-only revision (30
+checks), with nothing pending and every own script passing on all three
+layouts (runs/release_1_2.rst). The sign-off power of the sustained
+workload is 127.0 mW for the base and 127.2 mW for the ECO and metal-only
+revisions, against the 140 mW goal (release 1.0: 175.6 mW), and the static
+IR drop is 0.076 %, 0.077 % and 0.077 % of the supply. The release runs
+of the three configurations on run 22's layouts, `signoff run --release`
+with run 22's record, ended SIGNOFF PASS with 30 checks for the base (run
+24) and 31 each for the ECO revision (run 25) and the metal-only revision
+(run 26).
+The hand-off views of all three revisions, made from layouts at commit
+d6e646b, pass all 135 checks of `make check-views` (run 23; integration
+notes, sections 7.1 and 10). The clk register skew of release 1.0 (0.338
+ns) is closed: all three layouts spread 0.255 ns at the slow corner,
+inside the design's own 0.3 ns.
 
-Release 1.2 adds a metal-only revision, `sirtaki_rpn_eco_m1`, which is
-the ECO revision with CAPABILITY.VERSION = 2, made on the ECO layout with
-metal and via masks alone (specification, section 8.2). It is in
-progress and not released. Its stage adds, removes, resizes and moves no
-cell, reroutes 8 nets and changes Metal1, Via1, Metal2, Via2 and Metal3
-only. Its whole sign-off on the layout of commit e50938b ended SIGNOFF
-PASS with 30 checks (run 20, runs/metal_revision.rst), after a first run
-failed on overlapping Via1 cuts that the stage now merges (run 18). Its
-clean `make signoff` with the other two revisions, its release run and
-its hand-off views are still to be made.
+The metal-only stage adds, removes, resizes and moves no cell against the
+ECO layout (base_layer_changes = 0), reroutes 8 nets in the register bank
+with 437 um of new wire, and changes the masks Metal1, Via1, Metal2, Via2
+and Metal3 only; Via3 to TopMetal2 and every base layer stay the ECO
+revision's (runs/release_1_2.rst, section 3). Its first sign-off failed on
+overlapping Via1 cuts that the stage now merges (run 18,
+runs/metal_revision.rst).
+
+![Wires changed by the metal-only revision, run 22: removed blue, added red](runs/metal_change.png)
 
 ## Targets
 
-The table compares the specification's targets with run 15, a
-clean-checkout `make signoff` at commit abbdb76 (runs/release_1_1_1.rst),
-and, for the metal-only revision, with run 20 (commit e50938b, working
-tree, runs/metal_revision.rst). Figures are from the whole sign-off run
-unless the row names an own check.
+The table compares the specification's targets with run 22, a
+clean-checkout `make signoff` of all three revisions at commit 1a59da7
+(runs/release_1_2.rst), whose base and ECO figures equal run 15's of
+release 1.1.1. Figures are from the whole sign-off run unless the row
+names an own check.
 
-| Target | Specification | Base `sirtaki_rpn` | ECO `sirtaki_rpn_eco` | Metal-only `sirtaki_rpn_eco_m1` (run 20) |
+| Target | Specification | Base `sirtaki_rpn` | ECO `sirtaki_rpn_eco` | Metal-only `sirtaki_rpn_eco_m1` |
 |---|---|---|---|---|
 | Power, sustained workload, typical | <= 140 mW | 127.0 mW (175.6 mW in 1.0) | 127.2 mW | 127.2 mW |
 | Power at d = 1 and d = 0 (own power run, release 1.1) | | 171.6 mW on-pulse, 122.6 mW off-pulse | 171.8 mW, 122.6 mW | not measured |
@@ -69,6 +74,8 @@ unless the row names an own check.
 | Hold, every corner and mode | >= 0 | +0.058 ns (fast) | +0.058 ns (fast) | +0.058 ns (fast) |
 | E8 update paths, slow corner | base keeps 2 ns of the period | +2.43 ns (lane A), +2.54 ns (lane B) to the period | +0.341 ns, +0.289 ns (stage extraction) | as the ECO revision (lanes unchanged) |
 | Record period, B = 1 | <= 12,364 cycles | 11,345 cycles (bench workload) | 11,345 cycles | 11,345 cycles |
+| Read data through the four rewired gates (own report, stage extraction, run 23) | slack >= 0 at every corner and mode | not applicable | not applicable | setup +4.233 ns slow, hold +0.353 ns fast (u_regs._0997_) |
+| Hand-off views, `make check-views` (run 23) | every check | 135 of 135 | 135 of 135 | 135 of 135 |
 | Static IR drop | <= 3% per rail | 0.076% | 0.077% | 0.077% |
 | DRC, LVS, antenna, routing | clean | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations |
 | Synthesized cells | about 110,000 | 130,868 | 131,217 (patched copy) | 131,057 (patched copy) |
@@ -90,7 +97,8 @@ Misses and weaknesses that the sign-off does not judge:
   test_mode holds every gate open (specification, section 7.3).
 - CAPABILITY.VERSION reads 1 in both revisions of release 1.1.1, so
   software cannot tell them apart (integration notes, section 9). The
-  metal-only revision of release 1.2 reads 2.
+  metal-only revision of release 1.2 reads 2 and is the one for
+  production of the ECO function (integration notes, section 10).
 - Glitch power is in no power figure, since activity comes from a run
   without cell delays, and the kit's extra DRC rules and the density check
   are not run on a design of this size (`[decks] extra_rules = false`).
@@ -101,7 +109,9 @@ Release 1.0 is rebuilt from commit cb70389 (run 9, `make signoff`), and its
 release runs were made at commit 33fd0d1 (runs/release.rst). Release 1.1
 is rebuilt from commit 5ff8bdc (run 13), release 1.1.1 from commit abbdb76
 (run 15), which gives the same layouts (runs/release_1_1.rst and
-runs/release_1_1_1.rst).
+runs/release_1_1_1.rst), and release 1.2 from commit 1a59da7 (run 22,
+runs/release_1_2.rst), whose base and ECO layouts are those of release
+1.1.1.
 
 ## Use
 
@@ -118,11 +128,12 @@ constraint coverage) against signoff/pending, and equivalence of the routed
 netlist. For the ECO revision it runs the function checks with coverage,
 the unit tests, the loop trace, the null ECO and the ECO stage on the new
 base layout, and for the metal-only revision the bench, the metal stage,
-its own test and equivalence. `make signoff` rebuilds the revisions from a
+its own test and equivalence. `make signoff` rebuilds the three revisions from a
 clean checkout to GDS, runs the whole sign-off command on each and the
-project's own scripts on each layout, and fails if any of them fails; from
-release 1.2 on it covers the metal-only revision as the third. `make views` writes the
-hand-off views of a revision (integration notes, section 7).
+project's own scripts on each layout, and fails if any of them fails.
+`make views` and `make check-views`, with `BUILD` and `REVISION`, write and
+check the hand-off views of a revision (integration notes, sections 7 and
+10).
 
 The project needs the sign-off command `signoff` installed, and the tools
 for synthesis, layout, the four-state simulator and equivalence that
