@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==============================================
-Runs 22 to 26: sign-off of release 1.2
+Runs 22 to 27: sign-off of release 1.2
 ==============================================
 
 1 Runs
@@ -34,7 +34,8 @@ record "Runs 18 and 20: the metal-only revision".
    * - 23
      - ``make check-views`` on each revision, ``make m1-compare-views``
        and ``make m1-changed-paths``, on layouts built from empty in the
-       working tree with the files of commit d6e646b, equal to run 22's
+       working tree with the files of commits d6e646b (views) and 1568f0e
+       (slack report), whose DEFs equal run 22's byte for byte
      - 135 of 135 checks passed on each of the three view folders; slack
        through the rewired gates at every corner and mode
    * - 24
@@ -52,6 +53,10 @@ record "Runs 18 and 20: the metal-only revision".
        22's layouts
      - metal-only revision SIGNOFF PASS, 31 checks, record 19 of 19
        within its margins; 36 minutes
+   * - 27
+     - ``.ci/run`` in a fresh clone at commit 54ab7b8 with an empty build
+       folder and an empty HOME
+     - 26 of 26 parts passed in 1,352 s
 
 2 Result
 ========
@@ -437,7 +442,13 @@ Run 21 timed ``.ci/run`` at commit de7c072 (run record "Runs 15 to 17:
 sign-off of release 1.1.1", section 4): 26 parts in 1,462 s. Since then
 the Makefile gained the metal-only views and the base layout as a
 prerequisite of the ECO stages, and the metal-only bench patch lost its
-integration-notes hunk, so CI is timed again on this commit.
+integration-notes hunk, so run 27 timed it again at commit 54ab7b8, in a
+fresh clone with an empty build folder and an empty HOME on the machine's
+15 cores, otherwise idle: all 26 parts passed in 1,352 s (23 minutes). The
+function lane set the time (mutants 599 s, unit tests 393 s), the flow
+lane took 1,105 s, and the metal-only parts beside the flow took 100 s
+(stage), 7 s (its test), 149 s (equivalence) and 38 s (bench runs).
+Tool notes, section 5.3, give the lanes.
 
 7 Unchecked and open
 ====================

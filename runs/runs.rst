@@ -316,3 +316,12 @@ placed cell area with macros over the core.
      -
      - 0
      - 73.9 %
+   * - 27
+     - .ci/run from a fresh clone at 54ab7b8, 26 parts, 1,352 s (tool notes, section 5.3)
+     - CI, PASS
+     -
+     -
+     -
+     -
+     -
+     -

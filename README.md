@@ -117,9 +117,10 @@ runs/release_1_2.rst), whose base and ECO layouts are those of release
 
 The test command is `make ci`, which `.ci/run` calls. From a fresh clone
 with an empty build folder and an empty HOME it passed all 26 parts in
-1,462 s (24 minutes) on the machine's 15 cores at commit de7c072 (run 21),
-and in 1,809 s at commit e50938b (run 19), before one part moved to
-another lane (tool notes, section 5.3). It runs the function checks with coverage and
+1,352 s (23 minutes) on the machine's 15 cores at commit 54ab7b8 (run 27),
+against 1,462 s at commit de7c072 (run 21) and 1,809 s at commit e50938b
+(run 19), before one part moved to another lane (tool notes, section
+5.3). It runs the function checks with coverage and
 mutants, the unit and project tests, the flow at full size through routing
 and its ECO stage with the early sign-off, the floorplan and
 starting-utilization checks, the routed layout's sign-off checks
