@@ -29,3 +29,7 @@ POWER_ACTIVITY := tools/power_activity.sh
 
 # ECO logic onto the spares' cell types in gatesyn, arguments TOP NETLIST SDC CELL_LIST RTL_FILES
 ECO_CONE       := gatesyn tools/eco_cone.tcl
+
+# Synthesis of one level of the derivative, arguments
+# OUT_DIR TOP SDC DEFINES BLACKBOXES BLOCK_LIBERTY RTL_FILES
+SYNTHESIS_LEVEL := gatesyn tools/synth_level.tcl
