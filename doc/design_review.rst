@@ -737,3 +737,159 @@ gate with every neighbour held. A base revision should carry:
   pins and the read data logic;
 - a table of cell and net names with the cone of each register read, kept
   with each released layout's run record.
+
+7 Derivative review
+===================
+
+The derivative at four butterfly units (the derivative's specification)
+was reviewed before its RTL changed, against the requirements and that
+chapter alone, by a reviewer who had no part in it. The plan's own review
+had raised R12 and R13, which the chapter took in. Severity is high where a
+case breaks a requirement or stops the build, medium where it puts one at
+risk or lets a check miss a fault, and low where the plan left a gap for a
+later step. The table below gives each finding with its fix in the chapter
+and its cover.
+
+.. list-table:: Review of the derivative
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - R12
+     - The locked bench places sirtaki_rpn with no parameter and the top
+       sets BUTTERFLIES = 1 and overrides u_fft's parameter, so the
+       derivative reads one unit, fails its goal of four and overrides a
+       hardened block. A new default would turn the released revisions
+       into B = 4. The engine has no scan ports for its LEF.
+     - medium
+     - The define SIRTAKI_RPN_B4, set only by the derivative, selects the
+       default of four and u_fft without override. rpn_fft declares scan
+       ports tied off in the RTL.
+     - ``make check-release-netlists`` (three netlists byte-equal to
+       release 1.2's, run 28); the derivative's workload run reading four
+       units
+   * - R13
+     - A partition as wide as the first plan's FFT block spans from the
+       west band to the east edge, so the clk trunk from the south-centre
+       pin reaches the north band round the west band, about 4.1 mm
+       against 1.9 mm, and every other sink waits for it.
+     - medium
+     - The partition stands against the east edge with a 100 um channel
+       beside it for the clk trunk, resets, test_mode and scan_en, counted
+       in the top's outline.
+     - the top's first placement picture and congestion map; the first
+       full pass's clock tree report
+   * - D1
+     - The partition is flush with the east edge, so its origin lies about
+       930 um from the top's, 22.8 um off the 75.6 um strap pitch. Every top
+       TopMetal1 strap then misses the partition's pins, and the partition
+       is not supplied.
+     - high
+     - The partition's x is chosen so that the top's straps fall on its
+       pins (a multiple of 151.2 um from the coinciding position), and the
+       floorplan check fails on an uncovered supply pin.
+     - the top's floorplan check; the grid and drop checks of the first
+       full pass
+   * - D2
+     - The spine's wire count left out the read port, which enters at the
+       south edge, and the straps' via stacks. With them about 1,016 wires
+       meet about 930 free Metal4 tracks in a 490 um spine.
+     - medium
+     - The chapter counts every north to south net and the via stacks and
+       takes Metal2 at 30 %, which needs 484 um. The first global route
+       must show no overflow in the spine, or the spine widens.
+     - the partition's placed global route and congestion map
+   * - D3
+     - The partition's insertion delay changes by about 0.25 ns between
+       corners. Counted whole inside the 0.3 ns skew target, it leaves
+       nothing for the trees. The top's insertion delay cannot be kept low
+       with the clk pin 4.4 mm from the farthest registers.
+     - medium
+     - The tap branch is built of the same buffers as the partition's tree,
+       and 0.06 ns is held for the difference in their scaling. The top's
+       insertion delay is estimated at 1.6 to 2.0 ns, and the tree keeps
+       the unshared part of each boundary path short.
+     - the skew check over both levels' registers at the slow and fast
+       corners in the first full pass
+   * - D4
+     - The partition's budgets gave setup shares only. A scan path from a
+       top register straight into scan_in[0] needs about 0.33 ns at the
+       fast corner, which no budget asks either side for.
+     - medium
+     - Every port has a minimum delay of 0.0 ns in both modes, the top's
+       hold repair reads the fast model's hold arcs, and the flat run
+       judges the register to register paths across the boundary.
+     - the flat timing run at the fast corner in both modes
+   * - D5
+     - The outline formula left out the keep-out ring around the
+       partition, which puts the top at 64.1 % instead of 62 %, and did
+       not say that cells count at scan size.
+     - medium
+     - R_fft joins the formula, and cells count with every flop as its
+       scan twin (run 28's areas are counted so).
+     - the starting utilization printed by each level's floorplan
+   * - D6
+     - With synchronous clears, a clock gate that latches an unknown
+       enable in the first cycle of reset stays off and leaves its
+       registers unknown after reset.
+     - medium
+     - none needed: every register has an asynchronous clear, and the
+       top's synchronizer bypass holds the clears in shift, as the chapter
+       now states.
+     - the four-state reset simulation of the derivative
+   * - D7
+     - After stitching, scan_out is a functional register's output while
+       the RTL ties it low, so equivalence fails or scan_out drops out of
+       the compare unseen.
+     - medium
+     - The check holds scan_en and test_mode at 0 and leaves scan_out off
+       the compare, as the chapter states, and the scan shift simulation
+       proves those pins.
+     - each level's equivalence check and the scan shift simulation of
+       the first full pass
+   * - D8
+     - The chain length formula fails if the axil_clk and rd_clk registers
+       exceed 1,002, since chains 0 to 3 would then be given a negative
+       share.
+     - low
+     - The chapter states the two domains' registers (217 and 99 in the
+       base) and the length of about 1,497.
+     - the scan stitch's chain lengths in the top's placement log
+   * - D9
+     - The rb_rd_addr budget left out the SRAM clock pin's lead of up to
+       0.5 ns, which leaves 0.43 ns of margin against the plan's 0.5 ns.
+     - low
+     - The budget is 2.6 ns out.
+     - the flat run's slack on rb_rd_addr at the slow corner
+   * - D10
+     - The timing model's corners were not stated, nor how the top's tree
+       reads the partition's insertion delay.
+     - low
+     - A model a corner, each in its own session, and the top's tree takes
+       the clk pin as a sink with that insertion delay.
+     - the partition's views; the top's clock tree report
+   * - D11
+     - engine_busy leaves the partition with nothing reading it at the top,
+       so its output buffer serves nothing there.
+     - low
+     - not adopted: the engine's unit testbench reads engine_busy to time
+       its passes, and the port costs one pin and its buffer
+     - none
+   * - D12
+     - The top's drop was to be judged at feed points where the chip's
+       TopMetal2 straps would cross, with no pitch given for them.
+     - low
+     - Each level's drop is judged with its TopMetal1 supply pins as the
+       feed, as in the base, and the drop between the chip's TopMetal2
+       straps is the chip's, as the integration notes state.
+     - the drop check of each level in the first full pass
+
+The review found the other cases sound: the engine period of 3,664 cycles
+and the minimum decimation of 2, the boundary counts (168 read port and 110
+unload signals), the partition's width and column height, the top's height
+and the opening under the spine, the setup budgets, the cell counts against
+the sign-off's capacity and the split of the IR drop.
