@@ -681,5 +681,23 @@ eco-check-floorplan: $(ECO_FINAL)
 
 include eco_m1/revision.mk
 
+# ==============================================================================
+# Released revisions against release 1.2
+# ==============================================================================
+# The derivative shares RTL with the released revisions, which must build the
+# netlists and layouts of release 1.2 byte for byte.
+.PHONY: check-release-netlists check-release-layouts
+
+check-release-netlists: $(NETLIST) $(ECO_NETLIST) $(M1_NETLIST)
+	tests/release/check_release.sh netlists
+
+check-release-layouts: $(FINAL) $(ECO_FINAL) $(M1_FINAL)
+	tests/release/check_release.sh layouts
+
+# Derivative sirtaki_rpn_b4: function at four units, the partition and the top
+-include derivative/function.mk
+-include derivative/fft.mk
+-include derivative/top.mk
+
 clean:
 	rm -rf $(BUILD)

@@ -1502,3 +1502,17 @@ frozen again from commit f2fedc4, which built that plan. The outline is
 not derived again: the floorplan holds the core at the 5,028 sites by 672
 rows of section 6.2, which the gated netlist fills to a starting
 utilization of 62.0 %.
+
+The derivative at four butterfly units changes two files of the frozen RTL,
+sirtaki_rpn.sv and rpn_fft.sv, for the reason of its review finding R12. The
+changes act only where the derivative's define is set or on ports that the
+released revisions leave unread, and their synthesized netlists stay those
+of release 1.2 byte for byte.
+
+10 Derivative at four butterfly units
+=====================================
+
+The derivative sirtaki_rpn_b4 runs this design at four butterfly units, with
+the spectrum engine hardened as the partition rpn_fft. Its plan, boundary,
+floorplans and outlines are given in the chapter "Sirtaki-RPN derivative at
+four butterfly units", and its review in the plan review table, section 7.

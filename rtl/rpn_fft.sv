@@ -22,8 +22,17 @@ module rpn_fft #(
   output logic         record_dropped,
   output logic         twiddle_ready,
   output logic         engine_busy,
-  output logic [15:0]  engine_cycles
+  output logic [15:0]  engine_cycles,
+
+  // Test, scan ports joined once the chains are stitched in layout
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
+  input  logic [3:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0]   scan_out
 );
+
+  assign scan_out = '0;
 
   localparam int PORTS = 2 * BUTTERFLIES;
 

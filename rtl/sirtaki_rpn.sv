@@ -4,7 +4,12 @@
 module sirtaki_rpn
   import rpn_pkg::*;
 #(
+`ifdef SIRTAKI_RPN_B4
+  // Derivative sirtaki_rpn_b4, with the spectrum engine hardened
+  parameter int BUTTERFLIES = 4
+`else
   parameter int BUTTERFLIES = 1
+`endif
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -612,9 +617,15 @@ module sirtaki_rpn
   logic        un_last;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  rpn_fft #(
+  // The hardened engine of the derivative is placed at its own default of
+  // four units, since a hardened block takes no parameter override.
+  rpn_fft
+`ifndef SIRTAKI_RPN_B4
+  #(
     .BUTTERFLIES (BUTTERFLIES)
-  ) u_fft (
+  )
+`endif
+  u_fft (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
@@ -633,7 +644,10 @@ module sirtaki_rpn
     .record_dropped (record_dropped),
     .twiddle_ready  (twiddle_ready),
     .engine_busy    (),
-    .engine_cycles  (engine_cycles)
+    .engine_cycles  (engine_cycles),
+    .scan_en        (scan_en),
+    .scan_in        ('0),
+    .scan_out       ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -1,0 +1,95 @@
+# ============================================================================
+# sirtaki_rpn_b4.toml  Sign-off configuration of the derivative's top level
+# ============================================================================
+include  = "signoff/sirtaki_rpn_b4.limits.toml"
+design   = "designs/sirtaki_rpn_b4.json"
+patience = 4
+
+# s_axil_aclk is clk divided by two at the chip, edges aligned
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/b4/synth/sirtaki_rpn.v"
+def   = "build/b4/final/sirtaki_rpn.def"
+gds   = "build/b4/final/sirtaki_rpn.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sirtaki_rpn_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/sirtaki_rpn_scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories and the hardened spectrum engine
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "rpn_fft"
+lef  = "build/fft/views/rpn_fft.lef"
+gds  = "build/fft/final/rpn_fft.gds"
+lib  = { slow = "build/fft/views/rpn_fft_slow.lib", typical = "build/fft/views/rpn_fft_typ.lib", fast = "build/fft/views/rpn_fft_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Clocks and crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axil_aresetn", "rd_rst_n"]
+modes  = ["func"]
+reason = "outside pins, asserted and released through a two-stage synchronizer on each clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "s_axil_aresetn", "rd_rst_n"]
+modes  = ["scan_shift"]
+reason = "test_mode hands the reset pins straight to the flops for shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_readout.u_fifo.u_write_pointer.gray", "u_readout.u_fifo.u_read_pointer.gray",
+          "u_readout.u_fifo.write_request", "u_readout.u_fifo.write_answer",
+          "u_readout.u_fifo.read_request", "u_readout.u_fifo.read_answer",
+          "u_readout.u_fifo.sent_toggle"]
+reason = "Gray-coded FIFO pointers and the reset handshake toggles of the readout FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_readout.u_fifo.g_slot*"]
+reason = "FIFO words are held until the synchronized write pointer shows them"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+          "s_axil_awprot", "s_axil_arprot"]
+reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored, and the block has no protection levels, so AXI4-Lite prot is ignored (interface specification, register interface table)"
+
+# ----------------------------------------------------------------------------
+# Scan, added in layout
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into 16 chains after the floorplan, through the spectrum engine's own chains"
+
+[decks]
+extra_rules = false

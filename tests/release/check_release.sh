@@ -1,0 +1,45 @@
+#!/bin/sh
+# ============================================================================
+# check_release.sh  Released netlists and layouts against release 1.2
+# ============================================================================
+# Usage: tests/release/check_release.sh netlists|layouts [ROOT]
+set -u
+
+kind=${1:-}
+root=${2:-$(cd "$(dirname "$0")/../.." && pwd)}
+table=$(dirname "$0")/release_1_2.sha256
+
+case $kind in
+  netlists) pattern='/synth/sirtaki_rpn\.v$' ;;
+  layouts)  pattern='/final/sirtaki_rpn\.gds$' ;;
+  *) echo "RELEASE FAIL: usage: check_release.sh netlists|layouts [ROOT]"; exit 1 ;;
+esac
+
+[ -f "$table" ] || { echo "RELEASE FAIL: missing $table"; exit 1; }
+
+status=0
+checked=0
+for file in $(awk '{print $2}' "$table" | grep -E "$pattern"); do
+  expected=$(awk -v name="$file" '$2 == name {print $1}' "$table")
+  if [ ! -f "$root/$file" ]; then
+    echo "RELEASE FAIL: missing $file"
+    status=1
+    continue
+  fi
+  actual=$(sha256sum "$root/$file" | cut -c1-64)
+  checked=$((checked + 1))
+  if [ "$actual" = "$expected" ]; then
+    echo "equal     $file"
+  else
+    echo "different $file"
+    status=1
+  fi
+done
+
+[ $checked -eq 3 ] || { echo "RELEASE FAIL: $checked of 3 files compared"; exit 1; }
+if [ $status -eq 0 ]; then
+  echo "RELEASE PASS: $kind byte-equal to release 1.2"
+else
+  echo "RELEASE FAIL: $kind differ from release 1.2"
+fi
+exit $status
