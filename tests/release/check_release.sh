@@ -9,9 +9,10 @@ kind=${1:-}
 root=${2:-$(cd "$(dirname "$0")/../.." && pwd)}
 table=$(dirname "$0")/release_1_2.sha256
 
+# GDS files are compared with their time stamps left out
 case $kind in
-  netlists) pattern='/synth/sirtaki_rpn\.v$' ;;
-  layouts)  pattern='/final/sirtaki_rpn\.gds$' ;;
+  netlists) pattern='/synth/sirtaki_rpn\.v$'; count=3 ;;
+  layouts)  pattern='/final/sirtaki_rpn\.(def|gds)$'; count=6 ;;
   *) echo "RELEASE FAIL: usage: check_release.sh netlists|layouts [ROOT]"; exit 1 ;;
 esac
 
@@ -26,7 +27,10 @@ for file in $(awk '{print $2}' "$table" | grep -E "$pattern"); do
     status=1
     continue
   fi
-  actual=$(sha256sum "$root/$file" | cut -c1-64)
+  case $file in
+    *.gds) actual=$(python3 "$(dirname "$0")/gds_hash.py" "$root/$file" | cut -c1-64) ;;
+    *)     actual=$(sha256sum "$root/$file" | cut -c1-64) ;;
+  esac
   checked=$((checked + 1))
   if [ "$actual" = "$expected" ]; then
     echo "equal     $file"
@@ -36,7 +40,7 @@ for file in $(awk '{print $2}' "$table" | grep -E "$pattern"); do
   fi
 done
 
-[ $checked -eq 3 ] || { echo "RELEASE FAIL: $checked of 3 files compared"; exit 1; }
+[ $checked -eq $count ] || { echo "RELEASE FAIL: $checked of $count files compared"; exit 1; }
 if [ $status -eq 0 ]; then
   echo "RELEASE PASS: $kind byte-equal to release 1.2"
 else
