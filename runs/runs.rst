@@ -325,3 +325,43 @@ placed cell area with macros over the core.
      -
      -
      -
+   * - 28
+     - trial synthesis of the derivative's two levels at 8 ns:
+       rpn_fft 47,157 cells, sirtaki_rpn_b4 115,892 (derivative_synthesis.rst)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 29
+     - rebuild of the three released layouts at 61e5015, final DEF and GDS
+       equal to release 1.2's (derivative_synthesis.rst)
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 30
+     - derivative partition rpn_fft placed, 62.0 % start
+       (derivative_placement.rst)
+     - placed
+     - +0.571
+     - 0
+     -
+     - 13,146 / 23,794
+     -
+     - 76 %
+   * - 31
+     - derivative top sirtaki_rpn_b4 placed with the partition's views,
+       62.0 % start; flat estimate with run 30 (derivative_placement.rst)
+     - placed
+     - +0.412
+     - 0
+     - +0.051
+     - 886 / 1,999
+     -
+     - 81 %
