@@ -63,16 +63,6 @@
       "rtl/rpn_xspec.sv",
       "rtl/rpn_xspec_product.sv",
       "rtl/sirtaki_rpn.sv",
-      "rtl/rpn_fft.sv",
-      "rtl/rpn_fft_control.sv",
-      "rtl/rpn_fft_memory.sv",
-      "rtl/rpn_fft_schedule.sv",
-      "rtl/rpn_butterfly.sv",
-      "rtl/rpn_twiddle_cordic.sv",
-      "rtl/rpn_twiddle_store.sv",
-      "rtl/rpn_clock_gate.sv",
-      "rtl/rpn_sram_1p256x48.sv",
-      "rtl/rpn_sram_1p256x32.sv",
       "tb/rpn_tb_pkg.sv",
       "tb/rpn_tb_reset_tracker.sv",
       "tb/rpn_tb_axil_master.sv",

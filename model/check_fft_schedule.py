@@ -14,6 +14,9 @@ from rpn_model import fft  # noqa: E402
 
 RECORD_GAPS = (0, 0, 500, 2000)
 
+# Bad schedules, each made to show that one check of this script fails
+INJECTIONS = ("count", "pair", "stage1")
+
 
 class Failures:
     def __init__(self, limit=20):
@@ -38,8 +41,45 @@ def check_mapping(columns, failures):
         failures.add("-", "bank and address do not cover 2048 words once")
 
 
-def check_schedule(butterflies, columns, table, failures):
-    plan = fft.schedule(butterflies, columns)
+def expected_butterflies(stage, butterflies):
+    """Butterflies in every cycle of a stage, or None where the count varies (three units)."""
+    if stage == 1:
+        return min(butterflies, 2)
+    return None if butterflies == 3 else butterflies
+
+
+def rtl_table_address(e):
+    """Table address that a unit with exponent e requests, as rpn_twiddle_store forms it."""
+    return (-e) & 0xFF if (e >> 8) & 1 else e & 0xFF
+
+
+def check_tables(butterflies, stage, step, slots, failures):
+    """Units that share a table: one read a cycle serves them all.
+
+    The lowest valid unit of a table addresses it, and every unit of the
+    table must find its own entry there (the 45 degree constant needs none).
+    Two units of one table take exponents equal or a multiple of 512
+    (90 degrees) apart.
+    """
+    by_table = defaultdict(list)
+    for unit, lower in sorted(slots):
+        by_table[fft.table_of_unit(unit, butterflies)].append((unit, fft.exponent(stage, lower)))
+    for number, users in by_table.items():
+        address = rtl_table_address(users[0][1])
+        for unit, e in users:
+            entry = fft.table_address(e)
+            if entry is not None and entry != address:
+                failures.add(butterflies, f"stage {stage} step {step}: table {number} read at entry {address}, "
+                                          f"unit {unit} needs entry {entry} (exponent {e})")
+        for (unit, e), (other, f) in zip(users, users[1:]):
+            if (e - f) % 512:
+                failures.add(butterflies, f"stage {stage} step {step}: units {unit} and {other} of table {number} "
+                                          f"take exponents {e} and {f}, not a multiple of 90 degrees apart")
+
+
+def check_schedule(butterflies, columns, table, failures, plan=None):
+    if plan is None:
+        plan = fft.schedule(butterflies, columns)
     for stage, cycles in enumerate(plan, start=1):
         span = 1 << (fft.STAGES - stage)
         done = set()
@@ -54,6 +94,12 @@ def check_schedule(butterflies, columns, table, failures):
                 done.add(lower)
                 indices += [lower, lower | span]
 
+            # Eight reads and eight writes a cycle at four units, four writes in stage 1
+            wanted = expected_butterflies(stage, butterflies)
+            if wanted is not None and len(slots) != wanted:
+                failures.add(butterflies, f"stage {stage} step {step}: {2 * len(slots)} reads and writes, "
+                                          f"{2 * wanted} expected")
+
             # Bank reads and writes of one cycle
             banks = [fft.bank_of(index, columns) for index in indices]
             if stage > 1 and len(set(banks)) != len(banks):
@@ -66,6 +112,9 @@ def check_schedule(butterflies, columns, table, failures):
                 macros = [((index >> 10) << 1) | (index & 1) for index in indices]
                 if len(set(macros)) != len(macros):
                     failures.add(butterflies, f"stage 1 step {step}: record buffer macro conflict {macros}")
+
+            # One table read serves the units that share it
+            check_tables(butterflies, stage, step, slots, failures)
 
             # One entry per shared table
             entries = defaultdict(set)
@@ -98,9 +147,10 @@ def check_unload(columns, failures):
 # Cycle timeline of several records
 # ============================================================================
 
-def timeline(butterflies, columns, failures):
+def timeline(butterflies, columns, failures, plan=None):
     """Bank accesses of four records, each (cycle, kind, set, index, owner)."""
-    plan = fft.schedule(butterflies, columns)
+    if plan is None:
+        plan = fft.schedule(butterflies, columns)
     engine = fft.Engine(butterflies)
     accesses = []
     rb_reads = []
@@ -149,8 +199,8 @@ def timeline(butterflies, columns, failures):
     return accesses, rb_reads, periods
 
 
-def check_timeline(butterflies, columns, failures):
-    accesses, rb_reads, periods = timeline(butterflies, columns, failures)
+def check_timeline(butterflies, columns, failures, plan=None):
+    accesses, rb_reads, periods = timeline(butterflies, columns, failures, plan)
 
     # One access per physical bank and cycle
     ports = defaultdict(list)
@@ -188,12 +238,40 @@ def check_timeline(butterflies, columns, failures):
 
 
 # ============================================================================
+# Injected faults
+# ============================================================================
+
+def injected_plan(butterflies, columns, name):
+    """The schedule with one fault, for B = 4; None leaves the schedule as it is.
+
+    count:  stage 2 cycle 0 loses unit 3's butterfly (six reads and writes)
+    pair:   units 1 and 3 take their class from the next coset, so their
+            exponents leave those of units 0 and 2
+    stage1: stage 1 runs on units 0 and 1, which share table 0
+    """
+    if name is None or butterflies != 4:
+        return None
+    plan = fft.schedule(butterflies, columns)
+    if name == "count":
+        plan[1][0] = plan[1][0][:3]
+    elif name == "pair":
+        for stage in range(2, fft.STAGES + 1):
+            plan[stage - 1] = [[(unit, fft.member(stage, (step + (unit & 1)) % 256, unit, columns))
+                                for unit in range(4)] for step in range(256)]
+    elif name == "stage1":
+        plan[0] = [[(0, 2 * step), (1, 2 * step + 1)] for step in range(512)]
+    return plan
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 def main():
     parser = argparse.ArgumentParser(description="Check the spectrum engine schedule for B = 1 to 4.")
     parser.add_argument("--columns", help="bank columns of index bits 0..10, comma separated")
+    parser.add_argument("--inject", choices=INJECTIONS,
+                        help="a fault in the B = 4 schedule, so that its check is seen to fail")
     args = parser.parse_args()
     columns = fft.BANK_COLUMNS
     if args.columns:
@@ -205,8 +283,9 @@ def main():
     check_unload(columns, failures)
     for butterflies in (1, 2, 3, 4):
         before = failures.count
-        check_schedule(butterflies, columns, table, failures)
-        periods = check_timeline(butterflies, columns, failures)
+        plan = injected_plan(butterflies, columns, args.inject)
+        check_schedule(butterflies, columns, table, failures, plan)
+        periods = check_timeline(butterflies, columns, failures, plan)
         status = "pass" if failures.count == before else "FAIL"
         limit = 11264 / butterflies + 1100
         print(f"B={butterflies}: record period {periods[1]} cycles back to back, "

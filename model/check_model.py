@@ -37,16 +37,19 @@ def outcome(name, passed, detail):
     return name, bool(passed), detail
 
 
-def cases(eco):
-    """Bench cases of the base revision, or of the ECO revision with its own."""
-    return {**gen_cases.CASES, **gen_cases.ECO_CASES} if eco else gen_cases.CASES
+def cases(eco, butterflies=1):
+    """Bench cases of the base revision, or of the ECO revision with its own, at a unit count."""
+    chosen = {**gen_cases.CASES, **gen_cases.ECO_CASES} if eco else dict(gen_cases.CASES)
+    if butterflies != 1:
+        chosen.update(gen_cases.DERIVATIVE_CASES)
+    return {name: functools.partial(make, butterflies=butterflies) for name, make in chosen.items()}
 
 
 # ============================================================================
 # Stimulus
 # ============================================================================
 
-def check_interpolator(inject, eco):
+def check_interpolator(inject, eco, butterflies=1):
     """The DUT delay is applied exactly: compare with the analytic sweep."""
     path = stimulus.Path(source_noise=0.0)
     rng = np.random.default_rng(1)
@@ -61,10 +64,10 @@ def check_interpolator(inject, eco):
     return outcome("interpolator", worst < 1e-4, f"worst error {worst:.2e} of full amplitude")
 
 
-def check_framing(inject, eco):
+def check_framing(inject, eco, butterflies=1):
     """Every gated sample of every case lies well inside the carrier."""
     worst = 1.0
-    for name, make in cases(eco).items():
+    for name, make in cases(eco, butterflies).items():
         scenario = make().scenario
         if inject == "framing":
             scenario.guard = 0
@@ -109,22 +112,22 @@ def convergence_errors(rows):
     return max(errors), "errors in 1/4096 sample " + ", ".join(details)
 
 
-def check_convergence(inject, eco, pool):
+def check_convergence(inject, eco, pool, butterflies=1):
     """Both lanes settle on the delay that aligns the DUT output."""
     worst, detail = convergence_errors(pool.map(converge, [(d, p, inject, eco) for d, p in CONVERGENCE]))
     return outcome("convergence", worst <= DELAY_TOLERANCE, detail)
 
 
-def check_phase(inject, eco, pool):
+def check_phase(inject, eco, pool, butterflies=1):
     """S1: the loop aligns whatever the DUT phase, 180 degrees included."""
     points = ((3.0, 180.0), (5.0, 135.0))
     worst, detail = convergence_errors(pool.map(converge, [(d, p, inject, eco) for d, p in points]))
     return outcome("phase", worst <= DELAY_TOLERANCE, detail)
 
 
-def check_crossing(inject, eco):
+def check_crossing(inject, eco, butterflies=1):
     """R1: a DUT delay next to a whole sample makes the loop cross it repeatedly."""
-    case = gen_cases.case_whole()
+    case = gen_cases.case_whole(butterflies)
     if inject == "crossing":
         case.scenario.path_a.delay = 3.25
         case.scenario.path_b.delay = 5.75
@@ -137,9 +140,9 @@ def check_crossing(inject, eco):
                    f"integer-part changes in the second half: A {counts[0]}, B {counts[1]}")
 
 
-def check_no_drift(inject, eco):
+def check_no_drift(inject, eco, butterflies=1):
     """S3: aligned constant-carrier pulses leave the delays where they started."""
-    case = gen_cases.case_carrier()
+    case = gen_cases.case_carrier(butterflies)
     if inject == "drift":
         case.scenario.path_a.sweep = 0.12
         case.scenario.path_a.delay += 0.2
@@ -175,12 +178,12 @@ def record_track(results, settings, scenario, data, index):
     return np.concatenate(recorded), np.concatenate(ideal)
 
 
-def check_unwrap(inject, eco):
+def check_unwrap(inject, eco, butterflies=1):
     """R2, R3 and S2: the recorded phase follows the DUT through every gap."""
     details = []
     passed = True
     for name in ("gaps", "drift"):
-        case = getattr(gen_cases, f"case_{name}")()
+        case = getattr(gen_cases, f"case_{name}")(butterflies)
         data = stimulus.generate(case.scenario)
         if inject == "unwrap" and name == "gaps":
             # Gate held on through the noise between pulses
@@ -198,9 +201,9 @@ def check_unwrap(inject, eco):
 # Spectrum
 # ============================================================================
 
-def check_spectrum(inject, eco):
+def check_spectrum(inject, eco, butterflies=1):
     """R5: tones land on bins 256, 512 and 768, and an impulse pair gives a 512-word lag."""
-    case = gen_cases.case_spectrum()
+    case = gen_cases.case_spectrum(butterflies)
     if inject == "tone":
         for path in (case.scenario.path_a, case.scenario.path_b):
             path.tones = [(f + 3 / 4096, a, o) for f, a, o in path.tones]
@@ -228,9 +231,9 @@ def check_spectrum(inject, eco):
 # Generated cases
 # ============================================================================
 
-def check_determinism(inject, eco):
+def check_determinism(inject, eco, butterflies=1):
     """Two runs of one case agree, so the model keeps no hidden state."""
-    case = gen_cases.case_carrier()
+    case = gen_cases.case_carrier(butterflies)
     data = stimulus.generate(case.scenario)
     first = chain.run(case.settings, data, eco=eco)
     if inject == "determinism":
@@ -241,12 +244,14 @@ def check_determinism(inject, eco):
     return outcome("determinism", same, "carrier case run twice")
 
 
-def check_cases(inject, eco, pool):
+def check_cases(inject, eco, pool, butterflies=1):
     """The committed bench cases are what the model writes now."""
     directory = ROOT / "tests" / "cases"
-    names = list(cases(eco))
-    outcomes = pool.map(functools.partial(gen_cases.simulate, eco=eco), names)
-    header = gen_cases.ECO_HEADER if eco else gen_cases.HEADER
+    if butterflies != 1:
+        directory = directory / f"b{butterflies}"
+    names = list(cases(eco, butterflies))
+    outcomes = pool.map(functools.partial(gen_cases.simulate, eco=eco, butterflies=butterflies), names)
+    header = gen_cases.header(butterflies, eco)
     stale = []
     with tempfile.TemporaryDirectory() as scratch:
         scratch = pathlib.Path(scratch)
@@ -282,12 +287,16 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--eco", action="store_true",
                         help="the lanes of the ECO revision, and its own bench cases besides the others")
+    parser.add_argument("--butterflies", type=int, default=1, choices=(1, 2, 3, 4),
+                        help="the bench cases at this many butterfly units, in tests/cases/bN/")
     args = parser.parse_args()
+    if args.eco and args.butterflies != 1:
+        parser.error("the ECO revision is built at one butterfly unit")
 
     results = []
     with multiprocessing.Pool(max(1, min(args.jobs, 2))) as pool:
         for name in args.only:
-            function = globals()[f"check_{name}"]
+            function = functools.partial(globals()[f"check_{name}"], butterflies=args.butterflies)
             if name in ("convergence", "phase", "cases"):
                 results.append(function(args.inject, args.eco, pool))
             else:

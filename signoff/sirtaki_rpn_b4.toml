@@ -83,6 +83,33 @@ names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ar
 reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored, and the block has no protection levels, so AXI4-Lite prot is ignored (interface specification, register interface table)"
 
 # ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+# The locked bench on a case of the derivative's own, which the design's
+# twelve runs leave out: path A's stimulus on the inputs that show the x
+# update of CORDIC stage 12 with its direction stuck at 0, about four in a
+# million, which survived the mutant check (tests/cases/b4/README.rst)
+[[extra_bench]]
+top      = "sirtaki_rpn_tb"
+files    = ["tb/rpn_tb_pkg.sv", "tb/rpn_tb_reset_tracker.sv", "tb/rpn_tb_axil_master.sv",
+            "tb/rpn_tb_sample_source.sv", "tb/rpn_tb_pulse_monitor.sv", "tb/rpn_tb_spec_sink.sv",
+            "tb/sirtaki_rpn_tb.sv"]
+plusargs = ["+test=case +case=full_scale_a +case_dir=tests/cases/b4/"]
+defines  = ["FUNCTIONAL", "SIRTAKI_RPN_B4"]
+timescale = "1ns/1ps"
+
+# A record that ends before the twiddle tables are full is dropped and
+# counted once (specification, sections 3.3.2.1 and 3.3.4.2). The locked
+# bench waits for the tables before every case, and at four units the engine
+# is never busy at a record_done, so no run of it drops a record at
+# record_done.
+[[extra_bench]]
+top      = "early_record_tb"
+files    = ["tests/fft/early_record_tb.sv"]
+plusargs = ["+test=early_record"]
+defines  = ["FUNCTIONAL", "SIRTAKI_RPN_B4"]
+
+# ----------------------------------------------------------------------------
 # Scan, added in layout
 # ----------------------------------------------------------------------------
 [[inserted]]

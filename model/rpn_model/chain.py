@@ -337,15 +337,20 @@ def preamble(front):
     front.settings.loop_enable = enable
 
 
-def run(settings, stimulus, tail=0, hold_range=(1300, 3000), skew=100, trace=False, eco=False):
+def run(settings, stimulus, tail=0, hold_range=(1300, 3000), skew=100, trace=False, eco=False,
+        cordics=None):
     """Step the chain over a stimulus and an idle tail, then finish the averages.
 
     RUN is cleared after the last line. Two back ends run side by side at
     the two ends of the timing estimate, and the first one's decisions are
     used; timing_settled tells whether they agreed. eco selects the lanes of
-    the ECO revision.
+    the ECO revision. cordics, a dict from index (0 path A stimulus, 1 path A
+    DUT, 2 and 3 those of path B) to a CORDIC model, replaces those CORDICs,
+    to see whether a case shows a fault in one of them.
     """
     front = FrontEnd(settings, eco)
+    for index, model in (cordics or {}).items():
+        front.cordics[index] = model
     preamble(front)
     results = Results()
     reader = RecordReader(settings.butterflies)

@@ -40,6 +40,7 @@ module rpn_fft_tb;
   logic         twiddle_ready;
   logic         engine_busy;
   logic [15:0]  engine_cycles;
+  logic [3:0]   scan_out;
 
   rpn_fft #(
     .BUTTERFLIES (BUTTERFLIES)
@@ -62,7 +63,38 @@ module rpn_fft_tb;
     .record_dropped (record_dropped),
     .twiddle_ready  (twiddle_ready),
     .engine_busy    (engine_busy),
-    .engine_cycles  (engine_cycles)
+    .engine_cycles  (engine_cycles),
+    .scan_en        (1'b0),
+    .scan_in        (4'h0),
+    .scan_out       (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bank, unload and twiddle schedule, every cycle
+  // --------------------------------------------------------------------------
+  rpn_fft_monitor #(
+    .BUTTERFLIES (BUTTERFLIES)
+  ) u_monitor (
+    .clk              (dut.engine_clk),
+    .rst_n            (rst_n),
+    .issue_valid      (dut.issue_valid),
+    .issue_unload     (dut.issue_unload),
+    .issue_stage      (dut.issue_stage),
+    .issue_step       (dut.issue_step),
+    .request_valid    (dut.u_memory.request_valid),
+    .request_index    (dut.u_memory.request_index),
+    .request_set      (dut.u_memory.request_set),
+    .late_valid       (dut.late_valid),
+    .late_stage       (dut.late_stage),
+    .late_step        (dut.late_step),
+    .write_valid      (dut.u_memory.write_valid),
+    .write_index      (dut.u_memory.write_index),
+    .write_set        (dut.u_memory.write_set),
+    .slot_stage       (dut.slot_stage),
+    .twiddle_valid    (dut.twiddle_valid),
+    .twiddle_exponent (dut.twiddle_exponent),
+    .table_request    (dut.u_twiddle.request),
+    .table_address    (dut.u_twiddle.request_address)
   );
 
   // --------------------------------------------------------------------------
@@ -569,6 +601,15 @@ module rpn_fft_tb;
     if (taken_count != CASES + 8 + dense_taken || dropped_count != 5 + DENSE - dense_taken + dense_discarded
         || discarded != 1 + dense_discarded || unloaded != taken_count - discarded - 1 || taken_cases.size() != 0) begin
       $display("ERROR: record counts differ from the sequence");
+      errors++;
+    end
+    // Schedule monitor: every stage of every record read and written whole
+    $display("- schedule monitor: %0d stages read and %0d written whole, %0d cycles of 2B reads, %0d unload bins, %0d twiddle cycles (%0d table reads shared), %0d errors",
+             u_monitor.read_stages, u_monitor.write_stages, u_monitor.bank_cycles, u_monitor.unload_bins,
+             u_monitor.twiddle_cycles, u_monitor.shared_reads, u_monitor.errors);
+    if (u_monitor.errors != 0 || u_monitor.read_stages < 10 * unloaded || u_monitor.write_stages < 11 * unloaded
+        || u_monitor.unload_bins < BINS * unloaded) begin
+      $display("ERROR: the schedule monitor found faults or saw fewer stages than records unloaded");
       errors++;
     end
     $display("FIGURE record_cycles %0d", engine_cycles);

@@ -30,7 +30,7 @@ for butterflies in $counts; do
     "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-    tests/fft/rpn_fft_tb.sv > "$work/build.log" 2>&1 || {
+    tests/fft/rpn_fft_monitor.sv tests/fft/rpn_fft_tb.sv > "$work/build.log" 2>&1 || {
       tail -n 30 "$work/build.log"
       echo "FAIL fft B=$butterflies: build"
       status=1

@@ -2,7 +2,9 @@
 # ============================================================================
 # run.sh  Build the trace bench and compare the workload trace
 # ============================================================================
-# Usage: tests/trace/run.sh [TRACE_FILE [RTL_FOLDER]]
+# Usage: tests/trace/run.sh [TRACE_FILE [RTL_FOLDER [CASE_FOLDER]]]
+# CASE_FOLDER holds the workload's config and stimulus files, by default
+# those of tests/cases/ that the bench reads itself.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -15,6 +17,12 @@ fail() {
   echo "TRACE FAIL: $1"
   exit 1
 }
+
+cases=${3:-}
+plusargs=""
+if [ -n "$cases" ]; then
+  plusargs="+config=$cases/bench_workload_config.hex +stimulus=$cases/bench_workload_stim.hex"
+fi
 
 # Kit models of the SRAM macros and of the clock-gate cell
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
@@ -43,7 +51,8 @@ built=$(date +%s)
 
 # Compare
 cd "$root" || fail "no project root"
-timeout 900 "$build/trace_tb" +trace="$trace" > "$build/run.log" 2>&1
+# shellcheck disable=SC2086
+timeout 900 "$build/trace_tb" +trace="$trace" $plusargs > "$build/run.log" 2>&1
 status=$?
 finish=$(date +%s)
 grep -E "^(trace |MISMATCH|replayed|loop latency)|TRACE (PASS|FAIL)" "$build/run.log" | cut -c1-300
