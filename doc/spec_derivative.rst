@@ -65,6 +65,17 @@ minimum decimation is 2. The sustained workload of the derivative runs at
 D = 2, and the locked goals of sirtaki_rpn_b4 hold its measured record
 period within 3,916 cycles and its butterfly count at exactly 4.
 
+At D = 2 records arrive 4,096 cycles apart, more than P, so the unload of a
+spectrum has ended before the next record is taken and stage 1 no longer
+waits for it. The workload then measures the single-record period, with
+S1 + 9 = 521 cycles in place of 1,032 for stage 1:
+
+   P_single = 521 + 2,376 + 256 = 3,153 cycles
+
+which the derivative's workload run reads from ENGINE (run 32). The
+back-to-back period of 3,664 cycles is measured by the engine's unit
+testbench, which takes records with no gap.
+
 3 Partition boundary
 ====================
 

@@ -365,3 +365,23 @@ placed cell area with macros over the core.
      - 886 / 1,999
      -
      - 81 %
+   * - 32
+     - derivative sirtaki_rpn_b4: lock, design, bench, coverage, mutants
+       on its RTL; record_cycles 3,153, four units (derivative_function.rst)
+     - function, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 33
+     - derivative partition rpn_fft: the same, tested where it stands
+       (derivative_function.rst)
+     - function, PASS
+     -
+     -
+     -
+     -
+     -
+     -
