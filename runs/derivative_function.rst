@@ -2,9 +2,9 @@
 .. derivative_function.rst  Function of the derivative at four units
 .. ============================================================================
 
-=====================================================
+======================================================
 Runs 32 and 33: function of sirtaki_rpn_b4 and rpn_fft
-=====================================================
+======================================================
 
 1 Purpose
 =========
