@@ -33,3 +33,7 @@ ECO_CONE       := gatesyn tools/eco_cone.tcl
 # Synthesis of one level of the derivative, arguments
 # OUT_DIR TOP SDC DEFINES BLACKBOXES BLOCK_LIBERTY RTL_FILES
 SYNTHESIS_LEVEL := gatesyn tools/synth_level.tcl
+
+# Equivalence of a derivative level's netlist in eqcheck, arguments
+# TOP SCAN_BITS NETLIST STAGES DEFINES BLACKBOXES RTL_FILES
+EQUIV_LEVEL    := tools/equiv_level.sh
