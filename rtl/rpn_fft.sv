@@ -217,6 +217,7 @@ module rpn_fft #(
     .PORTS (PORTS)
   ) u_memory (
     .clk         (engine_clk),
+    .rst_n       (rst_n),
     .read_valid  (read_valid),
     .read_index  (read_index),
     .read_set    (read_set),

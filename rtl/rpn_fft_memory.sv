@@ -5,6 +5,7 @@ module rpn_fft_memory #(
   parameter int PORTS = 8
 ) (
   input  logic                   clk,
+  input  logic                   rst_n,
   input  logic [PORTS-1:0]       read_valid,
   input  logic [PORTS-1:0][10:0] read_index,
   input  logic                   read_set,
@@ -154,11 +155,26 @@ module rpn_fft_memory #(
     end
   end
 
+  // The bank checks are armed by the first reset, because a run with the
+  // engine's neighbours as netlists starts from register values that no
+  // reset has cleared yet
+  logic checks_armed = 1'b0;
+
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin
-    assert (read_twice == 8'd0);
-    assert (write_twice == 8'd0);
-    assert (read_and_write == 8'd0);
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
+      assert (read_twice == 8'd0);
+      assert (write_twice == 8'd0);
+      assert (read_and_write == 8'd0);
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
   // --------------------------------------------------------------------------
   // Read data crossbar

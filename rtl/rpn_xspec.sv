@@ -254,6 +254,17 @@ module rpn_xspec (
   assign sum_write_bank = {sum_write && stage_bin[5][0], sum_write && !stage_bin[5][0]};
   assign readout_bank   = {bank_read && bank_bin[0], bank_read && !bank_bin[0]};
 
+  // The bank checks are armed by the first reset, because a run with the
+  // neighbours as netlists starts from register values that no reset has
+  // cleared yet
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign bank_enable[b]  = sum_read_bank[b] || sum_write_bank[b] || readout_bank[b];
     assign bank_write[b]   = sum_write_bank[b];
@@ -272,18 +283,18 @@ module rpn_xspec (
 
     // Write three cycles after the read keeps one bank to one access
     /* verilator lint_off SYNCASYNCNET */
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !(sum_read_bank[b] && sum_write_bank[b]));
 
     // Readout owns the banks while the spectrum is held
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !(readout_bank[b] && (sum_read_bank[b] || sum_write_bank[b])));
     /* verilator lint_on SYNCASYNCNET */
   end
 
   // No unload begins while readout owns the banks
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     !(record_start && held));
   /* verilator lint_on SYNCASYNCNET */
 
