@@ -7,12 +7,17 @@ B4_THREADS   := 4
 B4_SDC       := constraints/sirtaki_rpn_flow.sdc
 B4_SDC_FILES := $(sort $(wildcard constraints/sirtaki_rpn_*.sdc))
 
-# Partition views, written by the partition's own targets
-B4_FFT_LEF      := build/fft/views/rpn_fft.lef
-B4_FFT_SLOW     := build/fft/views/rpn_fft_slow.lib
-B4_FFT_FAST     := build/fft/views/rpn_fft_fast.lib
-B4_FFT_NETLIST  := build/fft/synth/rpn_fft.v
-B4_FFT_PLACED   := build/fft/place/4_place.def
+# Partition views and layout, written by the partition's own targets. They
+# are named by absolute path, so that no target of the top ever remakes
+# them through the partition's rules: the top takes them as they stand.
+B4_FFT          := $(CURDIR)/build/fft
+B4_FFT_LEF      := $(B4_FFT)/views/rpn_fft.lef
+B4_FFT_SLOW     := $(B4_FFT)/views/rpn_fft_slow.lib
+B4_FFT_FAST     := $(B4_FFT)/views/rpn_fft_fast.lib
+B4_FFT_NETLIST  := $(B4_FFT)/synth/rpn_fft.v
+B4_FFT_PLACED   := $(B4_FFT)/place/4_place.def
+B4_FFT_FINAL    := $(B4_FFT)/final
+B4_FFT_GDS      := $(B4_FFT_FINAL)/rpn_fft.gds
 
 .PHONY: b4-synth b4-floorplan b4-scan b4-grid b4-place b4-picture b4-flat-timing b4-early
 
@@ -39,6 +44,14 @@ B4_GRID_STAMP      := $(call b4_stamp,grid,$(B4_SCAN_STAMP) flow/b4_grid.tcl)
 B4_PLACE_STAMP     := $(call b4_stamp,place,$(B4_GRID_STAMP) flow/b4_place.tcl flow/place_hooks.tcl \
                         flow/b4_place_hooks.tcl flow/b4_scan_stitch.tcl flow/route_layers.tcl \
                         flow/congestion.py $(wildcard $(B4_FFT_SLOW) $(B4_FFT_FAST)))
+B4_CTS_STAMP       := $(call b4_stamp,cts,$(B4_PLACE_STAMP) flow/b4_cts.tcl flow/b4_partition_model.tcl \
+                        flow/route_layers.tcl $(wildcard $(B4_BUILD)/cts/partition_clock_*.rpt))
+B4_ROUTE_STAMP     := $(call b4_stamp,route,$(B4_CTS_STAMP) flow/b4_route.tcl flow/b4_clock_balance.tcl \
+                        flow/b4_partition_model.tcl flow/congestion.py)
+B4_ECO_STAMP       := $(call b4_stamp,eco,$(B4_ROUTE_STAMP) flow/b4_eco.tcl flow/b4_clock_balance.tcl \
+                        flow/b4_partition_model.tcl)
+B4_FINISH_STAMP    := $(call b4_stamp,finish,$(B4_ECO_STAMP) flow/b4_finish.tcl flow/b4_gds_merge.py \
+                        flow/gds_picture.py $(wildcard $(B4_FFT_GDS)))
 
 # ==============================================================================
 # Synthesis, rpn_fft as a black box
@@ -104,14 +117,94 @@ $(B4_BUILD)/place/placement.png: $(B4_PLACED) $(B4_FFT_LEF) flow/b4_picture.tcl
 	    $(PICTURE) flow/b4_picture.tcl > $(B4_BUILD)/place/picture.log 2>&1
 
 # ==============================================================================
+# Clock trees, partition tap and repair
+# ==============================================================================
+# The spread of the partition's registers below its latest one, which its
+# model gives, comes from its routed netlist and wires, one corner a session.
+B4_CTS       := $(B4_BUILD)/cts/5_cts.odb
+B4_TAP       := $(B4_BUILD)/cts/partition_clock_slow.rpt
+B4_BLOCK_ENV  = FLOW_BLOCK_VIEWS=$(dir $(B4_FFT_SLOW)) FLOW_PARTITION_CLOCK=$(B4_BUILD)/cts
+
+b4-cts: $(B4_CTS)
+
+$(B4_TAP): $(B4_FFT_FINAL)/rpn_fft.v $(B4_FFT_FINAL)/rpn_fft.spef flow/b4_partition_clock.tcl
+	mkdir -p $(B4_BUILD)/cts
+	for corner in slow fast; do \
+	    FLOW_THREADS=$(B4_THREADS) FLOW_CORNERS=$$corner FLOW_BLOCK_NETLIST=$(B4_FFT_FINAL)/rpn_fft.v \
+	        FLOW_BLOCK_SPEF=$(B4_FFT_FINAL)/rpn_fft.spef FLOW_OUT=$(B4_BUILD)/cts \
+	        $(LAYOUT) flow/b4_partition_clock.tcl > $(B4_BUILD)/cts/partition_clock_$$corner.log 2>&1 \
+	        || { tail -20 $(B4_BUILD)/cts/partition_clock_$$corner.log; exit 1; }; \
+	done
+
+$(B4_CTS): $(B4_CTS_STAMP) $(B4_PLACED) $(B4_FFT_SLOW) $(B4_FFT_FAST) $(B4_TAP)
+	mkdir -p $(B4_BUILD)/cts
+	FLOW_THREADS=$(B4_THREADS) FLOW_SDC=$(B4_SDC) FLOW_IN=$(B4_BUILD)/place FLOW_OUT=$(B4_BUILD)/cts \
+	    $(B4_BLOCK_ENV) $(LAYOUT) flow/b4_cts.tcl > $(B4_BUILD)/cts/5_cts.log 2>&1 \
+	    || (tail -20 $(B4_BUILD)/cts/5_cts.log; exit 1)
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+B4_ROUTED := $(B4_BUILD)/route/6_route.odb
+
+b4-route: $(B4_ROUTED) $(B4_BUILD)/route/reports/congestion_regions.rpt
+
+$(B4_ROUTED): $(B4_ROUTE_STAMP) $(B4_CTS)
+	mkdir -p $(B4_BUILD)/route
+	FLOW_THREADS=$(B4_THREADS) FLOW_SDC=$(B4_SDC) FLOW_IN=$(B4_BUILD)/cts FLOW_OUT=$(B4_BUILD)/route \
+	    $(B4_BLOCK_ENV) $(LAYOUT) flow/b4_route.tcl > $(B4_BUILD)/route/6_route.log 2>&1 \
+	    || (tail -20 $(B4_BUILD)/route/6_route.log; exit 1)
+	$(PYTHON) flow/congestion.py $(B4_BUILD)/route/reports/congestion_global.rpt $(B4_BUILD)/route/6_route.def \
+	    $(B4_BUILD)/route/congestion.png
+
+# Overflow of the first global route in the channel, the opening and the
+# record pairs
+$(B4_BUILD)/route/reports/congestion_regions.rpt: $(B4_ROUTED) flow/b4_congestion_regions.py
+	$(PYTHON) flow/b4_congestion_regions.py $(B4_BUILD)/route/reports/congestion_global.rpt \
+	    $(B4_BUILD)/route/6_route.def $(B4_FFT_LEF) > $@.new
+	mv $@.new $@
+	cat $@
+
+# ==============================================================================
+# ECO rounds on the routed database: clock sinks, port buffers, slew, hold
+# ==============================================================================
+B4_ECO := $(B4_BUILD)/eco/6_route.odb
+
+b4-eco: $(B4_ECO)
+
+$(B4_ECO): $(B4_ECO_STAMP) $(B4_ROUTED)
+	mkdir -p $(B4_BUILD)/eco
+	FLOW_THREADS=$(B4_THREADS) FLOW_SDC=$(B4_SDC) FLOW_IN=$(B4_BUILD)/route FLOW_OUT=$(B4_BUILD)/eco \
+	    $(B4_BLOCK_ENV) $(LAYOUT) flow/b4_eco.tcl > $(B4_BUILD)/eco/6_eco.log 2>&1 \
+	    || (tail -20 $(B4_BUILD)/eco/6_eco.log; exit 1)
+
+# ==============================================================================
+# Final layout: database, DEF, netlist, SPEF, GDS with the partition, picture
+# ==============================================================================
+B4_FINAL := $(B4_BUILD)/final/sirtaki_rpn.gds
+
+b4-finish: $(B4_FINAL)
+
+$(B4_FINAL): $(B4_FINISH_STAMP) $(B4_ECO) $(B4_FFT_GDS) $(B4_FFT_LEF)
+	mkdir -p $(B4_BUILD)/final
+	FLOW_THREADS=$(B4_THREADS) FLOW_IN=$(B4_BUILD)/eco FLOW_OUT=$(B4_BUILD)/final \
+	    FLOW_BLOCK_VIEWS=$(dir $(B4_FFT_SLOW)) \
+	    $(LAYOUT) flow/b4_finish.tcl > $(B4_BUILD)/final/7_finish.log 2>&1 \
+	    || (tail -20 $(B4_BUILD)/final/7_finish.log; exit 1)
+	$(PYTHON_EXE) flow/b4_gds_merge.py $(B4_BUILD)/final/sirtaki_rpn.def $@ sirtaki_rpn $(B4_FFT_LEF) $(B4_FFT_GDS) \
+	    > $(B4_BUILD)/final/8_gds.log 2>&1 || (tail -20 $(B4_BUILD)/final/8_gds.log; exit 1)
+	$(PYTHON_EXE) flow/gds_picture.py $@ $(B4_BUILD)/final/sirtaki_rpn.png \
+	    >> $(B4_BUILD)/final/8_gds.log 2>&1 || (tail -20 $(B4_BUILD)/final/8_gds.log; exit 1)
+
+# ==============================================================================
 # Flat timing of both placed levels
 # ==============================================================================
 # The partition's netlist and placement estimate come from its placed DEF,
 # in a session of their own. Each corner is then timed flat in a session of
-# its own: setup at the slow corner, hold at the fast one.
+# its own, with ideal clocks: setup at the slow corner, hold at the fast one.
 B4_FLAT := $(B4_BUILD)/flat
 
-b4-flat-timing: $(B4_FLAT)/reports/summary_fast.rpt
+b4-flat-placed: $(B4_FLAT)/reports/summary_flow_fast.rpt
 
 $(B4_FLAT)/rpn_fft.v: $(B4_FFT_PLACED) flow/b4_block_parasitics.tcl
 	mkdir -p $(B4_FLAT)
@@ -119,16 +212,108 @@ $(B4_FLAT)/rpn_fft.v: $(B4_FFT_PLACED) flow/b4_block_parasitics.tcl
 	    FLOW_OUT=$(B4_FLAT) $(LAYOUT) flow/b4_block_parasitics.tcl > $(B4_FLAT)/block.log 2>&1 \
 	    || (tail -20 $(B4_FLAT)/block.log; exit 1)
 
-$(B4_FLAT)/reports/summary_fast.rpt: $(B4_PLACED) $(B4_FLAT)/rpn_fft.v flow/b4_flat_timing.tcl $(B4_SDC_FILES)
+$(B4_FLAT)/reports/summary_flow_fast.rpt: $(B4_PLACED) $(B4_FLAT)/rpn_fft.v flow/b4_flat_timing.tcl $(B4_SDC_FILES)
 	mkdir -p $(B4_FLAT)/reports
 	rm -f $(B4_FLAT)/reports/summary_*.rpt
 	for corner in slow fast; do \
-	    FLOW_THREADS=$(B4_THREADS) FLOW_CORNERS=$$corner FLOW_SDC=$(B4_SDC) \
-	        FLOW_TOP=$(B4_BUILD)/place FLOW_BLOCK=$(B4_FLAT) FLOW_OUT=$(B4_FLAT)/reports \
-	        $(LAYOUT) flow/b4_flat_timing.tcl > $(B4_FLAT)/flat_$$corner.log 2>&1 \
+	    check=$$( [ $$corner = slow ] && echo setup || echo hold ); \
+	    FLOW_THREADS=$(B4_THREADS) FLOW_CORNERS=$$corner FLOW_MODE=flow FLOW_CHECKS=$$check FLOW_SDC=$(B4_SDC) \
+	        FLOW_TOP_NETLIST=$(B4_BUILD)/place/4_place.v FLOW_TOP_SPEF=$(B4_BUILD)/place/4_place_$$corner.spef \
+	        FLOW_BLOCK_NETLIST=$(B4_FLAT)/rpn_fft.v FLOW_BLOCK_SPEF=$(B4_FLAT)/rpn_fft_$$corner.spef \
+	        FLOW_OUT=$(B4_FLAT)/reports $(LAYOUT) flow/b4_flat_timing.tcl > $(B4_FLAT)/flat_$$corner.log 2>&1 \
 	        || { tail -20 $(B4_FLAT)/flat_$$corner.log; exit 1; }; \
 	done
-	cat $(B4_FLAT)/reports/summary_slow.rpt $(B4_FLAT)/reports/summary_fast.rpt
+	cat $(B4_FLAT)/reports/summary_flow_slow.rpt $(B4_FLAT)/reports/summary_flow_fast.rpt
+
+# ==============================================================================
+# Flat timing of both routed levels
+# ==============================================================================
+# Each level's final netlist with its extracted wires, the partition's read
+# under u_fft. A level's SPEF of the corner is taken where one is written,
+# else its single extraction. Setup and hold at every corner and mode, one
+# session each, and every session runs before the target fails.
+B4_FLAT_ROUTED := $(B4_BUILD)/flat_routed
+B4_FLAT_TOP    := $(B4_BUILD)/final
+B4_FLAT_BLOCK  := $(B4_FFT_FINAL)
+B4_MODES       := func scan_shift
+B4_CORNERS     := slow typ fast
+
+corner_spef = $$( [ -f $(1)/$(2)_$(3).spef ] && echo $(1)/$(2)_$(3).spef || echo $(1)/$(2).spef )
+
+b4-flat-timing: $(B4_FINAL)
+	rm -rf $(B4_FLAT_ROUTED)
+	mkdir -p $(B4_FLAT_ROUTED)/reports
+	status=0; for mode in $(B4_MODES); do for corner in $(B4_CORNERS); do \
+	    FLOW_THREADS=$(B4_THREADS) FLOW_CORNERS=$$corner FLOW_MODE=$$mode FLOW_CHECKS="setup hold" \
+	        FLOW_CLOCK_TREE=1 FLOW_SDC=constraints/sirtaki_rpn_$$mode.sdc \
+	        FLOW_TOP_NETLIST=$(B4_FLAT_TOP)/sirtaki_rpn.v \
+	        FLOW_TOP_SPEF=$(call corner_spef,$(B4_FLAT_TOP),sirtaki_rpn,$$corner) \
+	        FLOW_BLOCK_NETLIST=$(B4_FLAT_BLOCK)/rpn_fft.v \
+	        FLOW_BLOCK_SPEF=$(call corner_spef,$(B4_FLAT_BLOCK),rpn_fft,$$corner) \
+	        FLOW_OUT=$(B4_FLAT_ROUTED)/reports $(LAYOUT) flow/b4_flat_timing.tcl \
+	        > $(B4_FLAT_ROUTED)/flat_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(B4_FLAT_ROUTED)/flat_$${mode}_$$corner.log; status=1; }; \
+	done; done; \
+	cat $(B4_FLAT_ROUTED)/reports/summary_*.rpt; \
+	awk '{ for (i = 4; i < NF && $$(i + 1) != "ns"; i++); \
+	       part = ($$4 == "all") ? "overall" : "boundary"; key = $$3 " " part; \
+	       if (!(key in worst) || $$i < worst[key]) { worst[key] = $$i; where[key] = $$1 " " $$2 } } \
+	     END { for (key in worst) printf "worst %-15s %8.3f ns (%s)\n", key, worst[key], where[key] }' \
+	    $(B4_FLAT_ROUTED)/reports/summary_*.rpt | sort; \
+	test $$(ls $(B4_FLAT_ROUTED)/reports/summary_*.rpt | wc -l) -eq 6 || status=1; \
+	exit $$status
+
+# ==============================================================================
+# Own checks of the derivative
+# ==============================================================================
+B4_CHECKS := $(B4_BUILD)/checks
+
+.PHONY: b4-check-clock b4-check-scan b4-check-tm2 b4-check-tm2-cases b4-check-floorplan b4-checks
+
+b4-checks: b4-check-floorplan b4-check-clock b4-check-scan b4-check-tm2
+
+# clk skew over the registers of both levels, each level's final netlist
+# and extracted wires read flat, one corner a session
+b4-check-clock: $(B4_FINAL)
+	mkdir -p $(B4_CHECKS)/clock
+	status=0; for corner in $(B4_CORNERS); do \
+	    FLOW_THREADS=$(CHECK_THREADS) FLOW_CORNERS=$$corner \
+	        FLOW_TOP_NETLIST=$(B4_FLAT_TOP)/sirtaki_rpn.v \
+	        FLOW_TOP_SPEF=$(call corner_spef,$(B4_FLAT_TOP),sirtaki_rpn,$$corner) \
+	        FLOW_BLOCK_NETLIST=$(B4_FLAT_BLOCK)/rpn_fft.v \
+	        FLOW_BLOCK_SPEF=$(call corner_spef,$(B4_FLAT_BLOCK),rpn_fft,$$corner) \
+	        CHECK_OUT=$(B4_CHECKS)/clock $(LAYOUT) tests/layout/b4_check_clock.tcl \
+	        > $(B4_CHECKS)/clock/check_$$corner.log 2>&1 || status=1; \
+	    grep -Ev '^(\[INFO|generated-by|wrote )' $(B4_CHECKS)/clock/check_$$corner.log; \
+	done; exit $$status
+
+# Shift through all 16 chains of the routed top with the partition's routed
+# netlist in place. The simulator's script for two levels is named by
+# SCAN_SHIFT_LEVELS in tools/tools.mk.
+b4-check-scan: $(B4_FINAL)
+	@test -n "$(SCAN_SHIFT_LEVELS)" || { echo "b4-check-scan: SCAN_SHIFT_LEVELS is not set"; exit 1; }
+	$(SCAN_SHIFT_LEVELS) $(B4_BUILD)/final/sirtaki_rpn.v $(B4_FFT_FINAL)/rpn_fft.v $(B4_CHECKS)/scan
+
+# TM2.bR on both levels' GDS, and the check's own cases
+b4-check-tm2: $(B4_FINAL) b4-check-tm2-cases
+	$(PYTHON_EXE) tests/layout/b4_check_tm2.py $(B4_FINAL) $(B4_FFT_GDS)
+
+b4-check-tm2-cases: tests/layout/b4_check_tm2.py tests/layout/b4_tm2_cases.py
+	rm -rf $(B4_CHECKS)/tm2_cases
+	$(PYTHON_EXE) tests/layout/b4_tm2_cases.py $(B4_CHECKS)/tm2_cases
+	status=0; for case in $(B4_CHECKS)/tm2_cases/*.gds; do \
+	    $(PYTHON_EXE) tests/layout/b4_check_tm2.py $$case > $$case.log; verdict=$$?; \
+	    case $$(basename $$case) in fail_*) expected=1 ;; *) expected=0 ;; esac; \
+	    if [ $$verdict = $$expected ]; then echo "case $$(basename $$case .gds): exit $$verdict as expected"; \
+	    else echo "case $$(basename $$case .gds): exit $$verdict, expected $$expected"; cat $$case.log; status=1; fi; \
+	done; exit $$status
+
+# The placed top held to its floorplan, scan plan and grid
+b4-check-floorplan: $(B4_PLACED)
+	mkdir -p $(B4_CHECKS)
+	FLOW_IN=$(B4_BUILD)/place FLOW_SDC=$(B4_SDC) FLOW_BLOCK_NETLIST=$(B4_FFT_NETLIST) FLOW_THREADS=$(CHECK_THREADS) \
+	    $(LAYOUT) flow/b4_check_floorplan.tcl > $(B4_CHECKS)/floorplan.log 2>&1; status=$$?; \
+	    grep -Ev '^(\[INFO|generated-by)' $(B4_CHECKS)/floorplan.log; exit $$status
 
 # ==============================================================================
 # Early sign-off of the placed top

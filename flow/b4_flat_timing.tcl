@@ -1,43 +1,54 @@
 # ==============================================================================
-# b4_flat_timing.tcl  Both placed levels timed flat, one corner a session
+# b4_flat_timing.tcl  Both levels timed flat, one corner and mode a session
 # ==============================================================================
+# FLOW_CHECKS names the checks (setup, hold or both). Without FLOW_CLOCK_TREE
+# the clocks are ideal, as on the placed levels.
 
-set corner $::env(FLOW_CORNERS)
-set top    $::env(FLOW_TOP)
-set block  $::env(FLOW_BLOCK)
-set out    $::env(FLOW_OUT)
-set inputs [list $top/4_place.v $top/4_place_$corner.spef $block/rpn_fft.v $block/rpn_fft_$corner.spef \
-                 $::env(FLOW_SDC)]
+set corner  $::env(FLOW_CORNERS)
+set mode    $::env(FLOW_MODE)
+set checks  $::env(FLOW_CHECKS)
+set out     $::env(FLOW_OUT)
+set built   [expr {[info exists ::env(FLOW_CLOCK_TREE)] && $::env(FLOW_CLOCK_TREE)}]
+set inputs [list $::env(FLOW_TOP_NETLIST) $::env(FLOW_TOP_SPEF) $::env(FLOW_BLOCK_NETLIST) \
+                 $::env(FLOW_BLOCK_SPEF) $::env(FLOW_SDC)]
 foreach file $inputs {
     if {![file exists $file] || [file size $file] == 0} {
         puts stderr "flat timing: $file is missing or empty"
         exit 1
     }
 }
-if {$corner ni {slow fast}} {
-    puts stderr "flat timing: corner $corner is neither slow nor fast"
+if {[llength $corner] != 1 || $corner ni {slow typ fast}} {
+    puts stderr "flat timing: FLOW_CORNERS must name one of slow, typ and fast, not '$corner'"
+    exit 1
+}
+if {![llength $checks] || [llength [lsearch -all -not -inline -regexp $checks {^(setup|hold)$}]]} {
+    puts stderr "flat timing: FLOW_CHECKS must name setup, hold or both, not '$checks'"
     exit 1
 }
 
 source flow/setup.tcl
-read_verilog $block/rpn_fft.v
-read_verilog $top/4_place.v
+read_verilog $::env(FLOW_BLOCK_NETLIST)
+read_verilog $::env(FLOW_TOP_NETLIST)
 link_design -hier sirtaki_rpn
+if {$built} { set ::clock_tree_built 1 }
 read_sdc $::env(FLOW_SDC)
-
-# The partition's SRAM clock taps lead its registers as in its own
-# constraints, until its tree is built
-set_clock_latency -0.4 [get_pins {u_fft/*/A_CLK}]
+if {$built} {
+    set_propagated_clock [all_clocks]
+} else {
+    # The partition's SRAM clock taps lead its registers as in its own
+    # constraints, until its tree is built
+    set_clock_latency -0.4 [get_pins {u_fft/*/A_CLK}]
+}
 
 # ==============================================================================
-# Parasitics of each level's placement
+# Parasitics of each level
 # ==============================================================================
 # Every driver must be annotated by one of the two files, since a net that
-# neither file covers would be timed without its wire. The placement estimate leaves
-# out the ideal clock nets, nets of constant value (ties and the buffers on
-# them) and outputs that drive nothing, so only those may go without.
-read_spef $top/4_place_$corner.spef
-read_spef -path u_fft $block/rpn_fft_$corner.spef
+# neither covers would be timed without its wire. Only nets of constant
+# value and outputs that drive nothing may go without, and before the trees
+# also the ideal clock nets, which the placement estimate leaves out.
+read_spef $::env(FLOW_TOP_SPEF)
+read_spef -path u_fft $::env(FLOW_BLOCK_SPEF)
 
 set clock_sources {}
 foreach clock [all_clocks] {
@@ -45,11 +56,11 @@ foreach clock [all_clocks] {
 }
 
 proc unannotated_reason {name} {
-    global clock_sources
-    if {$name in $clock_sources} { return clock }
+    global clock_sources built
+    if {!$built && $name in $clock_sources} { return clock }
     set pin [get_pins -quiet $name]
     if {[llength $pin]} {
-        if {[get_property $pin is_clock] || [llength [get_property $pin clocks]]} { return clock }
+        if {!$built && ([get_property $pin is_clock] || [llength [get_property $pin clocks]])} { return clock }
         if {[sta::pin_sim_logic_value $pin] in {0 1}} { return constant }
         set net [get_nets -quiet -of_objects $pin]
     } elseif {[llength [get_ports -quiet $name]]} {
@@ -103,10 +114,8 @@ if {[llength $missing]} {
 # ==============================================================================
 # Boundary paths and overall
 # ==============================================================================
-# Setup at the slow corner and hold at the fast one. A boundary path starts
-# at a register of one level and passes the partition's edge into the other.
-set delay [expr {$corner eq "slow" ? "max" : "min"}]
-set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+# A boundary path starts at a register of one level and passes the
+# partition's edge into the other.
 set partition_inputs  [get_pins -of_objects [get_cells u_fft] -filter "direction == input"]
 set partition_outputs [get_pins -of_objects [get_cells u_fft] -filter "direction == output"]
 if {![llength $partition_inputs] || ![llength $partition_outputs]} {
@@ -114,26 +123,37 @@ if {![llength $partition_inputs] || ![llength $partition_outputs]} {
     exit 1
 }
 
-set summary [open $out/summary_$corner.rpt w]
-foreach {name through} [list "into u_fft" $partition_inputs "out of u_fft" $partition_outputs all {}] {
-    set options [expr {[llength $through] ? [list -through $through] : {}}]
-    set file $out/${check}_[string map {" " _} $name].rpt
-    report_checks -path_delay $delay {*}$options -group_path_count 20 -endpoint_path_count 1 \
-        -format end -digits 3 > $file
-    report_checks -path_delay $delay {*}$options -group_path_count 3 -fields {slew capacitance fanout} \
-        -digits 3 >> $file
-    set worst [find_timing_paths -path_delay $delay {*}$options -group_path_count 1 -sort_by_slack]
-    if {![llength $worst]} {
-        puts stderr "flat timing: no $check path $name"
-        exit 1
+set summary [open $out/summary_${mode}_$corner.rpt w]
+set negative 0
+foreach check $checks {
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    foreach {name through} [list "into u_fft" $partition_inputs "out of u_fft" $partition_outputs all {}] {
+        set options [expr {[llength $through] ? [list -through $through] : {}}]
+        set file $out/${check}_${mode}_${corner}_[string map {" " _} $name].rpt
+        report_checks -path_delay $delay {*}$options -group_path_count 20 -endpoint_path_count 1 \
+            -format end -digits 3 > $file
+        report_checks -path_delay $delay {*}$options -group_path_count 3 -fields {slew capacitance fanout} \
+            -digits 3 >> $file
+        set worst [find_timing_paths -path_delay $delay {*}$options -group_path_count 1 -sort_by_slack]
+        if {![llength $worst]} {
+            puts stderr "flat timing: no $check path $name"
+            exit 1
+        }
+        set path [lindex $worst 0]
+        set slack [sta::time_sta_ui [$path slack]]
+        set failing [find_timing_paths -path_delay $delay {*}$options -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max 0.0]
+        set tns 0.0
+        foreach failed $failing { set tns [expr {$tns + [sta::time_sta_ui [$failed slack]]}] }
+        set line [format "%-10s %-5s %-6s %-13s %8.3f ns  TNS %9.3f ns  %5d endpoints  %s -> %s" $mode $corner \
+            $check $name $slack $tns [llength $failing] [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
+        puts $summary $line
+        puts $line
+        if {$slack < 0} { incr negative }
     }
-    set path [lindex $worst 0]
-    set failing [find_timing_paths -path_delay $delay {*}$options -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0.0]
-    set tns 0.0
-    foreach failed $failing { set tns [expr {$tns + [sta::time_sta_ui [$failed slack]]}] }
-    puts $summary [format "%-5s %-6s %-13s %8.3f ns  TNS %9.3f ns  %5d endpoints  %s -> %s" $corner $check $name \
-        [sta::time_sta_ui [$path slack]] $tns [llength $failing] \
-        [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
 }
 close $summary
+if {$negative} {
+    puts stderr "flat timing: negative slack in $mode at the $corner corner"
+    exit 1
+}
