@@ -327,7 +327,8 @@ onpulse-power:
 # Three revisions, one whole run at a time. The ECO revision is built from
 # the base's final layout and the metal-only revision from the ECO
 # revision's, so they come in that order.
-SIGNOFF_STEPS := full checks eco_layout eco_full eco_checks m1_layout m1_full m1_checks
+SIGNOFF_STEPS := full checks eco_layout eco_full eco_checks m1_layout m1_full m1_checks \
+                 release fft_full b4_full b4_checks
 
 signoff: $(FINAL)
 	mkdir -p build/signoff
@@ -343,6 +344,13 @@ signoff: $(FINAL)
 	signoff run $(M1_CONFIG) --record --out build/signoff/m1_full; echo $$? > build/signoff/m1_full.status
 	$(MAKE) -k m1-xprop m1-trace m1-unit-tests m1-check-scan m1-check-layout m1-check-equiv m1-check-floorplan; \
 	    echo $$? > build/signoff/m1_checks.status
+	$(MAKE) check-release-netlists check-release-layouts; echo $$? > build/signoff/release.status
+	$(MAKE) fft-finish fft-views && signoff run signoff/rpn_fft.toml --record --out build/signoff/fft_full; \
+	    echo $$? > build/signoff/fft_full.status
+	$(MAKE) b4-finish && signoff run signoff/sirtaki_rpn_b4.toml --record --out build/signoff/b4_full; \
+	    echo $$? > build/signoff/b4_full.status
+	$(MAKE) -k b4-xprop b4-trace b4-unit-tests fft-check-equiv b4-check-equiv b4-checks b4-flat-timing; \
+	    echo $$? > build/signoff/b4_checks.status
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    status=$$(cat build/signoff/$$step.status 2>/dev/null || echo "not run"); \
 	    echo "signoff: $$step $$status"; test "$$status" = 0 || failed=1; \
@@ -372,7 +380,15 @@ CI_BESIDE   := ci-check-start ci-check-floorplan ci-early ci-check-equiv ci-eco-
 CI_FUNCTION := ci-eco-source ci-m1-source ci-function ci-eco-function ci-coverage ci-eco-coverage \
                ci-mutants ci-unit-tests ci-trace ci-xprop ci-eco-unit-tests ci-eco-trace
 
-.PHONY: ci ci-lanes ci-flow-lane ci-beside-lane ci-function-lane $(CI_FLOW) $(CI_BESIDE) $(CI_FUNCTION)
+# The derivative: both levels' flow through routing with their early runs,
+# equivalence, flat timing and layout checks in one lane, and their function
+# checks in another
+CI_DERIVATIVE := ci-fft-finish ci-fft-early ci-fft-check-equiv ci-fft-layout ci-b4-finish ci-b4-early \
+                 ci-b4-check-equiv ci-b4-flat-timing ci-b4-layout \
+                 ci-b4-function ci-b4-mutants ci-fft-mutants ci-b4-unit-tests ci-b4-trace ci-b4-xprop
+
+.PHONY: ci ci-lanes ci-flow-lane ci-beside-lane ci-function-lane ci-derivative-lane ci-derivative-function-lane \
+    $(CI_FLOW) $(CI_BESIDE) $(CI_FUNCTION) $(CI_DERIVATIVE)
 
 # $(call ci_part,TARGET,SETTINGS): one part into its own log, with its time
 # and exit status, and the end of the log if it fails
@@ -388,16 +404,16 @@ ci_part = start=$$(date +%s); \
 # and one of the function lane
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory -k -j 4 -O ci-lanes; lanes=$$?; \
+	@$(MAKE) --no-print-directory -k -j 5 -O ci-lanes; lanes=$$?; \
 	    passed=0; failed=0; \
-	    for part in $(patsubst ci-%,%,$(CI_FLOW) $(CI_BESIDE) $(CI_FUNCTION)); do \
+	    for part in $(patsubst ci-%,%,$(CI_FLOW) $(CI_BESIDE) $(CI_FUNCTION) $(CI_DERIVATIVE)); do \
 	        if [ "$$(cat $(CI_LOGS)/$$part.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	        else failed=$$((failed + 1)); test -f $(CI_LOGS)/$$part.status || echo "not run  $$part"; fi; \
 	    done; \
 	    echo "ci: $$passed passed, $$failed failed"; \
 	    test $$lanes = 0 && test $$failed = 0
 
-ci-lanes: ci-flow-lane ci-beside-lane ci-function-lane
+ci-lanes: ci-flow-lane ci-beside-lane ci-function-lane ci-derivative-lane ci-derivative-function-lane
 
 ci-flow-lane: $(CI_FLOW)
 ci-beside-lane: ci-check-start .WAIT ci-check-floorplan .WAIT ci-early .WAIT ci-check-equiv \
@@ -406,6 +422,11 @@ ci-beside-lane: ci-check-start .WAIT ci-check-floorplan .WAIT ci-early .WAIT ci-
 ci-function-lane: ci-eco-source .WAIT ci-m1-source .WAIT ci-function .WAIT ci-eco-function .WAIT ci-coverage \
     .WAIT ci-eco-coverage .WAIT ci-mutants .WAIT ci-unit-tests .WAIT ci-trace .WAIT ci-xprop \
     .WAIT ci-eco-unit-tests .WAIT ci-eco-trace
+
+ci-derivative-lane: ci-fft-finish .WAIT ci-fft-early .WAIT ci-b4-finish .WAIT ci-fft-check-equiv \
+    .WAIT ci-b4-check-equiv .WAIT ci-b4-early .WAIT ci-b4-flat-timing .WAIT ci-fft-layout .WAIT ci-b4-layout
+ci-derivative-function-lane: ci-b4-function .WAIT ci-b4-mutants .WAIT ci-fft-mutants .WAIT ci-b4-unit-tests \
+    .WAIT ci-b4-trace .WAIT ci-b4-xprop
 
 # Flow lane: eight threads through the final layout, then four for each layout run
 ci-place:
@@ -495,6 +516,52 @@ ci-m1-source: ci-eco-source
 
 ci-m1-function: ci-m1-source
 	@+$(call ci_part,m1-function,M1_THREADS=$(CI_FUNCTION_JOBS))
+
+# Derivative lanes: four threads each
+ci-fft-finish:
+	@+$(call ci_part,fft-finish)
+
+ci-fft-early: ci-fft-finish
+	@+$(call ci_part,fft-early)
+
+ci-fft-check-equiv: ci-fft-finish
+	@+$(call ci_part,fft-check-equiv,CHECK_THREADS=$(CI_LAYOUT_JOBS))
+
+ci-fft-layout: ci-fft-finish
+	@+$(call ci_part,fft-layout,SIGNOFF_JOBS=$(CI_LAYOUT_JOBS))
+
+ci-b4-finish: ci-fft-finish
+	@+$(call ci_part,b4-finish)
+
+ci-b4-early: ci-b4-finish
+	@+$(call ci_part,b4-early)
+
+ci-b4-check-equiv: ci-b4-finish
+	@+$(call ci_part,b4-check-equiv,CHECK_THREADS=$(CI_LAYOUT_JOBS))
+
+ci-b4-flat-timing: ci-b4-finish
+	@+$(call ci_part,b4-flat-timing)
+
+ci-b4-layout: ci-b4-finish
+	@+$(call ci_part,b4-layout,SIGNOFF_JOBS=$(CI_LAYOUT_JOBS))
+
+ci-b4-function:
+	@+$(call ci_part,b4-function)
+
+ci-b4-mutants:
+	@+$(call ci_part,b4-mutants)
+
+ci-fft-mutants:
+	@+$(call ci_part,fft-mutants)
+
+ci-b4-unit-tests:
+	@+$(call ci_part,b4-unit-tests)
+
+ci-b4-trace:
+	@+$(call ci_part,b4-trace)
+
+ci-b4-xprop:
+	@+$(call ci_part,b4-xprop)
 
 # ==============================================================================
 # ECO revision: patched copy of the sources
@@ -698,6 +765,32 @@ check-release-layouts: $(FINAL) $(ECO_FINAL) $(M1_FINAL)
 -include derivative/function.mk
 -include derivative/fft.mk
 -include derivative/top.mk
+
+# Each level's last netlist against its RTL: the partition alone, the top
+# with the partition as a box compared at its pins
+FFT_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rpn_fft.json'))['files']))")
+
+.PHONY: fft-check-equiv b4-check-equiv
+
+fft-check-equiv: fft-finish
+	EQUIV_THREADS=$(CHECK_THREADS) $(EQUIV_LEVEL) rpn_fft 4 build/fft/final/rpn_fft.v build/fft/synth/stages \
+	    "" "" $(FFT_FILES)
+
+b4-check-equiv: b4-finish
+	EQUIV_THREADS=$(CHECK_THREADS) $(EQUIV_LEVEL) sirtaki_rpn 16 build/b4/final/sirtaki_rpn.v build/b4/synth/stages \
+	    SIRTAKI_RPN_B4 rpn_fft $(RTL)
+
+# Routed layouts: legality, routing, supplies, slack and constraint coverage,
+# judged with the pending list, so that an unlisted miss fails
+.PHONY: fft-layout b4-layout
+
+fft-layout: fft-finish
+	signoff run signoff/rpn_fft.toml -j $(SIGNOFF_JOBS) \
+	    --only placement,macros,grid,routing,antenna,slack,electrical,constrained,sdc --out build/signoff/fft_layout
+
+b4-layout: b4-finish
+	signoff run signoff/sirtaki_rpn_b4.toml -j $(SIGNOFF_JOBS) \
+	    --only placement,macros,grid,routing,antenna,slack,electrical,constrained,sdc --out build/signoff/b4_layout
 
 clean:
 	rm -rf $(BUILD)
