@@ -349,7 +349,7 @@ signoff: $(FINAL)
 	    echo $$? > build/signoff/fft_full.status
 	$(MAKE) b4-finish && signoff run signoff/sirtaki_rpn_b4.toml --record --out build/signoff/b4_full; \
 	    echo $$? > build/signoff/b4_full.status
-	$(MAKE) -k b4-xprop b4-trace b4-unit-tests fft-check-equiv b4-check-equiv b4-checks b4-flat-timing; \
+	$(MAKE) -k b4-xprop b4-trace b4-unit-tests b4-fault-tests fft-check-equiv b4-check-equiv b4-checks b4-flat-timing; \
 	    echo $$? > build/signoff/b4_checks.status
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    status=$$(cat build/signoff/$$step.status 2>/dev/null || echo "not run"); \
@@ -383,7 +383,7 @@ CI_FUNCTION := ci-eco-source ci-m1-source ci-function ci-eco-function ci-coverag
 # The derivative: both levels' flow through routing with their early runs,
 # equivalence, flat timing and layout checks in one lane, and their function
 # checks in another
-CI_DERIVATIVE := ci-fft-finish ci-fft-early ci-fft-check-equiv ci-fft-layout ci-b4-finish ci-b4-early \
+CI_DERIVATIVE := ci-fft-views ci-fft-early ci-fft-check-equiv ci-fft-layout ci-b4-finish ci-b4-early \
                  ci-b4-check-equiv ci-b4-flat-timing ci-b4-layout \
                  ci-b4-function ci-b4-mutants ci-fft-mutants ci-b4-unit-tests ci-b4-trace ci-b4-xprop
 
@@ -423,7 +423,7 @@ ci-function-lane: ci-eco-source .WAIT ci-m1-source .WAIT ci-function .WAIT ci-ec
     .WAIT ci-eco-coverage .WAIT ci-mutants .WAIT ci-unit-tests .WAIT ci-trace .WAIT ci-xprop \
     .WAIT ci-eco-unit-tests .WAIT ci-eco-trace
 
-ci-derivative-lane: ci-fft-finish .WAIT ci-fft-early .WAIT ci-b4-finish .WAIT ci-fft-check-equiv \
+ci-derivative-lane: ci-fft-views .WAIT ci-fft-early .WAIT ci-b4-finish .WAIT ci-fft-check-equiv \
     .WAIT ci-b4-check-equiv .WAIT ci-b4-early .WAIT ci-b4-flat-timing .WAIT ci-fft-layout .WAIT ci-b4-layout
 ci-derivative-function-lane: ci-b4-function .WAIT ci-b4-mutants .WAIT ci-fft-mutants .WAIT ci-b4-unit-tests \
     .WAIT ci-b4-trace .WAIT ci-b4-xprop
@@ -518,19 +518,19 @@ ci-m1-function: ci-m1-source
 	@+$(call ci_part,m1-function,M1_THREADS=$(CI_FUNCTION_JOBS))
 
 # Derivative lanes: four threads each
-ci-fft-finish:
-	@+$(call ci_part,fft-finish)
+ci-fft-views:
+	@+$(call ci_part,fft-views)
 
-ci-fft-early: ci-fft-finish
+ci-fft-early: ci-fft-views
 	@+$(call ci_part,fft-early)
 
-ci-fft-check-equiv: ci-fft-finish
+ci-fft-check-equiv: ci-fft-views
 	@+$(call ci_part,fft-check-equiv,CHECK_THREADS=$(CI_LAYOUT_JOBS))
 
-ci-fft-layout: ci-fft-finish
+ci-fft-layout: ci-fft-views
 	@+$(call ci_part,fft-layout,SIGNOFF_JOBS=$(CI_LAYOUT_JOBS))
 
-ci-b4-finish: ci-fft-finish
+ci-b4-finish: ci-fft-views
 	@+$(call ci_part,b4-finish)
 
 ci-b4-early: ci-b4-finish

@@ -21,7 +21,7 @@ B4_CASES         := tests/cases/b4
 # base's.
 B4_RTL           := build/b4/function/rtl_b4
 
-.PHONY: b4-rtl b4-function b4-coverage b4-mutants b4-unit-tests b4-trace b4-xprop \
+.PHONY: b4-rtl b4-function b4-coverage b4-mutants b4-unit-tests b4-fault-tests b4-trace b4-xprop \
         fft-coverage fft-mutants
 
 b4-rtl:
@@ -65,8 +65,6 @@ fft-mutants:
 b4-unit-tests:
 	mkdir -p build/b4/function
 	$(PYTHON) model/check_model.py --butterflies 4
-	tests/fft/run.sh 4
-	tests/fft/inject.sh
 	tests/fft/early_record.sh
 	$(PYTHON) model/check_fft_schedule.py
 	for fault in count pair stage1; do \
@@ -75,6 +73,14 @@ b4-unit-tests:
 	    grep -q "^FAIL B=4" build/b4/function/schedule_$$fault.log || exit 1; \
 	    echo "check_fft_schedule.py --inject $$fault: $$(grep -m 1 '^FAIL B=4' build/b4/function/schedule_$$fault.log)"; \
 	done
+
+# The engine's unit bench at four units with its schedule monitor, and the
+# faulty engine copies that the monitor must catch. The unit bench at every
+# B also runs in unit-tests; the nine fault builds are kept out of CI for
+# their memory and time.
+b4-fault-tests:
+	tests/fft/run.sh 4
+	tests/fft/inject.sh
 
 # Every loop register of both lanes on every cycle of the derivative's
 # sustained workload (decimation 2)
