@@ -1,4 +1,18 @@
 name,figure,value
+rpn_fft,bench_butterfly_units,4
+rpn_fft,bench_record_cycles,3153
+rpn_fft,cell_area_um2,873046
+rpn_fft,core_area_um2,2.73912e+06
+rpn_fft,die_area_um2,2.81073e+06
+rpn_fft,excepted_endpoints,0
+rpn_fft,exceptions,4
+rpn_fft,hold_slack_ns,0.089858
+rpn_fft,period_ns,8
+rpn_fft,power_mw,92.7728
+rpn_fft,setup_slack_ns,0.014881
+rpn_fft,synth_cells,46855
+rpn_fft,timed_endpoints,26558
+rpn_fft,wire_length_um,4.66966e+06
 sirtaki_rpn,bench_butterfly_units,1
 sirtaki_rpn,bench_record_cycles,11345
 sirtaki_rpn,cell_area_um2,2.44581e+06

@@ -1,0 +1,114 @@
+.. ============================================================================
+.. derivative_first_pass.rst  First full pass of the derivative's two levels
+.. ============================================================================
+
+================================================================
+Runs 34 to 36: first full pass of rpn_fft and sirtaki_rpn_b4
+================================================================
+
+1 Purpose
+=========
+
+These runs take both levels of the derivative from placement to routed
+GDS, the partition first, and judge them with the sign-off command and the
+project's own checks. The partition's tree is built first, and its routed
+insertion delay is carried into its timing models, which the top's tree
+reads to tap the partition's clk pin early.
+
+2 Partition rpn_fft
+===================
+
+The partition was built through its clock tree, routing, the routed-
+database steps and finish with 4 threads (build/fft). The table below gives
+its timing by stage, TNS 0 at every stage.
+
+.. list-table:: Partition timing by stage
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS, slow (ns)
+     - Hold WNS, fast (ns)
+   * - clock tree
+     - 58,612
+     - +0.313
+     - +0.100
+   * - route
+     - 60,798
+     - +0.104
+     - +0.121
+   * - finish, flow extraction
+     - 60,802
+     - +0.092
+     - +0.121
+   * - sign-off (run 35)
+     - 60,784 placed
+     - +0.015
+     - +0.090
+
+The first detailed route left 53 Metal5 shorts where crossbar wires run
+along the east banks' pin edges next to the spine, which a second router
+pass cleared. The routed-database steps then placed slew buffers in the
+entries of those east channels, and three router passes left 57 shorts, so
+that run was stopped. Slew and load repair now runs before detailed
+routing, and each detailed route may take two more router passes before
+the stage stops unclean. The next route was clean in one pass, and every
+later stage had 0 router violations.
+
+The global route after the tree showed the spine as crowded as the placed
+one (24,431 tracks of overflow on 11,719 gcell edges against the derated
+capacity, 173 edges over their raw free tracks, all near the east column's
+channel mouths at (1,123, 562) um). Routed, 1,192 wires cross the spine at
+mid-height, 799 on Metal4 and 393 on Metal2, against 949 raw tracks a
+layer: more than the plan's 80 % of Metal4 and 30 % of Metal2, but detailed
+routing converged, so the spine was not widened and the outline stays at
+62 %.
+
+.. list-table:: Partition clock, own check on the routed layout (registers only)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay (ns)
+     - Register skew (ns)
+     - SRAM lead (ns)
+   * - slow
+     - 1.428
+     - 0.241
+     - 0.099 to 0.328
+   * - typical
+     - 0.932
+     - 0.168
+     - 0.052 to 0.209
+   * - fast
+     - 0.630
+     - 0.132
+     - 0.021 to 0.137
+
+The insertion delay is 1.43 ns at the slow corner against the plan's
+0.6 ns: every one of the 5,792 registers lies below the engine's one clock
+gate, seven buffer levels deep. It also moves by 0.80 ns between the slow
+and fast corners, against the 0.25 ns that the review took. The top's tap
+must follow that change, which the skew check over both levels' registers
+judges.
+
+The first whole sign-off of the routed partition (run 34) failed one check,
+gatesim, 0 of 24 runs: from random and all-ones starts, the top level's
+cross-spectrum assertions judged registers before reset, because the core
+reset synchronizer reads released for two cycles from such a start. The
+assertions are now armed by the first reset (commit a9daad4), which leaves
+every netlist as it was. The second whole run (run 35) is below.
+
+.. code-block:: text
+
+   SIGNOFF PASS rpn_fft: 28 passed; not applicable: frozen, rebuilt, levels,
+   goals, faults, record
+   figures: setup_slack_ns=0.014881 hold_slack_ns=0.089858 power_mw=92.773
+   ir_drop_pct=0.0773 clock_latency_ns=1.489 clock_skew_ns=0.191
+   router_violations=0 drc_violations=0 die_area_um2=2810732.4
+
+The partition's power on the derivative's workload at decimation 2 is
+92.8 mW at the typical corner (macros 30.9 mW, clock 8.4 mW), and its
+static IR drop 0.077 % of the supply against its 1.5 % share. DRC and LVS
+are clean, and TopMetal1 and TopMetal2 carry no signal wire.
+
+.. image:: b4_fft_routed.png
