@@ -44,12 +44,11 @@ B4_GRID_STAMP      := $(call b4_stamp,grid,$(B4_SCAN_STAMP) flow/b4_grid.tcl)
 B4_PLACE_STAMP     := $(call b4_stamp,place,$(B4_GRID_STAMP) flow/b4_place.tcl flow/place_hooks.tcl \
                         flow/b4_place_hooks.tcl flow/b4_scan_stitch.tcl flow/route_layers.tcl \
                         flow/congestion.py $(wildcard $(B4_FFT_SLOW) $(B4_FFT_FAST)))
-B4_CTS_STAMP       := $(call b4_stamp,cts,$(B4_PLACE_STAMP) flow/b4_cts.tcl flow/b4_partition_model.tcl \
-                        flow/route_layers.tcl $(wildcard $(B4_BUILD)/cts/partition_clock_*.rpt))
-B4_ROUTE_STAMP     := $(call b4_stamp,route,$(B4_CTS_STAMP) flow/b4_route.tcl flow/b4_clock_balance.tcl \
-                        flow/b4_partition_model.tcl flow/congestion.py)
-B4_ECO_STAMP       := $(call b4_stamp,eco,$(B4_ROUTE_STAMP) flow/b4_eco.tcl flow/b4_clock_balance.tcl \
-                        flow/b4_partition_model.tcl)
+B4_CTS_STAMP       := $(call b4_stamp,cts,$(B4_PLACE_STAMP) flow/b4_cts.tcl flow/b4_gate_window.tcl \
+                        flow/b4_partition_model.tcl flow/route_layers.tcl $(wildcard $(B4_BUILD)/cts/partition_clock_*.rpt))
+B4_ROUTE_STAMP     := $(call b4_stamp,route,$(B4_CTS_STAMP) flow/b4_route.tcl flow/b4_gate_window.tcl \
+                        flow/congestion.py)
+B4_ECO_STAMP       := $(call b4_stamp,eco,$(B4_ROUTE_STAMP) flow/b4_eco.tcl)
 B4_FINISH_STAMP    := $(call b4_stamp,finish,$(B4_ECO_STAMP) flow/b4_finish.tcl flow/b4_gds_merge.py \
                         flow/gds_picture.py $(wildcard $(B4_FFT_GDS)))
 

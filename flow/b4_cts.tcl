@@ -296,96 +296,15 @@ foreach entry $sram_clocks {
 # ==============================================================================
 # Gated branches against the ungated registers
 # ==============================================================================
-# As in the base: a gate's branch more than gate_window from the ungated
-# registers' mean moves up the tree or takes a buffer, up to three rounds.
-set gate_window 0.08
-set tree_fanout 7
-
-proc branch_registers {net} {
-    set found {}
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set cell [$load getInst]
-        set master [[$cell getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)_} $master] || [string match *slgcp* $master]} {
-            foreach output [$cell getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[branch_registers [$output getNet]]
-                }
-            }
-        } elseif {![[$cell getMaster] isBlock] && [$cell findITerm CLK] ne "NULL"} {
-            lappend found [$cell findITerm CLK]
-        }
-    }
-    return $found
-}
+# As in the base, on wires foretold from the placement, up to three rounds
+set gate_estimate {estimate_parasitics -placement}
+set gate_rounds   3
+source flow/b4_gate_window.tcl
 
 proc mean_arrival {iterms} {
     expr {[tcl::mathop::+ 0.0 {*}[lmap pin $iterms {pin_arrival $pin}]] / [llength $iterms]}
 }
-
-set clk_registers [dict create]
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    dict set clk_registers [get_full_name $pin] 1
-}
-set gates {}
-foreach inst [$block getInsts] {
-    if {![string match *slgcp* [[$inst getMaster] getName]]} continue
-    set registers [branch_registers [[$inst findITerm GCLK] getNet]]
-    if {![llength $registers]} continue
-    set first "[[[lindex $registers 0] getInst] getName]/CLK"
-    if {![dict exists $clk_registers [get_full_name [get_pins $first]]]} continue
-    lappend gates $inst $registers
-}
-set gated [dict create]
-foreach {gate registers} $gates {
-    foreach pin $registers { dict set gated "[[$pin getInst] getName]/CLK" 1 }
-}
-set ungated {}
-foreach inst [$block getInsts] {
-    set pin [$inst findITerm CLK]
-    if {$pin eq "NULL" || [[$inst getMaster] isBlock] || [string match *slgcp* [[$inst getMaster] getName]]} continue
-    if {[$pin getNet] eq "NULL" || [dict exists $gated "[$inst getName]/CLK"]} continue
-    if {![dict exists $clk_registers [get_full_name [get_pins "[$inst getName]/CLK"]]]} continue
-    lappend ungated $pin
-}
-
-set gate_buffers 0
-for {set round 1} {$round <= 3} {incr round} {
-    estimate_parasitics -placement
-    set reference [mean_arrival $ungated]
-    set changed 0
-    foreach {gate registers} $gates {
-        set offset [expr {[mean_arrival $registers] - $reference}]
-        puts [format "gate %s round %d: %d registers %+.3f ns from the ungated mean %.3f ns" \
-            [$gate getName] $round [llength $registers] $offset $reference]
-        set clock_pin [$gate findITerm CLK]
-        if {$offset > $gate_window} {
-            set net [$clock_pin getNet]
-            set parity 0
-            set target NULL
-            while {[set up [tree_parent $net]] ne "NULL"} {
-                lassign $up net inversion
-                set parity [expr {$parity ^ $inversion}]
-                if {$parity == 0 && [input_count $net] < $tree_fanout} {
-                    set target $net
-                    break
-                }
-            }
-            if {$target eq "NULL"} continue
-            $clock_pin disconnect
-            $clock_pin connect $target
-            incr changed
-        } elseif {$offset < -$gate_window} {
-            set name [string map {. _ \\ {} [ _ ] _} [$gate getName]]_delay
-            insert_buffer -load_pins [get_pins "[$gate getName]/CLK"] -buffer_cell sg13g2_buf_2 \
-                -buffer_name ${name}_$gate_buffers -net_name ${name}_$gate_buffers
-            incr gate_buffers
-            incr changed
-        }
-    }
-    if {!$changed} break
-}
+set tree_fanout 7
 
 # ==============================================================================
 # Partition tap
@@ -395,9 +314,9 @@ for {set round 1} {$round <= 3} {incr round} {
 # ungated top registers at the slow corner, the pin moves up the tree to an
 # earlier net of its phase with room, or takes a buffer where it is early,
 # up to three rounds, and only where the step foreseen brings it nearer.
-set tap_window       0.04
-set tap_buffer       sg13g2_buf_4
-set tap_buffer_delay 0.10
+set tap_window       0.05
+set tap_buffer       sg13g2_buf_8
+set tap_buffer_delay 0.15
 set partition_clock [$partition findITerm clk]
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement

@@ -102,13 +102,6 @@ remove_fillers
 global_route -start_incremental
 
 # ==============================================================================
-# clk branches against the mean arrival
-# ==============================================================================
-# A second pass of the routing stage's balance, on the wires that its
-# moves left
-source flow/b4_clock_balance.tcl
-
-# ==============================================================================
 # Clock sinks with slow edges
 # ==============================================================================
 # As in the base: sign-off holds register clock pins to 150 ps at the
@@ -247,7 +240,7 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 legalize_changed $existing
-reroute_changed $existing [dict merge $releafed $balance_nets] $reports/drc.rpt
+reroute_changed $existing $releafed $reports/drc.rpt
 
 # ==============================================================================
 # Second round on the ECO's own wires

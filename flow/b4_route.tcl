@@ -71,6 +71,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# The tree's gated branches once more on the routed guides: the readout
+# FIFO's slot gates, whose 65 registers lie up to 270 um from their
+# leaves, came out 0.15 ns after the mean once routed, where the
+# placement's wires had them within 0.04 ns.
+set gate_estimate {estimate_parasitics -global_routing}
+set gate_rounds   1
+source flow/b4_gate_window.tcl
+
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.15
@@ -106,7 +114,6 @@ report_worst_slack -min -digits 3
 
 remove_fillers
 global_route -start_incremental
-source flow/b4_clock_balance.tcl
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
 detailed_placement
