@@ -381,10 +381,11 @@ CI_FUNCTION := ci-eco-source ci-m1-source ci-function ci-eco-function ci-coverag
                ci-mutants ci-unit-tests ci-trace ci-xprop ci-eco-unit-tests ci-eco-trace
 
 # The derivative: both levels' flow through routing with their early runs,
-# equivalence, flat timing and layout checks in one lane, and their function
-# checks in another
+# equivalence, flat timing and the partition's layout checks in one lane,
+# and their function checks in another. The top's layout checks wait for
+# its first whole sign-off and its pending rows.
 CI_DERIVATIVE := ci-fft-views ci-fft-early ci-fft-check-equiv ci-fft-layout ci-b4-finish ci-b4-early \
-                 ci-b4-check-equiv ci-b4-flat-timing ci-b4-layout \
+                 ci-b4-check-equiv ci-b4-flat-timing \
                  ci-b4-function ci-b4-mutants ci-fft-mutants ci-b4-unit-tests ci-b4-trace ci-b4-xprop
 
 .PHONY: ci ci-lanes ci-flow-lane ci-beside-lane ci-function-lane ci-derivative-lane ci-derivative-function-lane \
@@ -424,7 +425,7 @@ ci-function-lane: ci-eco-source .WAIT ci-m1-source .WAIT ci-function .WAIT ci-ec
     .WAIT ci-eco-unit-tests .WAIT ci-eco-trace
 
 ci-derivative-lane: ci-fft-views .WAIT ci-fft-early .WAIT ci-b4-finish .WAIT ci-fft-check-equiv \
-    .WAIT ci-b4-check-equiv .WAIT ci-b4-early .WAIT ci-b4-flat-timing .WAIT ci-fft-layout .WAIT ci-b4-layout
+    .WAIT ci-b4-check-equiv .WAIT ci-b4-early .WAIT ci-b4-flat-timing .WAIT ci-fft-layout
 ci-derivative-function-lane: ci-b4-function .WAIT ci-b4-mutants .WAIT ci-fft-mutants .WAIT ci-b4-unit-tests \
     .WAIT ci-b4-trace .WAIT ci-b4-xprop
 

@@ -113,6 +113,34 @@ runs/release_1_1_1.rst), and release 1.2 from commit 1a59da7 (run 22,
 runs/release_1_2.rst), whose base and ECO layouts are those of release
 1.1.1.
 
+## Derivative sirtaki_rpn_b4 (in progress, not signed off)
+
+Release 2.0 adds the derivative `sirtaki_rpn_b4`: the same function, pins
+and register map at BUTTERFLIES = 4, with all 24 SRAMs and a minimum
+decimation of 2. The spectrum engine is hardened as the partition
+`rpn_fft`, and the top places it against its east edge (doc/spec_derivative.rst
+and its review, design review section 7). The three released revisions
+build the netlists and layouts of release 1.2 byte for byte (runs 28 and
+29, `make check-release-netlists` and `make check-release-layouts`).
+
+The derivative is not signed off. The partition passes its whole sign-off
+(run 35); the top's first full pass is in progress, and its outline and
+RTL freeze are still open. The table gives the figures so far.
+
+| Figure | Target | rpn_fft | sirtaki_rpn_b4 |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 28 checks (run 35) | not run yet |
+| Trial synthesis, 8 ns (run 28) | ceilings 100,000 and 230,000 | 47,157 cells | 115,892 cells |
+| Starting utilization (runs 30, 31) | 62 % | 62.0 %, core 1,729.4 x 1,583.8 um | 62.0 % of both levels, core 2,571.4 x 2,736.7 um |
+| Placed setup, slow corner (runs 30, 31) | within 5 % of 8 ns | +0.571 ns | +0.412 ns; boundary +0.543 ns in, +1.117 ns out (flat estimate) |
+| Setup and hold, routed (run 35) | >= 0 | +0.015 ns slow, +0.090 ns fast | open |
+| Record period, workload at decimation 2 (run 32) | <= 3,916 cycles | | 3,153 cycles, 4 butterfly units |
+| Coverage, lines and branches (runs 32, 33) | >= 90 % | 100 %, 100 % | 96.8 %, 91.8 % |
+| Mutants, all and control (runs 32, 33) | 26 of 30, 14 of 20 | 28, 16 | 28, 19 |
+| Static IR drop (run 35) | <= 1.5 % each level | 0.077 % | open |
+| Power, workload at decimation 2, typical (run 35) | recorded | 92.8 mW | open |
+| Clock insertion delay and register skew (run 35) | skew <= 0.3 ns over both levels | 1.489 ns, 0.191 ns at slow | open |
+
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. From a fresh clone
