@@ -158,7 +158,9 @@ module rpn_fft_memory #(
   // The bank checks are armed by the first reset, because a run with the
   // engine's neighbours as netlists starts from register values that no
   // reset has cleared yet
+  /* verilator lint_off PROCASSINIT */
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin

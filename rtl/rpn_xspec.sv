@@ -257,13 +257,17 @@ module rpn_xspec (
   // The bank checks are armed by the first reset, because a run with the
   // neighbours as netlists starts from register values that no reset has
   // cleared yet
+  /* verilator lint_off PROCASSINIT */
   logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
+  /* verilator lint_on SYNCASYNCNET */
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign bank_enable[b]  = sum_read_bank[b] || sum_write_bank[b] || readout_bank[b];
