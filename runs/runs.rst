@@ -385,3 +385,47 @@ placed cell area with macros over the core.
      -
      -
      -
+   * - 34
+     - derivative partition rpn_fft routed, first whole sign-off
+       (derivative_first_pass.rst)
+     - sign-off, FAIL (gatesim)
+     - +0.015
+     - 0
+     - +0.090
+     -
+     - 0
+     - 77 %
+   * - 35
+     - the same partition after the assertions were armed by reset, whole
+       sign-off with --record (derivative_first_pass.rst)
+     - sign-off, PASS, 28 checks
+     - +0.015
+     - 0
+     - +0.090
+     -
+     - 0
+     - 77 %
+   * - 36
+     - .ci/run from a fresh clone at 20f2ecd with the derivative's lanes,
+       stopped after 24 parts: the top's layout lacked the partition's
+       views, and the engine's fault builds ran out of memory
+       (derivative_first_pass.rst)
+     - CI, FAIL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 37
+     - .ci/run from a fresh clone at c849f3a with the derivative's two
+       lanes, 40 parts, 2,136 s: 39 passed, unit-tests failed on the
+       cross-spectrum lint of the new assertion registers (fixed in
+       ee462e1)
+     - CI, FAIL
+     -
+     -
+     -
+     -
+     -
+     -
