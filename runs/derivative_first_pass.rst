@@ -112,3 +112,98 @@ static IR drop 0.077 % of the supply against its 1.5 % share. DRC and LVS
 are clean, and TopMetal1 and TopMetal2 carry no signal wire.
 
 .. image:: b4_fft_routed.png
+
+3 Top level sirtaki_rpn_b4
+==========================
+
+The top was built again from synthesis against the routed partition's
+views, through its clock tree, routing, the routed-database steps and the
+finish that merges the partition's GDS into its own (build/b4). It holds
+129,162 standard cells besides fill, with 15,498 scan flops, 26 clock
+gates, 2,927 clock buffers and 16,415 repair buffers and inverters, and
+the six SRAMs and the partition.
+
+The tree takes the partition's clk pin as a sink that reaches its
+registers 1.246 ns after the pin at the slow corner, and drives the pin
+early, at 0.738 ns against the top's insertion delay of 2.000 ns. The own
+check over both levels' registers gives the spread below, with the
+partition's registers read flat through its routed netlist and parasitics.
+
+.. list-table:: Register clock spread over both levels, own check
+   :header-rows: 1
+
+   * - Corner
+     - Partition pin (ns)
+     - Partition insertion (ns)
+     - Offset of the partition's mean (ns)
+     - Spread (ns)
+   * - slow
+     - 0.738
+     - 1.246
+     - -0.016
+     - 0.287
+   * - fast
+     - 0.351
+     - 0.551
+     - -0.013
+     - 0.243
+
+Both are inside the design's own 0.3 ns, with little to spare at the slow
+corner. The check was seen to fail on a bad input (build/b4/checks/
+fault_clock). The SDCs set no clock slew limit, so no clock slew check
+applies.
+
+The flat timing of both routed levels, each level's netlist with its own
+extracted parasitics (the partition's read at u_fft), one session a
+corner, gave positive slack at every corner and mode. Its worst figures
+are below.
+
+.. list-table:: Flat timing of both routed levels
+   :header-rows: 1
+
+   * - Check
+     - Overall (ns)
+     - Into u_fft (ns)
+     - Out of u_fft (ns)
+   * - setup, slow, func
+     - +0.075
+     - +2.218
+     - +1.085
+   * - setup, slow, scan_shift
+     - +2.136
+     - +2.760
+     - +33.138
+   * - hold, fast, func and scan_shift
+     - +0.104
+     - +0.364
+     - +0.190
+
+The worst setup path is lane A's lock register, inside the top. Across the
+boundary the worst setup path is the partition's read enable into the
+record buffer's sweep, and the worst hold path the partition's read
+address into the 2P macros' B_ADDR pins at the fast corner.
+
+The scan flush passed all 16 chains through both levels' netlists
+(chains 0 to 13 of 1,498 or 1,499 flops with the partition's four inside
+chains 0 to 3, 217 in chain 14, 99 in chain 15). The TM2.bR check found no
+TopMetal2 shape on either level and failed, as it must, on its test cases
+of a wide line and of two wide lines 3 um apart. The routed top netlist
+and the partition's are equal to their RTL (eqcheck).
+
+The router's check of the routed top reports 92 shorts, one for each of the
+46 partition supply pins on each rail: the top's TopMetal1 bridge over a
+pin overlaps the TopMetal1 blockage that the partition's LEF keeps beside
+the pin. The nets are the same supply on both sides, but the router counts
+the blockage as another shape, so these stand as open until the LEF's
+opening or the bridge is resized.
+
+4 Not run
+=========
+
+The top's whole sign-off did not run in this pass: the machine was left to
+the CI runs that the landing needs, so the top's verdict, its DRC and LVS,
+IR drop and power, and its pending rows are the next runs. The derivative's
+RTL is not frozen and its outlines are not yet limits, since both wait for
+that verdict. Run 36, a CI run with the derivative's lanes, was stopped
+after 24 parts; run 37 passed 39 of 40 parts in 2,136 s, its one failure
+the cross-spectrum lint that ee462e1 fixed.
