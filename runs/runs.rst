@@ -429,3 +429,13 @@ placed cell area with macros over the core.
      -
      -
      -
+   * - 38
+     - .ci/run from a fresh clone at d893de7, 40 parts with the
+       derivative's two lanes, 2,091 s (tool notes, section 5.6)
+     - CI, PASS
+     -
+     -
+     -
+     -
+     -
+     -

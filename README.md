@@ -143,9 +143,11 @@ RTL freeze are still open. The table gives the figures so far.
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. From a fresh clone
-with an empty build folder and an empty HOME it passed all 26 parts in
-1,352 s (23 minutes) on the machine's 15 cores at commit 54ab7b8 (run 27),
+The test command is `make ci`, which `.ci/run` calls. With the
+derivative's two lanes it passed all 40 parts in 2,091 s (35 minutes) from
+a fresh clone with an empty build folder and an empty HOME on the
+machine's 15 cores at commit d893de7 (run 38). Before them it passed all
+26 parts in 1,352 s (23 minutes) at commit 54ab7b8 (run 27),
 against 1,462 s at commit de7c072 (run 21) and 1,809 s at commit e50938b
 (run 19), before one part moved to another lane (tool notes, section
 5.3). It runs the function checks with coverage and
@@ -157,9 +159,15 @@ constraint coverage) against signoff/pending, and equivalence of the routed
 netlist. For the ECO revision it runs the function checks with coverage,
 the unit tests, the loop trace, the null ECO and the ECO stage on the new
 base layout, and for the metal-only revision the bench, the metal stage,
-its own test and equivalence. `make signoff` rebuilds the three revisions from a
-clean checkout to GDS, runs the whole sign-off command on each and the
-project's own scripts on each layout, and fails if any of them fails.
+its own test and equivalence. For the derivative it runs the bench,
+mutants of both levels, the unit tests, loop trace and four-state reset at
+B = 4, both levels' flow through routing with their early runs and
+equivalence, the flat timing of both routed levels and the partition's
+routed layout checks. `make signoff` rebuilds the three revisions and the
+derivative's two levels from a clean checkout to GDS, runs the whole
+sign-off command on each and the project's own scripts on each layout,
+and fails if any of them fails; it has not yet been run with the
+derivative.
 `make views` and `make check-views`, with `BUILD` and `REVISION`, write and
 check the hand-off views of a revision (integration notes, sections 7 and
 10).
