@@ -188,7 +188,7 @@ The scan flush passed all 16 chains through both levels' netlists
 chains 0 to 3, 217 in chain 14, 99 in chain 15). The TM2.bR check found no
 TopMetal2 shape on either level and failed, as it must, on its test cases
 of a wide line and of two wide lines 3 um apart. The routed top netlist
-and the partition's are equal to their RTL (eqcheck).
+and the partition's are equal to their RTL (equivalence check).
 
 The router's check of the routed top reports 92 shorts, one for each of the
 46 partition supply pins on each rail: the top's TopMetal1 bridge over a
@@ -206,4 +206,4 @@ IR drop and power, and its pending rows are the next runs. The derivative's
 RTL is not frozen and its outlines are not yet limits, since both wait for
 that verdict. Run 36, a CI run with the derivative's lanes, was stopped
 after 24 parts; run 37 passed 39 of 40 parts in 2,136 s, its one failure
-the cross-spectrum lint that ee462e1 fixed.
+the cross-spectrum lint that 3092e75 fixed.

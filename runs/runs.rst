@@ -406,7 +406,7 @@ placed cell area with macros over the core.
      - 0
      - 77 %
    * - 36
-     - .ci/run from a fresh clone at 20f2ecd with the derivative's lanes,
+     - .ci/run from a fresh clone at 1992a6c with the derivative's lanes,
        stopped after 24 parts: the top's layout lacked the partition's
        views, and the engine's fault builds ran out of memory
        (derivative_first_pass.rst)
@@ -418,10 +418,10 @@ placed cell area with macros over the core.
      -
      -
    * - 37
-     - .ci/run from a fresh clone at c849f3a with the derivative's two
+     - .ci/run from a fresh clone at 9064361 with the derivative's two
        lanes, 40 parts, 2,136 s: 39 passed, unit-tests failed on the
        cross-spectrum lint of the new assertion registers (fixed in
-       ee462e1)
+       3092e75)
      - CI, FAIL
      -
      -
@@ -430,7 +430,7 @@ placed cell area with macros over the core.
      -
      -
    * - 38
-     - .ci/run from a fresh clone at d893de7, 40 parts with the
+     - .ci/run from a fresh clone at 07757c4, 40 parts with the
        derivative's two lanes, 2,091 s (tool notes, section 5.6)
      - CI, PASS
      -

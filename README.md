@@ -146,7 +146,7 @@ RTL freeze are still open. The table gives the figures so far.
 The test command is `make ci`, which `.ci/run` calls. With the
 derivative's two lanes it passed all 40 parts in 2,091 s (35 minutes) from
 a fresh clone with an empty build folder and an empty HOME on the
-machine's 15 cores at commit d893de7 (run 38). Before them it passed all
+machine's 15 cores at commit 07757c4 (run 38). Before them it passed all
 26 parts in 1,352 s (23 minutes) at commit 54ab7b8 (run 27),
 against 1,462 s at commit de7c072 (run 21) and 1,809 s at commit e50938b
 (run 19), before one part moved to another lane (tool notes, section
