@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ================================================================
-Runs 34 to 36: first full pass of rpn_fft and sirtaki_rpn_b4
+Runs 34 to 39: first full pass of rpn_fft and sirtaki_rpn_b4
 ================================================================
 
 1 Purpose
@@ -197,13 +197,36 @@ the pin. The nets are the same supply on both sides, but the router counts
 the blockage as another shape, so these stand as open until the LEF's
 opening or the bridge is resized.
 
-4 Not run
+4 First whole sign-off of the top
+=================================
+
+The top's whole sign-off waited for the CI runs that the landing needed,
+and started once they had ended (run 39). The session ended before it did,
+so it has no verdict and no figures of IR drop, DRC, LVS, mutants or the
+levels check. The checks that it had finished are below.
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, bench, structure, grid, antenna,
+         crossings, parasitics, electrical, slack (45 of 45), corners,
+         coverage, exceptions, constrained, sdc, macros, routing, power
+   FAIL  clocks  20 of 22: slew at the typical corner 172.6 ps (at most 150)
+         at u_readout.u_fifo.g_slot[7].word[45]/CLK, 1 of 15,498 pins
+   FAIL  gatesim 12 of 24: from seed 3, on the synthesized netlist, the
+         engine's bank assertion (rpn_fft_memory.sv:174) fails
+   FAIL  equiv   5 of 6: u_fft/scan_in[0] to [3] differ from the
+         synthesized netlist, since scan stitching joins them in layout
+
+The slew miss is one readout FIFO register whose leaf is long. The gatesim
+miss is the engine's bank check, now armed by the first reset but reading
+crossbar registers that have no reset and start at random, so its arming
+must also wait for the first request that has passed the pipeline. The
+equivalence miss is the partition's scan inputs, which the configuration
+must name as inserted in layout. These are the next fixes, with the
+pending rows of a finished run. 5 Not run
 =========
 
-The top's whole sign-off did not run in this pass: the machine was left to
-the CI runs that the landing needs, so the top's verdict, its DRC and LVS,
-IR drop and power, and its pending rows are the next runs. The derivative's
-RTL is not frozen and its outlines are not yet limits, since both wait for
-that verdict. Run 36, a CI run with the derivative's lanes, was stopped
+The derivative's RTL is not frozen and its outlines are not yet limits,
+since both wait for the top's verdict and the gatesim fix above. Run 36, a CI run with the derivative's lanes, was stopped
 after 24 parts; run 37 passed 39 of 40 parts in 2,136 s, its one failure
 the cross-spectrum lint that 3092e75 fixed.

@@ -439,3 +439,14 @@ placed cell area with macros over the core.
      -
      -
      -
+   * - 39
+     - derivative top sirtaki_rpn_b4, first whole sign-off, ended by the
+       session's end; clocks (one slew), gatesim and equiv failing so far
+       (derivative_first_pass.rst)
+     - sign-off, not finished
+     - +0.075
+     - 0
+     - +0.104
+     -
+     -
+     -

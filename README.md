@@ -129,17 +129,17 @@ RTL freeze are still open. The table gives the figures so far.
 
 | Figure | Target | rpn_fft | sirtaki_rpn_b4 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks (run 35) | not run yet |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks (run 35) | first run unfinished (run 39): clocks, gatesim and equiv fail so far |
 | Trial synthesis, 8 ns (run 28) | ceilings 100,000 and 230,000 | 47,157 cells | 115,892 cells |
 | Starting utilization (runs 30, 31) | 62 % | 62.0 %, core 1,729.4 x 1,583.8 um | 62.0 % of both levels, core 2,571.4 x 2,736.7 um |
 | Placed setup, slow corner (runs 30, 31) | within 5 % of 8 ns | +0.571 ns | +0.412 ns; boundary +0.543 ns in, +1.117 ns out (flat estimate) |
-| Setup and hold, routed (run 35) | >= 0 | +0.015 ns slow, +0.090 ns fast | open |
+| Setup and hold, routed | >= 0 | +0.015 ns slow, +0.090 ns fast (run 35) | +0.075 ns slow, +0.104 ns fast, both levels flat (own check) |
 | Record period, workload at decimation 2 (run 32) | <= 3,916 cycles | | 3,153 cycles, 4 butterfly units |
 | Coverage, lines and branches (runs 32, 33) | >= 90 % | 100 %, 100 % | 96.8 %, 91.8 % |
 | Mutants, all and control (runs 32, 33) | 26 of 30, 14 of 20 | 28, 16 | 28, 19 |
 | Static IR drop (run 35) | <= 1.5 % each level | 0.077 % | open |
 | Power, workload at decimation 2, typical (run 35) | recorded | 92.8 mW | open |
-| Clock insertion delay and register skew (run 35) | skew <= 0.3 ns over both levels | 1.489 ns, 0.191 ns at slow | open |
+| Clock insertion delay and register skew | skew <= 0.3 ns over both levels | 1.489 ns, 0.191 ns at slow (run 35) | top 2.000 ns; 0.287 ns slow, 0.243 ns fast over both levels (own check) |
 
 ## Use
 
