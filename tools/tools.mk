@@ -37,3 +37,7 @@ SYNTHESIS_LEVEL := gatesyn tools/synth_level.tcl
 # Equivalence of a derivative level's netlist in eqcheck, arguments
 # TOP SCAN_BITS NETLIST STAGES DEFINES BLACKBOXES RTL_FILES
 EQUIV_LEVEL    := tools/equiv_level.sh
+
+# Scan shift simulation through a derivative top and its partition in poppy,
+# arguments TOP_NETLIST BLOCK_NETLIST [OUT_DIR]
+SCAN_SHIFT_LEVELS := tools/scan_shift_levels.sh
