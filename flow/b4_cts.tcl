@@ -301,11 +301,6 @@ set gate_estimate {estimate_parasitics -placement}
 set gate_rounds   3
 source flow/b4_gate_window.tcl
 
-proc mean_arrival {iterms} {
-    expr {[tcl::mathop::+ 0.0 {*}[lmap pin $iterms {pin_arrival $pin}]] / [llength $iterms]}
-}
-set tree_fanout 7
-
 # ==============================================================================
 # Partition tap
 # ==============================================================================
@@ -317,7 +312,13 @@ set tree_fanout 7
 set tap_window       0.05
 set tap_buffer       sg13g2_buf_8
 set tap_buffer_delay 0.15
+set tree_fanout      7
 set partition_clock [$partition findITerm clk]
+
+proc mean_arrival {iterms} {
+    expr {[tcl::mathop::+ 0.0 {*}[lmap pin $iterms {pin_arrival $pin}]] / [llength $iterms]}
+}
+
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     set reference [mean_arrival $ungated]

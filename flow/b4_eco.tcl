@@ -108,11 +108,15 @@ global_route -start_incremental
 # typical corner, about 1.2 times the slow corner's slew. A register over
 # clock_slew moves to a near leaf of its branch with room and an arrival
 # within arrival_window, if it lies over far_sink from its driver, or
-# else its leaf driver takes the next size up. The SRAMs and the partition
-# hang on taps of their own and are left to the tree stage.
+# else its leaf driver takes the next size up. A register 229 um from a
+# leaf already at the largest size kept 173 ps at the typical corner, so
+# where no leaf is found, one within wide_window is taken, up to the kit's
+# fanout limit of 8. The SRAMs and the partition hang on taps of their own
+# and are left to the tree stage.
 set clock_slew     0.12
 set far_sink       200.0
 set arrival_window 0.03
+set wide_window    0.10
 set leaf_loads     7
 set releafed [dict create]
 set moved_sinks 0
@@ -159,13 +163,16 @@ foreach sink $slow_sinks {
     if {$distance > $far_sink} {
         set arrival [get_property [get_pins "[$inst getName]/[[$term getMTerm] getName]"] arrival_max_rise]
         set best {}
-        foreach leaf [dict get $leaves $branch] {
-            if {$leaf eq $net || [llength [$leaf getITerms]] > $leaf_loads} continue
-            set leaf_time [leaf_arrival $leaf]
-            if {$leaf_time eq "" || abs($leaf_time - $arrival) > $arrival_window} continue
-            set gap [driver_distance $leaf $inst]
-            if {$gap >= $distance / 2} continue
-            if {$best eq "" || $gap < [lindex $best 1]} { set best [list $leaf $gap $leaf_time] }
+        foreach {window reach room} [list $arrival_window 0.5 $leaf_loads $wide_window 0.75 [expr {$leaf_loads + 1}]] {
+            foreach leaf [dict get $leaves $branch] {
+                if {$leaf eq $net || [llength [$leaf getITerms]] > $room} continue
+                set leaf_time [leaf_arrival $leaf]
+                if {$leaf_time eq "" || abs($leaf_time - $arrival) > $window} continue
+                set gap [driver_distance $leaf $inst]
+                if {$gap >= $distance * $reach} continue
+                if {$best eq "" || $gap < [lindex $best 1]} { set best [list $leaf $gap $leaf_time] }
+            }
+            if {$best ne ""} break
         }
         if {$best ne ""} {
             lassign $best leaf gap leaf_time

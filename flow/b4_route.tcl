@@ -15,7 +15,6 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 
 set block   [ord::get_db_block]
 set out     $::env(FLOW_OUT)
-
 set reports $out/reports
 file mkdir $reports
 

@@ -113,10 +113,17 @@ defines  = ["FUNCTIONAL", "SIRTAKI_RPN_B4"]
 # Scan, added in layout
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and stitched into 16 chains after the floorplan, through the spectrum engine's own chains"
+reason = "scan flops are swapped and stitched into 16 chains after the floorplan, through the spectrum engine's own chains, whose scan inputs the RTL ties low and which shift only with scan_en"
+
+[inserted.hold]
+scan_en            = 0
+test_mode          = 0
+"u_fft/scan_in[0]" = 0
+"u_fft/scan_in[1]" = 0
+"u_fft/scan_in[2]" = 0
+"u_fft/scan_in[3]" = 0
 
 [decks]
 extra_rules = false
