@@ -75,12 +75,14 @@ b4-unit-tests:
 	done
 
 # The engine's unit bench at four units with its schedule monitor, and the
-# faulty engine copies that the monitor must catch. The unit bench at every
-# B also runs in unit-tests; the nine fault builds are kept out of CI for
-# their memory and time.
+# faulty engine copies that the monitor must catch, then one faulty copy
+# with assertions on, which the crossbar's own bank assertion must stop once
+# a reset has armed it. The unit bench at every B also runs in unit-tests;
+# the ten fault builds are kept out of CI for their memory and time.
 b4-fault-tests:
 	tests/fft/run.sh 4
 	tests/fft/inject.sh
+	tests/fft/assert_armed.sh
 
 # Every loop register of both lanes on every cycle of the derivative's
 # sustained workload (decimation 2)

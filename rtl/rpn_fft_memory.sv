@@ -155,16 +155,21 @@ module rpn_fft_memory #(
     end
   end
 
-  // The bank checks are armed by the first reset, because a run with the
-  // engine's neighbours as netlists starts from register values that no
-  // reset has cleared yet
+  // The bank checks are armed by the first reset that holds over two clock
+  // edges. A run with the engine's neighbours as netlists starts from
+  // register values that no reset has cleared yet: the valid registers are
+  // cleared at the first edge in reset, and the request registers, which
+  // have no reset, take those zeros at the second. A reset synchronizer that
+  // starts released for a cycle therefore arms nothing.
   /* verilator lint_off PROCASSINIT */
+  logic reset_seen   = 1'b0;
   logic checks_armed = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
       checks_armed <= 1'b1;
     end
   end
