@@ -35,8 +35,12 @@ if {$corner ne "slow"} { exit }
 # ==============================================================================
 # Every layer that the partition uses is blocked over its whole outline,
 # with the signal pins kept open. On TopMetal1 the supply pins are the only
-# shapes, and the top's straps lie on them, so that layer's blockage is
-# opened over each pin and one spacing beside it.
+# shapes, and the top's straps lie on them and run on across the outline's
+# edges, so that layer's blockage is opened over each pin's whole column,
+# from the outline's south edge to its north edge, and one spacing beside
+# it. Opened over the pins alone, the router read each strap's run through
+# the bands south and north of the pins as a short (92 at the top, one at
+# each end of each of the 46 pins).
 write_abstract_lef -bloat_occupied_layers $out/rpn_fft.lef
 
 set top_metal [[ord::get_db_tech] findLayer TopMetal1]
@@ -60,19 +64,15 @@ if {![llength $strips]} { error "no TopMetal1 supply pins found" }
 set strips [lsort -real -index 0 $strips]
 
 # Strips run north to south over the core, so the blockage is the ground
-# between them, and the bands below and above them.
-set pin_y0 [tcl::mathfunc::min {*}[lmap strip $strips {lindex $strip 1}]]
-set pin_y1 [tcl::mathfunc::max {*}[lmap strip $strips {lindex $strip 3}]]
+# between their columns, over the outline's full height.
 set rects {}
-if {$pin_y0 - $spacing > 0} { lappend rects [list 0 0 $die_x1 [expr {$pin_y0 - $spacing}]] }
-if {$pin_y1 + $spacing < $die_y1} { lappend rects [list 0 [expr {$pin_y1 + $spacing}] $die_x1 $die_y1] }
 set x 0.0
 foreach strip $strips {
     lassign $strip x0 y0 x1 y1
-    if {$x0 - $spacing > $x} { lappend rects [list $x [expr {$pin_y0 - $spacing}] [expr {$x0 - $spacing}] [expr {$pin_y1 + $spacing}]] }
+    if {$x0 - $spacing > $x} { lappend rects [list $x 0 [expr {$x0 - $spacing}] $die_y1] }
     set x [expr {max($x, $x1 + $spacing)}]
 }
-if {$x < $die_x1} { lappend rects [list $x [expr {$pin_y0 - $spacing}] $die_x1 [expr {$pin_y1 + $spacing}]] }
+if {$x < $die_x1} { lappend rects [list $x 0 $die_x1 $die_y1] }
 
 set handle [open $out/rpn_fft.lef]
 set text [read $handle]
