@@ -60,6 +60,24 @@ proc legalize_changed {cells} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
+# A route must end clean: the router gets up to two more calls from its own
+# wires, and a route still unclean is saved for study and stops the stage,
+# since extraction keeps no parasitics on shorted nets.
+proc route_clean {stage drc_file} {
+    detailed_route -output_drc $drc_file -verbose 1
+    for {set call 2} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
+        puts "route: $stage, [detailed_route_num_drvs] violations left, call $call"
+        detailed_route -output_drc $drc_file -verbose 1
+    }
+    set left [detailed_route_num_drvs]
+    puts "route: $stage, $left violations left"
+    if {$left > 0} {
+        write_db $::env(FLOW_OUT)/6_route_unclean.odb
+        write_def $::env(FLOW_OUT)/6_route_unclean.def
+        error "detailed route of the $stage left $left violations ($drc_file)"
+    }
+}
+
 # The nets of every added or changed cell lose their wires, and the router
 # lays them again
 proc reroute_changed {cells extra drc_file} {
@@ -86,7 +104,7 @@ proc reroute_changed {cells extra drc_file} {
     global_connect
     check_placement
     if {[dict size $touched]} {
-        detailed_route -output_drc $drc_file -verbose 1
+        route_clean "reroute of [dict size $touched] nets" $drc_file
     }
     dict size $touched
 }

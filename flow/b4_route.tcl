@@ -99,7 +99,25 @@ check_placement
 # ==============================================================================
 # Detailed route
 # ==============================================================================
-detailed_route -output_drc $reports/drc.rpt -verbose 1
+# A route must end clean: the router gets up to two more calls from its own
+# wires, and a route still unclean is saved for study and stops the stage,
+# since extraction keeps no parasitics on shorted nets.
+proc route_clean {stage drc_file} {
+    detailed_route -output_drc $drc_file -verbose 1
+    for {set call 2} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
+        puts "route: $stage, [detailed_route_num_drvs] violations left, call $call"
+        detailed_route -output_drc $drc_file -verbose 1
+    }
+    set left [detailed_route_num_drvs]
+    puts "route: $stage, $left violations left"
+    if {$left > 0} {
+        write_db $::env(FLOW_OUT)/6_route_unclean.odb
+        write_def $::env(FLOW_OUT)/6_route_unclean.def
+        error "detailed route of the $stage left $left violations ($drc_file)"
+    }
+}
+
+route_clean "first pass" $reports/drc.rpt
 
 # ==============================================================================
 # Repair on extracted wires
@@ -120,7 +138,7 @@ global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
-detailed_route -output_drc $reports/drc.rpt -verbose 1
+route_clean "repair pass" $reports/drc.rpt
 
 write_db $out/6_route.odb
 write_def $out/6_route.def
