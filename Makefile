@@ -382,13 +382,14 @@ CI_FUNCTION := ci-eco-source ci-m1-source ci-function ci-eco-function ci-coverag
 
 # The derivative: both levels' flow through routing with their early runs,
 # equivalence, flat timing and the partition's layout checks in one lane,
-# and their function checks in another. The top's layout checks wait for
-# its first whole sign-off and its pending rows.
+# the top's layout checks beside it once the top is routed, and their
+# function checks in another.
 CI_DERIVATIVE := ci-fft-views ci-fft-early ci-fft-check-equiv ci-fft-layout ci-b4-finish ci-b4-early \
-                 ci-b4-check-equiv ci-b4-flat-timing \
+                 ci-b4-check-equiv ci-b4-flat-timing ci-b4-layout \
                  ci-b4-function ci-b4-mutants ci-fft-mutants ci-b4-unit-tests ci-b4-trace ci-b4-xprop
 
 .PHONY: ci ci-lanes ci-flow-lane ci-beside-lane ci-function-lane ci-derivative-lane ci-derivative-function-lane \
+    ci-derivative-layout-lane \
     $(CI_FLOW) $(CI_BESIDE) $(CI_FUNCTION) $(CI_DERIVATIVE)
 
 # $(call ci_part,TARGET,SETTINGS): one part into its own log, with its time
@@ -414,7 +415,8 @@ ci:
 	    echo "ci: $$passed passed, $$failed failed"; \
 	    test $$lanes = 0 && test $$failed = 0
 
-ci-lanes: ci-flow-lane ci-beside-lane ci-function-lane ci-derivative-lane ci-derivative-function-lane
+ci-lanes: ci-flow-lane ci-beside-lane ci-function-lane ci-derivative-lane ci-derivative-function-lane \
+    ci-derivative-layout-lane
 
 ci-flow-lane: $(CI_FLOW)
 ci-beside-lane: ci-check-start .WAIT ci-check-floorplan .WAIT ci-early .WAIT ci-check-equiv \
@@ -426,6 +428,7 @@ ci-function-lane: ci-eco-source .WAIT ci-m1-source .WAIT ci-function .WAIT ci-ec
 
 ci-derivative-lane: ci-fft-views .WAIT ci-fft-early .WAIT ci-b4-finish .WAIT ci-fft-check-equiv \
     .WAIT ci-b4-check-equiv .WAIT ci-b4-early .WAIT ci-b4-flat-timing .WAIT ci-fft-layout
+ci-derivative-layout-lane: ci-b4-layout
 ci-derivative-function-lane: ci-b4-function .WAIT ci-b4-mutants .WAIT ci-fft-mutants .WAIT ci-b4-unit-tests \
     .WAIT ci-b4-trace .WAIT ci-b4-xprop
 
