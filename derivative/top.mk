@@ -44,8 +44,14 @@ B4_GRID_STAMP      := $(call b4_stamp,grid,$(B4_SCAN_STAMP) flow/b4_grid.tcl)
 B4_PLACE_STAMP     := $(call b4_stamp,place,$(B4_GRID_STAMP) flow/b4_place.tcl flow/place_hooks.tcl \
                         flow/b4_place_hooks.tcl flow/b4_scan_stitch.tcl flow/route_layers.tcl \
                         flow/congestion.py $(wildcard $(B4_FFT_SLOW) $(B4_FFT_FAST)))
+# The tree stage reads the spread of the partition's register clocks, which
+# the tap rule writes from the partition's routed netlist and wires. The
+# stamp hashes those inputs, not the reports: a clean build writes the
+# reports after the stamp is read, and the next make would then see a new
+# stamp and build the tree and every later stage a second time.
 B4_CTS_STAMP       := $(call b4_stamp,cts,$(B4_PLACE_STAMP) flow/b4_cts.tcl flow/b4_gate_window.tcl \
-                        flow/b4_partition_model.tcl flow/route_layers.tcl $(wildcard $(B4_BUILD)/cts/partition_clock_*.rpt))
+                        flow/b4_partition_model.tcl flow/route_layers.tcl flow/b4_partition_clock.tcl \
+                        $(wildcard $(B4_FFT_FINAL)/rpn_fft.v $(B4_FFT_FINAL)/rpn_fft.spef))
 B4_ROUTE_STAMP     := $(call b4_stamp,route,$(B4_CTS_STAMP) flow/b4_route.tcl flow/b4_gate_window.tcl \
                         flow/congestion.py)
 B4_ECO_STAMP       := $(call b4_stamp,eco,$(B4_ROUTE_STAMP) flow/b4_eco.tcl)
