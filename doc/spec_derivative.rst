@@ -403,6 +403,78 @@ the partition) the top's core is about 2.7 mm by 2.6 mm. The floorplan
 scripts compute both outlines from the netlists, and the outlines are fixed
 with both levels at the derivative's RTL freeze.
 
+8.1 Outlines at RTL freeze
+--------------------------
+
+The derivative's RTL is frozen from commit b3bdd8b, the last change
+to its RTL (the engine's bank assertions, which leave every netlist as it
+was). Both outlines below come from the floorplan stages on the frozen
+netlists and are fixed with them. Cells are at scan size; the margin from
+core to die is 10.08 um east and west and 11.34 um north and south.
+
+.. list-table:: Partition rpn_fft at RTL freeze
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Size
+     - Starting utilization
+   * - standard cells (46,855 synthesized, run 41), at scan size
+     - 0.762 mm2
+     -
+   * - bank columns, four facing pairs each
+     - 1,360.8 um high
+     -
+   * - spine width
+     - 455.5 um
+     -
+   * - north band (twiddle tables and their channel)
+     - 200.3 um high
+     -
+   * - free area: spine, bank channels, north band
+     - 0.656, 0.375 and 0.199 mm2
+     -
+   * - core
+     - 1,729.4 um by 1,583.8 um
+     - 62.0 % of 1.230 mm2 free
+   * - die
+     - 1,749.6 um by 1,606.5 um, 2,810,732 um2
+     -
+
+.. list-table:: Top level sirtaki_rpn_b4 at RTL freeze
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Size
+     - Starting utilization
+   * - standard cells of both levels (scan size)
+     - 2.720 mm2, of which the top's 1.957 mm2
+     -
+   * - south band (record buffer pairs)
+     - 567.0 um high
+     -
+   * - north band (cross-spectrum pair)
+     - 563.2 um high
+     -
+   * - core
+     - 2,571.4 um by 2,736.7 um
+     - 62.0 % of both levels over 4.390 mm2 free (the top's own cells:
+       63.2 % of its 3.096 mm2 free)
+   * - die
+     - 2,591.5 um by 2,759.4 um, 7,151,040 um2
+     -
+
+The spine is 455.5 um against section 7.1's estimate of 484 um for its
+wiring, since the outline holds the partition at 62 % of its own cells.
+Routed, 1,192 wires cross it at mid-height (799 on Metal4, 393 on Metal2),
+and it routes clean, so the outline was not widened (run record of the
+derivative's first full pass).
+
+The outlines are to be held as goals on die_area_um2 in the derivative's
+limits, at most 2,810,733 um2 for rpn_fft and at most 7,151,041 um2 for
+sirtaki_rpn_b4, so that a later change cannot grow either unseen.
+
 9 Shared RTL and the released revisions
 =======================================
 
