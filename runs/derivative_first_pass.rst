@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ================================================================
-Runs 34 to 39: first full pass of rpn_fft and sirtaki_rpn_b4
+Runs 34 to 44: first full pass of rpn_fft and sirtaki_rpn_b4
 ================================================================
 
 1 Purpose
@@ -190,20 +190,22 @@ TopMetal2 shape on either level and failed, as it must, on its test cases
 of a wide line and of two wide lines 3 um apart. The routed top netlist
 and the partition's are equal to their RTL (equivalence check).
 
-The router's check of the routed top reports 92 shorts, one for each of the
-46 partition supply pins on each rail: the top's TopMetal1 bridge over a
-pin overlaps the TopMetal1 blockage that the partition's LEF keeps beside
-the pin. The nets are the same supply on both sides, but the router counts
-the blockage as another shape, so these stand as open until the LEF's
-opening or the bridge is resized.
+The router's check of that routed top reported 92 shorts, one for each of
+the 46 partition supply pins at each end: the top's TopMetal1 straps lie on
+the pins and run on across the partition's south and north edges, through
+the bands that the partition's LEF blocked south and north of the pins.
+The nets are the same supply on both sides, and sign-off's own routing,
+DRC and LVS checks of the merged GDS passed, but the router counted the
+blockage as another shape. The LEF now blocks only the ground between the
+pins' columns, over the outline's full height (commit 165f179), and the
+rebuilt top routes with 0 router violations (section 5).
 
-4 First whole sign-off of the top
-=================================
+4 Whole sign-offs of the top
+============================
 
 The top's whole sign-off waited for the CI runs that the landing needed,
 and started once they had ended (run 39). The session ended before it did,
-so it has no verdict and no figures of IR drop, DRC, LVS, mutants or the
-levels check. The checks that it had finished are below.
+so it has no verdict. The checks that it had finished are below.
 
 .. code-block:: text
 
@@ -217,16 +219,162 @@ levels check. The checks that it had finished are below.
    FAIL  equiv   5 of 6: u_fft/scan_in[0] to [3] differ from the
          synthesized netlist, since scan stitching joins them in layout
 
-The slew miss is one readout FIFO register whose leaf is long. The gatesim
-miss is the engine's bank check, now armed by the first reset but reading
-crossbar registers that have no reset and start at random, so its arming
-must also wait for the first request that has passed the pipeline. The
-equivalence miss is the partition's scan inputs, which the configuration
-must name as inserted in layout. These are the next fixes, with the
-pending rows of a finished run. 5 Not run
-=========
+Three fixes followed (commit 74d1a59). The routed-database step had found
+no leaf for the FIFO register, 229 um from a leaf driver already at the
+largest size; where no leaf within 30 ps of its arrival has room, it now
+takes one within 100 ps, up to the kit's fanout limit of 8, and the worst
+clock slew fell to 70.8 ps. The configuration names the partition's scan
+inputs, tied low in the RTL and joined in layout, as held at 0 with
+scan_en. The second whole sign-off (run 40, 43 minutes) then passed 28
+checks and failed two:
 
-The derivative's RTL is not frozen and its outlines are not yet limits,
-since both wait for the top's verdict and the gatesim fix above. Run 36, a CI run with the derivative's lanes, was stopped
-after 24 parts; run 37 passed 39 of 40 parts in 2,136 s, its one failure
-the cross-spectrum lint that 3092e75 fixed.
+.. code-block:: text
+
+   SIGNOFF FAIL sirtaki_rpn_b4: 28 passed; failed: gatesim, levels
+   FAIL  gatesim 12 of 24: every test on the synthesized netlist fails from
+         seed 3 at 14.0 ns on rpn_fft_memory.sv:174 (u_fft, simulated as
+         RTL); all 12 pass on the final netlist
+   FAIL  levels  build/signoff/fft_full/report.json says PASS, but changed
+         since: rtl/rpn_fft_memory.sv, rtl/rpn_xspec.sv
+   figures: setup_slack_ns=0.099 hold_slack_ns=0.032 power_mw=193.3
+   ir_drop_pct=0.400 router_violations=0 drc_violations=0
+
+The gatesim miss was traced in a rebuild of sign-off's synthesized-netlist
+simulation with the bank signals printed at each edge. From the third
+random start the top's core reset synchronizer holds u_fft's rst_n low at
+the first clock edge and releases it at the second, before the bench's
+reset arrives. No falling edge of rst_n had been seen, so the engine's
+asynchronously reset valid registers were cleared only at that first edge,
+and the request registers, which have no reset, took their random values
+at the same edge. The assertions, armed by that one edge, judged random
+requests at the second. They now arm only once rst_n has been low at two
+consecutive edges (commit b3bdd8b): the valid registers are cleared at the
+first and the request registers take those zeros at the second. A one-edge
+start arms nothing, and the bench's reset arms them at 30 ns. All 48 runs
+of the synthesized netlist (12 tests from all-ones and three random starts)
+then passed in that rebuild, and tests/fft/assert_armed.sh shows that the
+bank assertion still stops a run with the schedule fault 'bank' (and fails
+when the arming is removed). Every netlist stayed byte-equal, so no layout
+changed; the levels miss needed only the partition's run again (run 41).
+
+Run 41, the partition's whole sign-off on the final RTL, took 854 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS rpn_fft: 28 passed; not applicable: frozen, rebuilt, levels,
+   goals, faults, record
+   figures: setup_slack_ns=0.014881 hold_slack_ns=0.089858 power_mw=92.773
+   ir_drop_pct=0.0773 clock_latency_ns=1.489 clock_skew_ns=0.191
+   router_violations=0 drc_violations=0 die_area_um2=2810732.4
+
+5 Rebuild of both levels
+========================
+
+With the final RTL and the partition LEF's new TopMetal1 blockage, both
+levels were built again (run 42, commit f789f19). The partition, rebuilt
+from synthesis because its RTL changed, gave a synthesized netlist and a
+final DEF and netlist byte-equal to run 35's. The top was rebuilt from
+synthesis (its netlist byte-equal too) against the new LEF: the first
+route, the repair route and the routed-database step's reroute of 38 nets
+each ended with 0 router violations, and each detailed route of the top now
+stops the stage if it ends unclean (commit f789f19). The own checks of the
+rebuilt top:
+
+.. list-table:: Own checks of the rebuilt top (run 42)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing of both routed levels, every corner and mode
+     - setup +0.076 ns (func, slow), hold +0.104 ns (func, fast); across the
+       boundary setup +1.085 ns, hold +0.191 ns
+   * - register skew over both levels
+     - 0.287 ns slow, 0.255 ns typical, 0.243 ns fast; top insertion
+       2.000 ns, partition pin 0.738 ns, partition insertion 1.246 ns (slow)
+   * - scan flush
+     - 16 chains, 15,498 scan flops of the top and 5,792 of the partition
+   * - floorplan
+     - 0 misses
+   * - TM2.bR
+     - no TopMetal2 on either level
+   * - equivalence to RTL
+     - both levels' routed netlists equivalent
+
+6 Clean-checkout sign-off of both levels
+=======================================
+
+Run 43 was a ``make signoff`` in a fresh clone at commit 71f04ae with an
+empty build folder. It rebuilt and judged the three released revisions
+first (each SIGNOFF PASS, 29, 30 and 30 checks, and their netlists and
+layouts byte-equal to release 1.2), then the partition and the top:
+
+.. code-block:: text
+
+   SIGNOFF PASS rpn_fft: 28 passed; not applicable: frozen, rebuilt, levels,
+   goals, faults, record
+   SIGNOFF PASS sirtaki_rpn_b4: 30 passed; not applicable: frozen, rebuilt,
+   faults, record
+   figures: setup_slack_ns=0.099432 hold_slack_ns=0.014142 power_mw=193.27
+   ir_drop_pct=0.39975 clock_latency_ns=2.134 clock_slew_ps=70.757
+   router_violations=0 drc_violations=0 die_area_um2=7151040.3
+
+The top's whole run took 28 minutes. Its gatesim check passed all 24
+tests on the synthesized and final netlists from all-ones and three random
+starts, its levels check read the partition's passing run of the same
+checkout, and its equivalence check compared the routed netlist with
+scan_en, test_mode and the partition's four scan inputs held at 0. The
+LVS compared 230,390 instances, 129,636 nets and 375 ports, with the
+partition and the kit's SRAMs as black boxes whose own runs passed.
+
+Hold at the fast corner is +0.014 ns at sign-off against run 40's +0.032
+ns: the top's routing changed with the partition LEF's new TopMetal1
+opening, and the worst hold path moved. Sign-off records a clock_skew_ns
+of 0.398 ns for the top's own tree as it reads it, with no limit; the own
+check over the registers of both levels gives 0.287 ns at the slow corner.
+
+The static IR drop is 0.077 % in the partition and 0.400 % at the top,
+where sign-off places the worst point at u_fft, 0.477 % in sum against
+the 3 % of the requirements (1.5 % for each level in the limits). The
+power on the derivative's workload at decimation 2, at the typical corner,
+is 92.8 mW in the partition and 193.3 mW at the top, which counts the
+partition's 92.8 mW, so the top's own logic and SRAMs take 100.5 mW.
+
+The own scripts of run 43's last step all passed on the derivative: the
+four-state reset at B = 4 (outputs known in 153,743 checks), the loop
+trace (28,032 rows, latency 8), the engine's unit tests and its ten fault
+builds (nine caught by the schedule monitor or the clock gate check, one
+stopped by the bank assertion), equivalence of both routed levels, the
+floorplan check (0 misses), the register skew over both levels (0.287,
+0.255 and 0.243 ns at the slow, typical and fast corners), the scan flush
+of all 16 chains, TM2.bR on both GDS files, and the flat timing of both
+routed levels (setup +0.076 ns, hold +0.104 ns; across the boundary
++1.085 ns and +0.191 ns). All twelve steps of ``make signoff`` returned 0,
+in 11,081 s (3 h 5 min).
+
+That step began by building the top's tree, route, routed-database step
+and finish a second time, since the tree stage's stamp hashed the
+partition clock reports that the build itself writes, which a clean build
+has only after the stamp is read. The stamp now hashes the reports' inputs
+(commit 50667d2); the rebuild gave a final DEF byte-equal to run 42's, so
+the checks read the layout that the sign-off judged.
+
+7 Open
+======
+
+- The outlines are written in the derivative specification (section 8.1)
+  as goals for die_area_um2; the locked limits do not hold them yet.
+- Sign-off's DRC runs without the kit's extra rules and the density check
+  at both levels (``[decks] extra_rules = false``, over 10,000 cells), as
+  for the released revisions.
+- The partition's mutant survivors (the engine's clock-enable terms, one
+  redundant enable term and one crossbar comparator that no schedule
+  reaches) and the top's two known survivors stand as recorded in the
+  derivative's function record.
+- Hold at the fast corner is +0.014 ns at sign-off, the least margin of
+  any figure, on u_fft/rb_rd_addr[18] into the record buffer's
+  u_record_buf.g_macro[2] B_ADDR[0], read through the partition's fast
+  timing model. The flat timing of both routed levels gives +0.191 ns for
+  the worst hold path across the boundary (another bit of the read
+  address, into g_macro[3]'s B_ADDR[1]), so on the read address the model
+  reads at least 0.18 ns less hold slack than the flat netlist. The cause
+  is not yet traced.

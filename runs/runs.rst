@@ -450,3 +450,52 @@ placed cell area with macros over the core.
      -
      -
      -
+   * - 40
+     - derivative top sirtaki_rpn_b4, second whole sign-off, with the
+       clock slew repair and the partition's scan inputs held in the
+       equivalence: 28 passed, gatesim (12 synthesized-netlist tests
+       from the third random start) and levels (partition RTL changed
+       after run 35) failed (derivative_first_pass.rst)
+     - sign-off, FAIL
+     - +0.099
+     - 0
+     - +0.032
+     -
+     - 0
+     - 82.6 %
+   * - 41
+     - partition rpn_fft, whole sign-off with --record on the RTL with the
+       bank assertions armed by a two-edge reset, 854 s
+       (derivative_first_pass.rst)
+     - sign-off, PASS, 28 checks
+     - +0.015
+     - 0
+     - +0.090
+     -
+     - 0
+     - 76.9 %
+   * - 42
+     - both levels rebuilt at f789f19: the partition from synthesis, with
+       a byte-equal final DEF, and the top against the partition's new LEF,
+       with 0 router violations; flat timing, clock, scan, floorplan, TM2.bR
+       and equivalence checks of both levels (derivative_first_pass.rst)
+     - routed, own checks pass
+     - +0.076
+     - 0
+     - +0.104
+     -
+     - 0
+     -
+   * - 43
+     - make signoff from a fresh clone at 71f04ae, empty build folder:
+       the three released revisions (SIGNOFF PASS, 29, 30 and 30 checks,
+       netlists and layouts byte-equal to release 1.2), rpn_fft (PASS, 28
+       checks) and sirtaki_rpn_b4 (PASS, 30 checks), every own script
+       passing; 11,081 s (derivative_first_pass.rst)
+     - sign-off, PASS, all five
+     - +0.099
+     - 0
+     - +0.014
+     -
+     - 0
+     - 82.6 %

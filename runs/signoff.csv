@@ -29,6 +29,22 @@ sirtaki_rpn,setup_slack_ns,0.354782
 sirtaki_rpn,synth_cells,130868
 sirtaki_rpn,timed_endpoints,89945
 sirtaki_rpn,wire_length_um,8.39951e+06
+sirtaki_rpn_b4,bench_butterfly_units,4
+sirtaki_rpn_b4,bench_record_cycles,3153
+sirtaki_rpn_b4,cell_area_um2,2.09795e+06
+sirtaki_rpn_b4,core_area_um2,7.03709e+06
+sirtaki_rpn_b4,die_area_um2,7.15104e+06
+sirtaki_rpn_b4,excepted_endpoints,12762
+sirtaki_rpn_b4,exceptions,11
+sirtaki_rpn_b4,hold_slack_ns,0.014142
+sirtaki_rpn_b4,max_delays_ns,55
+sirtaki_rpn_b4,period_ns,8
+sirtaki_rpn_b4,power_mw,193.271
+sirtaki_rpn_b4,record_period_margin_cycles,763
+sirtaki_rpn_b4,setup_slack_ns,0.099432
+sirtaki_rpn_b4,synth_cells,114121
+sirtaki_rpn_b4,timed_endpoints,75618
+sirtaki_rpn_b4,wire_length_um,5.48815e+06
 sirtaki_rpn_eco,bench_butterfly_units,1
 sirtaki_rpn_eco,bench_record_cycles,11345
 sirtaki_rpn_eco,cell_area_um2,2.44706e+06
