@@ -300,6 +300,16 @@ rebuilt top:
    * - equivalence to RTL
      - both levels' routed netlists equivalent
 
+The flat timing script stops with an error on negative slack. On the
+routed levels it was seen to do so on a bad input: a copy of the func SDC
+with clk at 7.9 ns, timed at the slow corner, failed with "negative slack
+in func at the slow corner" (worst setup -7.490 ns over 801 endpoints,
+from u_regs.averages[10] to u_xspec.xs_accept; why one period change
+moved that path so far was not traced, since only the failure was
+wanted). On the placed
+levels it had been seen to fail on a missing netlist and on a partition
+SPEF with 200 nets taken out (derivative placement record, section 4).
+
 6 Clean-checkout sign-off of both levels
 =======================================
 
@@ -357,6 +367,10 @@ partition clock reports that the build itself writes, which a clean build
 has only after the stamp is read. The stamp now hashes the reports' inputs
 (commit 50667d2); the rebuild gave a final DEF byte-equal to run 42's, so
 the checks read the layout that the sign-off judged.
+
+CI run 44, a fresh clone at 50667d2 with an empty build folder and an
+empty HOME, passed all 41 parts in 2,064 s, with the top's routed layout
+checks (894 s) in a lane of their own beside the derivative lane.
 
 7 Open
 ======

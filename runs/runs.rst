@@ -499,3 +499,14 @@ placed cell area with macros over the core.
      -
      - 0
      - 82.6 %
+   * - 44
+     - .ci/run from a fresh clone at 50667d2, 41 parts with the
+       derivative's three lanes (the top's layout checks added), 2,064 s
+       (tool notes, section 5.6)
+     - CI, PASS
+     -
+     -
+     -
+     -
+     -
+     -

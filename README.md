@@ -113,40 +113,60 @@ runs/release_1_1_1.rst), and release 1.2 from commit 1a59da7 (run 22,
 runs/release_1_2.rst), whose base and ECO layouts are those of release
 1.1.1.
 
-## Derivative sirtaki_rpn_b4 (in progress, not signed off)
+## Derivative sirtaki_rpn_b4 (both levels signed off)
 
 Release 2.0 adds the derivative `sirtaki_rpn_b4`: the same function, pins
 and register map at BUTTERFLIES = 4, with all 24 SRAMs and a minimum
 decimation of 2. The spectrum engine is hardened as the partition
 `rpn_fft`, and the top places it against its east edge (doc/spec_derivative.rst
 and its review, design review section 7). The three released revisions
-build the netlists and layouts of release 1.2 byte for byte (runs 28 and
-29, `make check-release-netlists` and `make check-release-layouts`).
+build the netlists and layouts of release 1.2 byte for byte (runs 28, 29
+and 43, `make check-release-netlists` and `make check-release-layouts`).
 
-The derivative is not signed off. The partition passes its whole sign-off
-(run 35); the top's first full pass is in progress, and its outline and
-RTL freeze are still open. The table gives the figures so far.
+Both levels are signed off. Run 43, a `make signoff` from a clean checkout
+at commit 71f04ae, ended SIGNOFF PASS for `rpn_fft` (28 checks) and for
+`sirtaki_rpn_b4` (30 checks, its levels check reading the partition's run),
+as well as for the three released revisions, with nothing pending. The
+derivative's RTL is frozen from commit b3bdd8b, and both outlines are fixed
+with it (derivative specification, section 8.1). The table gives run 43's
+figures unless a row names another run or an own check
+(runs/derivative_first_pass.rst).
 
 | Figure | Target | rpn_fft | sirtaki_rpn_b4 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks (run 35) | first run unfinished (run 39): clocks, gatesim and equiv fail so far |
-| Trial synthesis, 8 ns (run 28) | ceilings 100,000 and 230,000 | 47,157 cells | 115,892 cells |
-| Starting utilization (runs 30, 31) | 62 % | 62.0 %, core 1,729.4 x 1,583.8 um | 62.0 % of both levels, core 2,571.4 x 2,736.7 um |
-| Placed setup, slow corner (runs 30, 31) | within 5 % of 8 ns | +0.571 ns | +0.412 ns; boundary +0.543 ns in, +1.117 ns out (flat estimate) |
-| Setup and hold, routed | >= 0 | +0.015 ns slow, +0.090 ns fast (run 35) | +0.075 ns slow, +0.104 ns fast, both levels flat (own check) |
-| Record period, workload at decimation 2 (run 32) | <= 3,916 cycles | | 3,153 cycles, 4 butterfly units |
-| Coverage, lines and branches (runs 32, 33) | >= 90 % | 100 %, 100 % | 96.8 %, 91.8 % |
-| Mutants, all and control (runs 32, 33) | 26 of 30, 14 of 20 | 28, 16 | 28, 19 |
-| Static IR drop (run 35) | <= 1.5 % each level | 0.077 % | open |
-| Power, workload at decimation 2, typical (run 35) | recorded | 92.8 mW | open |
-| Clock insertion delay and register skew | skew <= 0.3 ns over both levels | 1.489 ns, 0.191 ns at slow (run 35) | top 2.000 ns; 0.287 ns slow, 0.243 ns fast over both levels (own check) |
+| Sign-off (run 43) | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks |
+| Setup, slow corner, and TNS | >= 0 | +0.015 ns, 0 | +0.099 ns, 0 |
+| Hold, fast corner | >= 0 | +0.090 ns | +0.014 ns |
+| Flat timing of both routed levels (own check, run 42) | >= 0 | | setup +0.076 ns slow, hold +0.104 ns fast; boundary +1.085 ns and +0.191 ns |
+| Router violations, DRC, LVS | clean | 0, clean, clean | 0, clean, clean |
+| Static IR drop | 1.5 % each level, 3 % in sum | 0.077 % | 0.400 %; sum of both levels 0.477 % |
+| Power, workload at decimation 2, typical | recorded | 92.8 mW | 193.3 mW with the partition's 92.8 mW, 100.5 mW of its own |
+| Clock insertion delay | | 1.489 ns (slow) | 2.000 ns; partition pin tapped at 0.738 ns (own check, run 42) |
+| Register skew | design's own 0.3 ns | 0.191 ns (sign-off's figure, the level alone) | 0.287 ns slow, 0.255 ns typical, 0.243 ns fast over both levels' registers (own check, run 42) |
+| Clock slew, typical corner | <= 150 ps | 132.7 ps | 70.8 ps |
+| Record period, workload at decimation 2 | <= 3,916 cycles | | 3,153 cycles, 4 butterfly units |
+| Coverage, lines and branches | >= 90 % | 100 %, 100 % | 96.8 %, 91.9 % |
+| Mutants, all and control | 85 % and 70 % | 93.3 %, 80.0 % | 93.3 %, 95.0 % |
+| Synthesized cells | ceilings 100,000 and 230,000 | 46,855 | 114,121 (152,155 in both levels) |
+| Outline, 62 % starting utilization | fixed at RTL freeze | die 1,749.6 x 1,606.5 um | die 2,591.5 x 2,759.4 um |
+
+![Routed top sirtaki_rpn_b4 with the partition merged, run 42](runs/b4_top_routed.png)
+
+Still open for the derivative: the two outlines are given as die_area_um2
+goals in the derivative specification but are not yet in the locked
+limits; the worst hold path at sign-off (+0.014 ns, the partition's read
+address into a record-buffer SRAM) reads at least 0.18 ns less slack
+through the partition's fast timing model than flat timing of both routed
+levels gives, a difference not yet traced; and the partition's mutant
+survivors stand as the derivative's function record gives them.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. With the
-derivative's two lanes it passed all 40 parts in 2,091 s (35 minutes) from
-a fresh clone with an empty build folder and an empty HOME on the
-machine's 15 cores at commit 07757c4 (run 38). Before them it passed all
+derivative's three lanes it passed all 41 parts in 2,064 s (34 minutes)
+from a fresh clone with an empty build folder and an empty HOME on the
+machine's 15 cores at commit 50667d2 (run 44). With two of them it passed 40 parts in
+2,091 s (35 minutes) at commit 07757c4 (run 38). Before them it passed all
 26 parts in 1,352 s (23 minutes) at commit 54ab7b8 (run 27),
 against 1,462 s at commit de7c072 (run 21) and 1,809 s at commit e50938b
 (run 19), before one part moved to another lane (tool notes, section
@@ -162,12 +182,13 @@ base layout, and for the metal-only revision the bench, the metal stage,
 its own test and equivalence. For the derivative it runs the bench,
 mutants of both levels, the unit tests, loop trace and four-state reset at
 B = 4, both levels' flow through routing with their early runs and
-equivalence, the flat timing of both routed levels and the partition's
-routed layout checks. `make signoff` rebuilds the three revisions and the
+equivalence, the flat timing of both routed levels and both levels'
+routed layout checks; a route with router violations stops the flow.
+`make signoff` rebuilds the three revisions and the
 derivative's two levels from a clean checkout to GDS, runs the whole
 sign-off command on each and the project's own scripts on each layout,
-and fails if any of them fails; it has not yet been run with the
-derivative.
+and fails if any of them fails; run 43 passed all its twelve steps in
+11,081 s (3 h 5 min) at commit 71f04ae.
 `make views` and `make check-views`, with `BUILD` and `REVISION`, write and
 check the hand-off views of a revision (integration notes, sections 7 and
 10).
