@@ -384,11 +384,22 @@ checks (894 s) in a lane of their own beside the derivative lane.
   redundant enable term and one crossbar comparator that no schedule
   reaches) and the top's two known survivors stand as recorded in the
   derivative's function record.
-- Hold at the fast corner is +0.014 ns at sign-off, the least margin of
-  any figure, on u_fft/rb_rd_addr[18] into the record buffer's
-  u_record_buf.g_macro[2] B_ADDR[0], read through the partition's fast
-  timing model. The flat timing of both routed levels gives +0.191 ns for
-  the worst hold path across the boundary (another bit of the read
-  address, into g_macro[3]'s B_ADDR[1]), so on the read address the model
-  reads at least 0.18 ns less hold slack than the flat netlist. The cause
-  is not yet traced.
+- The flat timing check reads each level's one flow extraction (the
+  finish stage's SPEF) at every corner, while sign-off extracts each
+  corner. Hold at the fast corner is +0.014 ns at sign-off, the least
+  margin of any figure, on u_fft/rb_rd_addr[18] into the record buffer's
+  g_macro[2] B_ADDR[0]; the flat check gives +0.191 ns for its worst
+  boundary hold path. A probe after run 43 gave the same flat script the
+  per-corner SPEF files that sign-off wrote for both levels. At the fast
+  corner it found that same path at +0.015 ns, one picosecond from
+  sign-off, so the flat check's hold figures are optimistic by about
+  0.18 ns for want of corner parasitics. At the slow corner the probe read
+  setup -0.229 ns inside the partition (31 endpoints in all, TNS
+  -1.650 ns, most of them on the twiddle tables' read paths and in unit
+  3's butterfly), against +0.015 ns in the partition's sign-off, but it
+  also read -0.017 ns on the top's own
+  lane A lock path, which the top's sign-off passes at +0.099 ns or more.
+  The probe thus does not reproduce sign-off's own timing at the slow
+  corner, and its negative figures prove nothing either way; why it
+  differs was not traced. Corner parasitics for the flat check, extracted
+  by the flow, are the next fix, with hold margin on the read address.

@@ -137,7 +137,7 @@ figures unless a row names another run or an own check
 | Sign-off (run 43) | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks |
 | Setup, slow corner, and TNS | >= 0 | +0.015 ns, 0 | +0.099 ns, 0 |
 | Hold, fast corner | >= 0 | +0.090 ns | +0.014 ns |
-| Flat timing of both routed levels (own check, run 42) | >= 0 | | setup +0.076 ns slow, hold +0.104 ns fast; boundary +1.085 ns and +0.191 ns |
+| Flat timing of both routed levels (own check, run 42, one flow extraction at every corner) | >= 0 | | setup +0.076 ns slow, hold +0.104 ns fast; boundary +1.085 ns and +0.191 ns |
 | Router violations, DRC, LVS | clean | 0, clean, clean | 0, clean, clean |
 | Static IR drop | 1.5 % each level, 3 % in sum | 0.077 % | 0.400 %; sum of both levels 0.477 % |
 | Power, workload at decimation 2, typical | recorded | 92.8 mW | 193.3 mW with the partition's 92.8 mW, 100.5 mW of its own |
@@ -152,13 +152,21 @@ figures unless a row names another run or an own check
 
 ![Routed top sirtaki_rpn_b4 with the partition merged, run 42](runs/b4_top_routed.png)
 
-Still open for the derivative: the two outlines are given as die_area_um2
-goals in the derivative specification but are not yet in the locked
-limits; the worst hold path at sign-off (+0.014 ns, the partition's read
-address into a record-buffer SRAM) reads at least 0.18 ns less slack
-through the partition's fast timing model than flat timing of both routed
-levels gives, a difference not yet traced; and the partition's mutant
-survivors stand as the derivative's function record gives them.
+Still open for the derivative:
+
+- The two outlines are given as die_area_um2 goals in the derivative
+  specification but are not yet in the locked limits.
+- The own flat timing check reads each level's one flow extraction at
+  every corner. Given sign-off's fast-corner parasitics, it found the
+  sign-off's worst hold path (+0.014 ns, the partition's read address into
+  a record-buffer SRAM) at +0.015 ns, against its own +0.191 ns, so its
+  hold figures are optimistic. Given sign-off's slow-corner parasitics it
+  read -0.229 ns inside the partition and -0.017 ns on a top-only path
+  that the top's sign-off passes at +0.099 ns or more, so that reading does
+  not match sign-off and was not traced. Corner parasitics for the flat
+  check are the next fix (runs/derivative_first_pass.rst, section 7).
+- The partition's mutant survivors stand as the derivative's function
+  record gives them.
 
 ## Use
 
