@@ -510,3 +510,17 @@ placed cell area with macros over the core.
      -
      -
      -
+   * - 45
+     - probe: the flat timing script on run 42's routed levels with the
+       per-corner SPEF files of run 43's sign-off; fast corner hold
+       +0.015 ns (sign-off +0.014 ns, the check's own +0.191 ns), slow
+       corner setup -0.229 ns, which also reads a top-only path below its
+       sign-off figure and was not traced (derivative_first_pass.rst,
+       section 7)
+     - probe, own check
+     - -0.229
+     - -1.650
+     - +0.015
+     -
+     -
+     -
