@@ -24,3 +24,10 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.24]
+
+# Outline fixed at the derivative's RTL freeze: a rectangle at 62 %
+# starting utilization of its own cells (die 1,749.6 um by 1,606.5 um)
+[[goal]]
+figure = "die_area_um2"
+min = 2805000
+max = 2815000

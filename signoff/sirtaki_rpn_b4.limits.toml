@@ -87,3 +87,10 @@ min = 0
 figure = "bench_butterfly_units"
 min = 4
 max = 4
+
+# Outline fixed at the derivative's RTL freeze: a rectangle at 62 %
+# starting utilization of both levels' cells (die 2,591.5 um by 2,759.4 um)
+[[goal]]
+figure = "die_area_um2"
+min = 7146000
+max = 7156000
