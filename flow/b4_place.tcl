@@ -64,6 +64,22 @@ foreach lane {u_lane_a u_lane_b} {
     gather_spares $lane
 }
 
+# The update rooms are partial blockages at 45 %, which the global
+# placement has kept. The legalizer reads them as full blockages: with them
+# in place it emptied both rooms, about 235 um by 365 um west of the
+# partition's north-west corner, and moved the spares that stand at the
+# rooms' centres up to 145 um out of them. They go before legalizing, so
+# that the spares legalize in the rooms and the rooms' area serves the west
+# band's cells.
+set rooms 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+        incr rooms
+    }
+}
+puts "update rooms: $rooms partial blockages removed ahead of legalizing"
+
 # ==============================================================================
 # Electrical and timing repair, legal places
 # ==============================================================================
