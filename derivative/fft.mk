@@ -10,7 +10,7 @@ FFT_FLOW    := constraints/rpn_fft_flow.sdc
 FFT_SDCS    := $(sort $(wildcard constraints/rpn_fft_*.sdc))
 
 .PHONY: fft-synth fft-floorplan fft-place fft-abstract fft-floorplan-abstract fft-picture fft-early \
-        fft-cts fft-route fft-eco fft-finish fft-views
+        fft-cts fft-route fft-eco fft-corner fft-finish fft-views
 
 # ==============================================================================
 # Content stamps
@@ -34,8 +34,10 @@ FFT_ABSTRACT_STAMP  := $(call fft_stamp,abstract,$(FFT_PLACE_STAMP) flow/fft_abs
 FFT_CTS_STAMP       := $(call fft_stamp,cts,$(FFT_PLACE_STAMP) flow/fft_cts.tcl flow/fft_clock.tcl flow/route_layers.tcl)
 FFT_ROUTE_STAMP     := $(call fft_stamp,route,$(FFT_CTS_STAMP) flow/fft_route.tcl flow/congestion.py)
 FFT_ECO_STAMP       := $(call fft_stamp,eco,$(FFT_ROUTE_STAMP) flow/fft_eco.tcl flow/eco.tcl flow/eco_hold.tcl)
-FFT_FINISH_STAMP    := $(call fft_stamp,finish,$(FFT_ECO_STAMP) flow/fft_finish.tcl flow/fft_clock.tcl \
-                         flow/gds_merge.py flow/gds_picture.py)
+FFT_CORNER_STAMP    := $(call fft_stamp,corner,$(FFT_ECO_STAMP) flow/fft_corner_eco.tcl flow/b4_eco_procs.tcl \
+                         flow/corner_spef.tcl)
+FFT_FINISH_STAMP    := $(call fft_stamp,finish,$(FFT_CORNER_STAMP) flow/fft_finish.tcl flow/fft_clock.tcl \
+                         flow/corner_spef.tcl flow/gds_merge.py flow/gds_picture.py)
 FFT_VIEWS_STAMP     := $(call fft_stamp,views,$(FFT_FINISH_STAMP) flow/fft_views.tcl)
 
 FFT_ENV = FLOW_THREADS=$(FFT_THREADS) FLOW_SDC=$(FFT_FLOW)
@@ -148,19 +150,35 @@ $(FFT_ECO): $(FFT_ECO_STAMP) $(FFT_ROUTED)
 	    || (tail -20 $(FFT_BUILD)/eco/6_eco_hold.log; exit 1)
 
 # ==============================================================================
+# Repair on each corner's wires
+# ==============================================================================
+# The released steps above repair on the nominal extraction; this round
+# repairs on the slow corner's maximum and the fast corner's minimum
+# capacitance.
+FFT_CORNER := $(FFT_BUILD)/corner/6_route.odb
+
+fft-corner: $(FFT_CORNER)
+
+$(FFT_CORNER): $(FFT_CORNER_STAMP) $(FFT_ECO)
+	mkdir -p $(FFT_BUILD)/corner
+	$(FFT_ENV) FLOW_IN=$(FFT_BUILD)/eco FLOW_OUT=$(FFT_BUILD)/corner \
+	    $(LAYOUT) flow/fft_corner_eco.tcl > $(FFT_BUILD)/corner/6_corner.log 2>&1 \
+	    || (tail -20 $(FFT_BUILD)/corner/6_corner.log; exit 1)
+
+# ==============================================================================
 # Final layout: database, DEF, netlist, SPEF, GDS and picture
 # ==============================================================================
 FFT_FINAL := $(FFT_BUILD)/final/rpn_fft.gds
 
 fft-finish: $(FFT_FINAL)
 
-$(FFT_FINAL): $(FFT_FINISH_STAMP) $(FFT_ECO)
+$(FFT_FINAL): $(FFT_FINISH_STAMP) $(FFT_CORNER)
 	mkdir -p $(FFT_BUILD)/final/reports
-	$(FFT_ENV) FLOW_IN=$(FFT_BUILD)/eco FLOW_OUT=$(FFT_BUILD)/final \
+	$(FFT_ENV) FLOW_IN=$(FFT_BUILD)/corner FLOW_OUT=$(FFT_BUILD)/final \
 	    $(LAYOUT) flow/fft_finish.tcl > $(FFT_BUILD)/final/7_finish.log 2>&1 \
 	    || (tail -20 $(FFT_BUILD)/final/7_finish.log; exit 1)
 	for corner in slow typ fast; do \
-	    $(FFT_ENV) FLOW_CORNERS=$$corner FLOW_DB=$(FFT_BUILD)/final/rpn_fft.odb FLOW_SPEF=$(FFT_BUILD)/final/rpn_fft.spef \
+	    $(FFT_ENV) FLOW_CORNERS=$$corner FLOW_DB=$(FFT_BUILD)/final/rpn_fft.odb FLOW_SPEF=$(FFT_BUILD)/final/rpn_fft_$$corner.spef \
 	        $(LAYOUT) flow/fft_clock.tcl > $(FFT_BUILD)/final/reports/clock_$$corner.rpt 2>&1 \
 	        || { tail -20 $(FFT_BUILD)/final/reports/clock_$$corner.rpt; exit 1; }; \
 	done

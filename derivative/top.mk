@@ -54,8 +54,8 @@ B4_CTS_STAMP       := $(call b4_stamp,cts,$(B4_PLACE_STAMP) flow/b4_cts.tcl flow
                         $(wildcard $(B4_FFT_FINAL)/rpn_fft.v $(B4_FFT_FINAL)/rpn_fft.spef))
 B4_ROUTE_STAMP     := $(call b4_stamp,route,$(B4_CTS_STAMP) flow/b4_route.tcl flow/b4_gate_window.tcl \
                         flow/congestion.py)
-B4_ECO_STAMP       := $(call b4_stamp,eco,$(B4_ROUTE_STAMP) flow/b4_eco.tcl)
-B4_FINISH_STAMP    := $(call b4_stamp,finish,$(B4_ECO_STAMP) flow/b4_finish.tcl flow/b4_gds_merge.py \
+B4_ECO_STAMP       := $(call b4_stamp,eco,$(B4_ROUTE_STAMP) flow/b4_eco.tcl flow/b4_eco_procs.tcl flow/corner_spef.tcl)
+B4_FINISH_STAMP    := $(call b4_stamp,finish,$(B4_ECO_STAMP) flow/b4_finish.tcl flow/corner_spef.tcl flow/b4_gds_merge.py \
                         flow/gds_picture.py $(wildcard $(B4_FFT_GDS)))
 
 # ==============================================================================
@@ -136,7 +136,7 @@ $(B4_TAP): $(B4_FFT_FINAL)/rpn_fft.v $(B4_FFT_FINAL)/rpn_fft.spef flow/b4_partit
 	mkdir -p $(B4_BUILD)/cts
 	for corner in slow fast; do \
 	    FLOW_THREADS=$(B4_THREADS) FLOW_CORNERS=$$corner FLOW_BLOCK_NETLIST=$(B4_FFT_FINAL)/rpn_fft.v \
-	        FLOW_BLOCK_SPEF=$(B4_FFT_FINAL)/rpn_fft.spef FLOW_OUT=$(B4_BUILD)/cts \
+	        FLOW_BLOCK_SPEF=$(B4_FFT_FINAL)/rpn_fft_$$corner.spef FLOW_OUT=$(B4_BUILD)/cts \
 	        $(LAYOUT) flow/b4_partition_clock.tcl > $(B4_BUILD)/cts/partition_clock_$$corner.log 2>&1 \
 	        || { tail -20 $(B4_BUILD)/cts/partition_clock_$$corner.log; exit 1; }; \
 	done
@@ -233,24 +233,27 @@ $(B4_FLAT)/reports/summary_flow_fast.rpt: $(B4_PLACED) $(B4_FLAT)/rpn_fft.v flow
 # ==============================================================================
 # Flat timing of both routed levels
 # ==============================================================================
-# Each level's final netlist with its extracted wires, the partition's read
-# under u_fft. A level's SPEF of the corner is taken where one is written,
-# else its single extraction. Setup and hold at every corner and mode, one
-# session each, and every session runs before the target fails.
+# Each level's final netlist with its extracted wires at the corner, the
+# partition's read under u_fft: the finish stage of each level writes
+# NAME_CORNER.spef (flow/corner_spef.tcl), and the script fails on a file
+# that is missing or whose capacitance is not its corner's. Setup and hold
+# at every corner and mode, one session each, and every session runs
+# before the target fails. Last, the top's nominal extraction is given as
+# its slow corner's wires, and the script must refuse it.
 B4_FLAT_ROUTED := $(B4_BUILD)/flat_routed
 B4_FLAT_TOP    := $(B4_BUILD)/final
 B4_FLAT_BLOCK  := $(B4_FFT_FINAL)
 B4_MODES       := func scan_shift
 B4_CORNERS     := slow typ fast
 
-corner_spef = $$( [ -f $(1)/$(2)_$(3).spef ] && echo $(1)/$(2)_$(3).spef || echo $(1)/$(2).spef )
+corner_spef = $(1)/$(2)_$(3).spef
 
 b4-flat-timing: $(B4_FINAL)
 	rm -rf $(B4_FLAT_ROUTED)
 	mkdir -p $(B4_FLAT_ROUTED)/reports
 	status=0; for mode in $(B4_MODES); do for corner in $(B4_CORNERS); do \
 	    FLOW_THREADS=$(B4_THREADS) FLOW_CORNERS=$$corner FLOW_MODE=$$mode FLOW_CHECKS="setup hold" \
-	        FLOW_CLOCK_TREE=1 FLOW_SDC=constraints/sirtaki_rpn_$$mode.sdc \
+	        FLOW_CLOCK_TREE=1 FLOW_EXTRACTED=1 FLOW_SDC=constraints/sirtaki_rpn_$$mode.sdc \
 	        FLOW_TOP_NETLIST=$(B4_FLAT_TOP)/sirtaki_rpn.v \
 	        FLOW_TOP_SPEF=$(call corner_spef,$(B4_FLAT_TOP),sirtaki_rpn,$$corner) \
 	        FLOW_BLOCK_NETLIST=$(B4_FLAT_BLOCK)/rpn_fft.v \
@@ -266,6 +269,14 @@ b4-flat-timing: $(B4_FINAL)
 	     END { for (key in worst) printf "worst %-15s %8.3f ns (%s)\n", key, worst[key], where[key] }' \
 	    $(B4_FLAT_ROUTED)/reports/summary_*.rpt | sort; \
 	test $$(ls $(B4_FLAT_ROUTED)/reports/summary_*.rpt | wc -l) -eq 6 || status=1; \
+	mkdir -p $(B4_FLAT_ROUTED)/bad; \
+	FLOW_THREADS=$(B4_THREADS) FLOW_CORNERS=slow FLOW_MODE=func FLOW_CHECKS=setup FLOW_CLOCK_TREE=1 FLOW_EXTRACTED=1 \
+	    FLOW_SDC=constraints/sirtaki_rpn_func.sdc FLOW_TOP_NETLIST=$(B4_FLAT_TOP)/sirtaki_rpn.v \
+	    FLOW_TOP_SPEF=$(B4_FLAT_TOP)/sirtaki_rpn.spef FLOW_BLOCK_NETLIST=$(B4_FLAT_BLOCK)/rpn_fft.v \
+	    FLOW_BLOCK_SPEF=$(call corner_spef,$(B4_FLAT_BLOCK),rpn_fft,slow) FLOW_OUT=$(B4_FLAT_ROUTED)/bad \
+	    $(LAYOUT) flow/b4_flat_timing.tcl > $(B4_FLAT_ROUTED)/bad/flat_nominal_at_slow.log 2>&1 \
+	    && { echo "flat timing passed the nominal extraction at the slow corner"; status=1; } \
+	    || grep -h "not the slow corner" $(B4_FLAT_ROUTED)/bad/flat_nominal_at_slow.log || status=1; \
 	exit $$status
 
 # ==============================================================================

@@ -27,10 +27,12 @@ read_sdc constraints/sirtaki_rpn_func.sdc
 set_propagated_clock [all_clocks]
 write_sdc $out/sirtaki_rpn.sdc
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/sirtaki_rpn.spef
-read_spef -corner slow $out/sirtaki_rpn.spef
-read_spef -corner fast $out/sirtaki_rpn.spef
+# The nominal extraction, and each corner's wires from it
+# (flow/corner_spef.tcl), which the timing below and the flat timing of
+# both levels read
+source flow/corner_spef.tcl
+write_corner_spefs $out/sirtaki_rpn
+read_corner_spefs $out/sirtaki_rpn
 
 set summary [open $reports/summary.rpt w]
 foreach corner {slow fast} {

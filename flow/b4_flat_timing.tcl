@@ -27,6 +27,26 @@ if {![llength $checks] || [llength [lsearch -all -not -inline -regexp $checks {^
 }
 
 source flow/setup.tcl
+
+# With FLOW_EXTRACTED, each SPEF must hold the layout's extraction at this
+# corner's capacitance (flow/corner_spef.tcl), as its header's unit gives.
+set extracted [expr {[info exists ::env(FLOW_EXTRACTED)] && $::env(FLOW_EXTRACTED)}]
+if {$extracted} {
+    source flow/corner_spef.tcl
+    set wanted [dict get $corner_cap_scale $corner]
+    foreach file [list $::env(FLOW_TOP_SPEF) $::env(FLOW_BLOCK_SPEF)] {
+        if {[catch {corner_spef_scale $file} scale]} {
+            puts stderr "flat timing: $scale"
+            exit 1
+        }
+        if {$scale != $wanted} {
+            puts stderr "flat timing: $file has capacitance $scale times the extraction, not the $corner corner's $wanted"
+            exit 1
+        }
+        puts "parasitics: $file at $scale times the extraction, the $corner corner's capacitance"
+    }
+}
+
 read_verilog $::env(FLOW_BLOCK_NETLIST)
 read_verilog $::env(FLOW_TOP_NETLIST)
 link_design -hier sirtaki_rpn
@@ -122,12 +142,20 @@ if {![llength $partition_inputs] || ![llength $partition_outputs]} {
     puts stderr "flat timing: u_fft has no boundary pins"
     exit 1
 }
+# The partition's record-buffer read address, the boundary bus with the
+# least hold margin at sign-off, is reported on its own
+set read_address [get_pins -quiet u_fft/rb_rd_addr*]
+if {![llength $read_address]} {
+    puts stderr "flat timing: u_fft has no rb_rd_addr pins"
+    exit 1
+}
 
 set summary [open $out/summary_${mode}_$corner.rpt w]
 set negative 0
 foreach check $checks {
     set delay [expr {$check eq "setup" ? "max" : "min"}]
-    foreach {name through} [list "into u_fft" $partition_inputs "out of u_fft" $partition_outputs all {}] {
+    foreach {name through} [list "into u_fft" $partition_inputs "out of u_fft" $partition_outputs \
+                                 "read address" $read_address all {}] {
         set options [expr {[llength $through] ? [list -through $through] : {}}]
         set file $out/${check}_${mode}_${corner}_[string map {" " _} $name].rpt
         report_checks -path_delay $delay {*}$options -group_path_count 20 -endpoint_path_count 1 \

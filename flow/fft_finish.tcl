@@ -22,10 +22,12 @@ read_sdc constraints/rpn_fft_func.sdc
 set_propagated_clock [all_clocks]
 write_sdc $out/rpn_fft.sdc
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/rpn_fft.spef
-read_spef -corner slow $out/rpn_fft.spef
-read_spef -corner fast $out/rpn_fft.spef
+# The nominal extraction, and each corner's wires from it
+# (flow/corner_spef.tcl), which the timing below, the views and the flat
+# timing of both levels read
+source flow/corner_spef.tcl
+write_corner_spefs $out/rpn_fft
+read_corner_spefs $out/rpn_fft
 
 set summary [open $reports/summary.rpt w]
 foreach corner {slow fast} {

@@ -18,14 +18,16 @@ set block [ord::get_db_block]
 # The layout's constraints, without drivers at the inputs and with the test
 # controls open, so that the model keeps the scan and clock gate arcs that
 # the top's scan shift mode times. The clock is propagated through the
-# routed tree, so the clk arcs carry its real insertion delay. The finish
-# stage's SPEF serves every corner, since the platform has one set of
-# extraction rules.
+# routed tree, so the clk arcs carry its real insertion delay. The wires
+# are the finish stage's extraction at this corner's capacitance
+# (flow/corner_spef.tcl).
 set ::clock_tree_built 1
 set ::views_without_drivers 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_IN)/rpn_fft.spef
+set wires $::env(FLOW_IN)/rpn_fft_$corner.spef
+if {![file exists $wires]} { error "views: $wires is missing" }
+read_spef $wires
 
 write_timing_model -library_name rpn_fft_$corner -cell_name rpn_fft $out/rpn_fft_$corner.lib
 if {$corner ne "slow"} { exit }
@@ -96,6 +98,6 @@ puts [format "abstract: TopMetal1 blockage in %d rectangles, open over %d supply
 set ready [open $out/READY w]
 puts $ready "rpn_fft.lef, rpn_fft_slow.lib, rpn_fft_typ.lib, rpn_fft_fast.lib and rpn_fft.v: final routed"
 puts $ready "database $layout ([clock format [file mtime $layout] -format {%Y-%m-%d %H:%M:%S}]), wires"
-puts $ready "extracted into $::env(FLOW_IN)/rpn_fft.spef. The clk arcs carry the routed tree's insertion"
+puts $ready "extracted into $::env(FLOW_IN)/rpn_fft_CORNER.spef. The clk arcs carry the routed tree's insertion"
 puts $ready "delay, propagated, with no planned latency. One session a corner, inputs without drivers."
 close $ready
