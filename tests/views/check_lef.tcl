@@ -6,18 +6,18 @@ source flow/setup.tcl
 source tests/views/procs.tcl
 set views $::env(VIEWS_DIR)
 
-read_db $::env(LAYOUT_DIR)/sirtaki_rpn.odb
+read_db $::env(LAYOUT_DIR)/$view_cell.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set tech  [ord::get_db_tech]
 
 # The view goes into a library of its own beside the block, as the chip reads it
-if {[catch {read_lef $views/sirtaki_rpn.lef} error]} {
-    result 0 lef_read "sirtaki_rpn.lef $error"
+if {[catch {read_lef $views/$view_cell.lef} error]} {
+    result 0 lef_read "$view_cell.lef $error"
     finish
 }
-set master [$db findMaster sirtaki_rpn]
-result [expr {$master ne "NULL"}] lef_macro "macro sirtaki_rpn in the view"
+set master [$db findMaster $view_cell]
+result [expr {$master ne "NULL"}] lef_macro "macro $view_cell in the view"
 if {$master eq "NULL"} finish
 
 proc microns {value} { format %.3f [ord::dbu_to_microns $value] }
@@ -160,14 +160,33 @@ proc covers {boxes width height} {
     return {}
 }
 
+# A view may leave the column of a supply pin open over the outline's full
+# height and one spacing either side, where the chip's straps land on the
+# pin and run on across the edges (the partition's abstract on TopMetal1).
+set supply_columns {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer   [$box getTechLayer]
+            set spacing [$layer getSpacing]
+            dict lappend supply_columns [$layer getName] \
+                [list [expr {[$box xMin] - $spacing}] 0 [expr {[$box xMax] + $spacing}] [$master getHeight]]
+        }
+    }
+}
+
 foreach layer $routing {
-    set in_use [expr {$layer in $used}]
-    set boxes  [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+    set in_use  [expr {$layer in $used}]
+    set boxes   [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+    set columns [expr {[dict exists $supply_columns $layer] ? [dict get $supply_columns $layer] : {}}]
     if {$in_use} {
-        set gap [covers $boxes [$master getWidth] [$master getHeight]]
+        set gap [covers [concat $boxes $columns] [$master getWidth] [$master getHeight]]
+        set open [expr {[llength $columns] && [llength [covers $boxes [$master getWidth] [$master getHeight]]]
+            ? ", open over [llength $columns] supply pin columns" : ""}]
         result [expr {![llength $gap]}] obstruction/$layer [expr {[llength $gap]
             ? "used, open at ([microns [lindex $gap 0]], [microns [lindex $gap 1]]) um"
-            : "used, blocked over the outline in [llength $boxes] boxes"}]
+            : "used, blocked over the outline in [llength $boxes] boxes$open"}]
     } else {
         result [expr {![llength $boxes]}] obstruction/$layer \
             "not used, [llength $boxes] boxes [expr {[llength $boxes] ? {block the chip's routing} : {}}]"

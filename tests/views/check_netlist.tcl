@@ -20,11 +20,12 @@ log_begin $out/netlist_$mode.log
 set read [catch {
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib }
-    read_verilog $views/sirtaki_rpn.v
-    link_design sirtaki_rpn
+    if {$view_block ne ""} { read_liberty ${view_block}_slow.lib }
+    read_verilog $views/$view_cell.v
+    link_design $view_cell
 } error]
 log_end
-result [expr {!$read}] netlist_read "sirtaki_rpn.v [expr {$read ? $error : {read and linked}}]"
+result [expr {!$read}] netlist_read "$view_cell.v [expr {$read ? $error : {read and linked}}]"
 if {$read} finish
 
 set warnings [log_warnings $out/netlist_$mode.log]
@@ -39,15 +40,15 @@ result [expr {![llength $unresolved]}] netlist_cells \
 # Constraints
 # ==============================================================================
 log_begin $out/sdc_$mode.log
-set read [catch {read_sdc $views/sirtaki_rpn_$mode.sdc} error]
+set read [catch {read_sdc $views/${view_cell}_$mode.sdc} error]
 log_end
-result [expr {!$read}] sdc_read/$mode "sirtaki_rpn_$mode.sdc [expr {$read ? $error : {read}}]"
+result [expr {!$read}] sdc_read/$mode "${view_cell}_$mode.sdc [expr {$read ? $error : {read}}]"
 
 set warnings [log_warnings $out/sdc_$mode.log]
 result [expr {![llength $warnings]}] sdc_objects/$mode "[llength $warnings] warnings [lindex $warnings 0]"
 foreach warning [lrange $warnings 1 4] { puts "      $warning" }
 
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-result [expr {$clocks eq {axil_clk clk rd_clk}}] sdc_clocks/$mode "clocks $clocks"
+result [expr {$clocks eq [lsort [dict get $view_setting clocks]]}] sdc_clocks/$mode "clocks $clocks"
 
 finish

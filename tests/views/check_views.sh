@@ -4,6 +4,11 @@
 # ==============================================================================
 # Usage: check_views.sh VIEWS_DIR LAYOUT_DIR REVISION OUT_DIR
 # LAYOUT is the layout tool's command line, THREADS its thread count.
+# VIEW_CELL names the cell (sirtaki_rpn). VIEW_LEVEL=1 takes a derivative
+# level's set, with a SPEF for each corner, and also checks its SPEF files
+# against the layout's and its GDS pins. VIEW_BLOCK is the path, less
+# _CORNER.lib, of a partition's timing models, read with the top's netlist
+# and layout.
 
 set -u
 if [ $# -ne 4 ]; then
@@ -17,6 +22,9 @@ out=$4
 threads=${THREADS:-3}
 python=${PYTHON:-python3}
 layout=${LAYOUT:-}
+cell=${VIEW_CELL:-sirtaki_rpn}
+level=${VIEW_LEVEL:-0}
+block=${VIEW_BLOCK:-}
 mkdir -p "$out"
 
 passed=0
@@ -47,9 +55,14 @@ session() {
 # ==============================================================================
 # Folder and tools
 # ==============================================================================
-expected="sirtaki_rpn.gds sirtaki_rpn.lef sirtaki_rpn.v sirtaki_rpn.spef
-          sirtaki_rpn_slow.lib sirtaki_rpn_typ.lib sirtaki_rpn_fast.lib
-          sirtaki_rpn_func.sdc sirtaki_rpn_scan_shift.sdc"
+if [ "$level" = 1 ]; then
+    spef="${cell}_slow.spef ${cell}_typ.spef ${cell}_fast.spef"
+else
+    spef="$cell.spef"
+fi
+expected="$cell.gds $cell.lef $cell.v $spef
+          ${cell}_slow.lib ${cell}_typ.lib ${cell}_fast.lib
+          ${cell}_func.sdc ${cell}_scan_shift.sdc"
 for file in $expected; do
     if [ -s "$views/$file" ]; then result pass "file/$file" "present"; else result FAIL "file/$file" "missing or empty"; fi
 done
@@ -59,9 +72,26 @@ for file in $(ls -A "$views" 2>/dev/null); do
         *) result FAIL "file/$file" "not a view of the hand-off" ;;
     esac
 done
-for file in sirtaki_rpn.odb; do
+for file in $cell.odb; do
     [ -s "$layout_dir/$file" ] || result FAIL "layout/$file" "missing in $layout_dir"
 done
+if [ -n "$block" ]; then
+    for corner in slow typ fast; do
+        [ -s "${block}_$corner.lib" ] || result FAIL "block/$corner" "${block}_$corner.lib missing"
+    done
+fi
+
+# The handed-off wires must be the layout's own at each corner
+if [ "$level" = 1 ]; then
+    for corner in slow typ fast; do
+        file=${cell}_$corner.spef
+        if cmp -s "$views/$file" "$layout_dir/$file"; then
+            result pass "spef/$corner" "$file equals the layout's"
+        else
+            result FAIL "spef/$corner" "$file differs from $layout_dir/$file or is missing"
+        fi
+    done
+fi
 
 if [ -z "$layout" ]; then
     result FAIL tools "LAYOUT names no layout tool"
@@ -72,9 +102,14 @@ command -v sta > /dev/null || result FAIL tools "the timer sta is not installed"
 # Views
 # ==============================================================================
 export VIEWS_DIR=$views LAYOUT_DIR=$layout_dir CHECK_OUT=$out CHECK_REVISION=$revision FLOW_THREADS=$threads
+export CHECK_CELL=$cell CHECK_LEVEL=$level CHECK_BLOCK=$block
 
 FLOW_CORNERS=slow session lef $layout tests/views/check_lef.tcl
-session gds "$python" tests/views/check_gds.py "$views"
+if [ "$level" = 1 ]; then
+    session gds "$python" tests/views/check_gds.py "$views" "$cell" --pins
+else
+    session gds "$python" tests/views/check_gds.py "$views" "$cell"
+fi
 
 for mode in func scan_shift; do
     CHECK_MODE=$mode session "netlist_$mode" sta -threads "$threads" -no_splash -exit tests/views/check_netlist.tcl

@@ -7,10 +7,27 @@ source tests/views/procs.tcl
 set views  $::env(VIEWS_DIR)
 set corner [lindex $corners 0]
 
-read_db $::env(LAYOUT_DIR)/sirtaki_rpn.odb
-read_spef $views/sirtaki_rpn.spef
+if {$view_block ne ""} { read_liberty -corner $corner ${view_block}_$corner.lib }
+read_db $::env(LAYOUT_DIR)/$view_cell.odb
 
-set commands [sdc_commands $views/sirtaki_rpn_func.sdc]
+# A level's corner files differ only in their capacitance unit, which must
+# be the corner's own
+if {$view_level} {
+    source flow/corner_spef.tcl
+    set wires $views/${view_cell}_$corner.spef
+    if {[catch {corner_spef_scale $wires} scale]} {
+        result 0 spef_corner $scale
+    } else {
+        set expected [dict get $corner_cap_scale $corner]
+        result [expr {$scale == $expected}] spef_corner \
+            "${view_cell}_$corner.spef capacitance scale $scale, the $corner corner's $expected"
+    }
+    read_spef $wires
+} else {
+    read_spef $views/$view_cell.spef
+}
+
+set commands [sdc_commands $views/${view_cell}_func.sdc]
 set ports    [port_clocks $commands]
 
 # The port delays give way to probes, and the clock uncertainty is left out
@@ -28,3 +45,5 @@ dict for {port slacks} [port_slacks $ports] {
     puts $table [join [list $port {*}[dict get $ports $port] {*}$slacks] \t]
 }
 close $table
+
+finish

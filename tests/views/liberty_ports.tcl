@@ -12,7 +12,7 @@ set tolerance 0.050
 # Top level around the block
 # ==============================================================================
 # The block is the only cell of a top level made from the view netlist's ports
-set netlist [open $views/sirtaki_rpn.v]
+set netlist [open $views/$view_cell.v]
 set declarations {}
 while {[gets $netlist line] >= 0} {
     if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
@@ -28,18 +28,18 @@ set top [open $out/views_top_$corner.v w]
 puts $top "module views_top ([join [lmap port $declarations {lindex $port 2}] {, }]);"
 foreach port $declarations { puts $top "  [join $port { }];" }
 set connections [lmap port $declarations {format .%s(%s) [lindex $port 2] [lindex $port 2]}]
-puts $top "  sirtaki_rpn u_block ([join $connections {, }]);"
+puts $top "  $view_cell u_block ([join $connections {, }]);"
 puts $top "endmodule"
 close $top
 
 log_begin $out/liberty_link_$corner.log
 set read [catch {
-    read_liberty $views/sirtaki_rpn_$corner.lib
+    read_liberty $views/${view_cell}_$corner.lib
     read_verilog $out/views_top_$corner.v
     link_design views_top
 } error]
 log_end
-result [expr {!$read}] liberty_read "sirtaki_rpn_$corner.lib [expr {$read ? $error : {read and linked}}]"
+result [expr {!$read}] liberty_read "${view_cell}_$corner.lib [expr {$read ? $error : {read and linked}}]"
 if {$read} finish
 
 set warnings [log_warnings $out/liberty_link_$corner.log]
@@ -49,13 +49,13 @@ result [expr {![llength $warnings]}] liberty_link \
 # ==============================================================================
 # Cell, ports and clock pins
 # ==============================================================================
-set cell    [get_lib_cells -quiet */sirtaki_rpn]
+set cell    [get_lib_cells -quiet */$view_cell]
 set library [expr {[llength $cell] == 1 ? [get_name [get_property $cell library]] : "none"}]
-result [expr {$library eq "$::env(CHECK_REVISION)_$corner"}] liberty_cell "cell sirtaki_rpn in library $library"
+result [expr {$library eq "$::env(CHECK_REVISION)_$corner"}] liberty_cell "cell $view_cell in library $library"
 
 set missing {}
 foreach port $declarations {
-    if {![llength [get_lib_pins -quiet */sirtaki_rpn/[lindex $port 2]]]} { lappend missing [lindex $port 2] }
+    if {![llength [get_lib_pins -quiet */$view_cell/[lindex $port 2]]]} { lappend missing [lindex $port 2] }
 }
 set found [expr {[llength $declarations] - [llength $missing]}]
 result [expr {![llength $missing]}] liberty_ports \
@@ -63,11 +63,11 @@ result [expr {![llength $missing]}] liberty_ports \
 
 # Clock pins, each with the insertion delay of the block's tree for the
 # chip's tree to balance
-set model [open $views/sirtaki_rpn_$corner.lib]
+set model [open $views/${view_cell}_$corner.lib]
 set text [read $model]
 close $model
-foreach pin {clk s_axil_aclk rd_clk} {
-    set lib_pin [get_lib_pins -quiet */sirtaki_rpn/$pin]
+foreach pin [dict get $view_setting clock_pins] {
+    set lib_pin [get_lib_pins -quiet */$view_cell/$pin]
     set clock [expr {[llength $lib_pin] && [get_property $lib_pin is_clock]}]
     set tree 0
     set minimum_period($pin) ""
@@ -88,7 +88,7 @@ foreach pin {clk s_axil_aclk rd_clk} {
 # The view holds the block's OCV derate in its input checks but not in its
 # clock-to-output arcs, which take the chip's derate. The SDC's derate is
 # therefore set here as the chip sets it.
-set commands [sdc_commands $views/sirtaki_rpn_func.sdc]
+set commands [sdc_commands $views/${view_cell}_func.sdc]
 set ports    [port_clocks $commands]
 foreach command [sdc_select $commands {create_clock set_propagated_clock set_case_analysis set_load set_timing_derate}] {
     eval $command
@@ -119,14 +119,7 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
-set groups {
-    resets   {rst_n s_axil_aresetn rd_rst_n}
-    samples  {s_axis_smp_*}
-    pulse    {pt_*}
-    control  {s_axil_* irq}
-    results  {m_axis_spec_*}
-    scan     {scan_*}
-}
+set groups [dict get $view_setting groups]
 proc group_of {port} {
     foreach {group patterns} $::groups {
         foreach pattern $patterns { if {[string match $pattern $port]} { return $group } }

@@ -100,3 +100,46 @@ proc port_slacks {ports} {
     }
     return $slacks
 }
+
+# ==============================================================================
+# Hand-off cells
+# ==============================================================================
+# Clocks of the functional mode, clock pins and port groups of each cell
+# that is handed off. CHECK_CELL names the cell, sirtaki_rpn where unset.
+set view_cells {
+    sirtaki_rpn {
+        clocks     {axil_clk clk rd_clk}
+        clock_pins {clk s_axil_aclk rd_clk}
+        groups {
+            resets   {rst_n s_axil_aresetn rd_rst_n}
+            samples  {s_axis_smp_*}
+            pulse    {pt_*}
+            control  {s_axil_* irq}
+            results  {m_axis_spec_*}
+            scan     {scan_*}
+        }
+    }
+    rpn_fft {
+        clocks     {clk}
+        clock_pins {clk}
+        groups {
+            resets   {rst_n}
+            read     {rb_rd_* record_done}
+            unload   {un_* xs_accept}
+            status   {record_taken record_dropped twiddle_ready engine_busy engine_cycles*}
+            scan     {scan_*}
+        }
+    }
+}
+set view_cell [expr {[info exists ::env(CHECK_CELL)] ? $::env(CHECK_CELL) : "sirtaki_rpn"}]
+if {![dict exists $view_cells $view_cell]} {
+    result 0 cell "no clocks or port groups for $view_cell"
+    finish
+}
+set view_setting [dict get $view_cells $view_cell]
+
+# A derivative level's set holds one SPEF for each corner (CHECK_LEVEL), and
+# a top is timed with its partition's model of the corner, whose path less
+# _CORNER.lib is CHECK_BLOCK.
+set view_level [expr {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL)}]
+set view_block [expr {[info exists ::env(CHECK_BLOCK)] ? $::env(CHECK_BLOCK) : ""}]
