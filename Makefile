@@ -349,7 +349,8 @@ signoff: $(FINAL)
 	    echo $$? > build/signoff/fft_full.status
 	$(MAKE) b4-finish && signoff run signoff/sirtaki_rpn_b4.toml --record --out build/signoff/b4_full; \
 	    echo $$? > build/signoff/b4_full.status
-	$(MAKE) -k b4-xprop b4-trace b4-unit-tests b4-fault-tests fft-check-equiv b4-check-equiv b4-checks b4-flat-timing; \
+	$(MAKE) -k b4-xprop b4-trace b4-unit-tests b4-fault-tests fft-check-equiv b4-check-equiv b4-checks b4-flat-timing \
+	    fft-check-views b4-check-views fft-check-views-bad b4-check-views-bad; \
 	    echo $$? > build/signoff/b4_checks.status
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	    status=$$(cat build/signoff/$$step.status 2>/dev/null || echo "not run"); \
@@ -769,6 +770,7 @@ check-release-layouts: $(FINAL) $(ECO_FINAL) $(M1_FINAL)
 -include derivative/function.mk
 -include derivative/fft.mk
 -include derivative/top.mk
+-include derivative/views.mk
 
 # Each level's last netlist against its RTL: the partition alone, the top
 # with the partition as a box compared at its pins
