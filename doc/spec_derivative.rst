@@ -471,9 +471,10 @@ Routed, 1,192 wires cross it at mid-height (799 on Metal4, 393 on Metal2),
 and it routes clean, so the outline was not widened (run record of the
 derivative's first full pass).
 
-The outlines are to be held as goals on die_area_um2 in the derivative's
-limits, at most 2,810,733 um2 for rpn_fft and at most 7,151,041 um2 for
-sirtaki_rpn_b4, so that a later change cannot grow either unseen.
+The derivative's limits hold the outlines as goals on die_area_um2, from
+2,805,000 to 2,815,000 um2 for rpn_fft and from 7,146,000 to 7,156,000 um2
+for sirtaki_rpn_b4, so that a later change cannot grow or shrink either
+unseen.
 
 9 Shared RTL and the released revisions
 =======================================

@@ -524,3 +524,73 @@ placed cell area with macros over the core.
      -
      -
      -
+   * - 46
+     - trace of run 45's differences on run 43's layouts with sign-off's
+       corner SPEF files, one input changed a session: the standard-cell
+       Liberty (kit revision 0.1.4 in the flow, the platform's 0.1.3 copy
+       in sign-off) and the flow's repairs on nominal capacitance account
+       for both; the partition path reads +0.012 ns and the lock path
+       +0.167 ns with sign-off's cell views (derivative_closure.rst,
+       section 2)
+     - probe, own check
+     - -0.229
+     -
+     -
+     -
+     -
+     -
+   * - 47
+     - partition rebuilt with the repair round on each corner's wires
+       after the released routed-database steps; corner SPEF files at
+       finish; timing views from them (derivative_closure.rst, section 4)
+     - routed, flow
+     - +0.024
+     - 0
+     - +0.080
+     -
+     - 0
+     -
+   * - 48
+     - sign-off of rpn_fft on run 47's layout, with the record: SIGNOFF
+       PASS, 29 checks, die-area goal passing; 946 s
+     - sign-off, PASS
+     - +0.130
+     - 0
+     - +0.091
+     -
+     - 0
+     -
+   * - 49
+     - top rebuilt from synthesis on the partition's new views, the
+       update rooms removed ahead of legalizing, ECO rounds on each
+       corner's wires; own checks (floorplan, skew, scan, TM2.bR,
+       equivalence, reset, trace) pass (derivative_closure.rst, sections
+       4 to 6)
+     - routed, flow
+     - +0.119
+     - 0
+     - +0.111
+     -
+     - 0
+     - 82 %
+   * - 50
+     - flat timing of runs 47 and 49's routed levels on corner
+       parasitics, every corner and mode; the nominal SPEF at the slow
+       corner refused (derivative_closure.rst, section 6)
+     - own check, PASS
+     - +0.024
+     - 0
+     - +0.080
+     -
+     -
+     -
+   * - 51
+     - sign-off of sirtaki_rpn_b4 on run 49's layout, with the record:
+       SIGNOFF PASS, 30 checks, die-area goal passing; 31 minutes
+     - sign-off, PASS
+     - +0.129
+     - 0
+     - +0.106
+     -
+     - 0
+     -

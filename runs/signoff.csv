@@ -1,18 +1,18 @@
 name,figure,value
 rpn_fft,bench_butterfly_units,4
 rpn_fft,bench_record_cycles,3153
-rpn_fft,cell_area_um2,873046
+rpn_fft,cell_area_um2,873654
 rpn_fft,core_area_um2,2.73912e+06
 rpn_fft,die_area_um2,2.81073e+06
 rpn_fft,excepted_endpoints,0
 rpn_fft,exceptions,4
-rpn_fft,hold_slack_ns,0.089858
+rpn_fft,hold_slack_ns,0.091077
 rpn_fft,period_ns,8
-rpn_fft,power_mw,92.7728
-rpn_fft,setup_slack_ns,0.014881
+rpn_fft,power_mw,92.7294
+rpn_fft,setup_slack_ns,0.129622
 rpn_fft,synth_cells,46855
 rpn_fft,timed_endpoints,26558
-rpn_fft,wire_length_um,4.66966e+06
+rpn_fft,wire_length_um,4.66578e+06
 sirtaki_rpn,bench_butterfly_units,1
 sirtaki_rpn,bench_record_cycles,11345
 sirtaki_rpn,cell_area_um2,2.44581e+06
@@ -31,20 +31,20 @@ sirtaki_rpn,timed_endpoints,89945
 sirtaki_rpn,wire_length_um,8.39951e+06
 sirtaki_rpn_b4,bench_butterfly_units,4
 sirtaki_rpn_b4,bench_record_cycles,3153
-sirtaki_rpn_b4,cell_area_um2,2.09795e+06
+sirtaki_rpn_b4,cell_area_um2,2.09014e+06
 sirtaki_rpn_b4,core_area_um2,7.03709e+06
 sirtaki_rpn_b4,die_area_um2,7.15104e+06
-sirtaki_rpn_b4,excepted_endpoints,12762
+sirtaki_rpn_b4,excepted_endpoints,12764
 sirtaki_rpn_b4,exceptions,11
-sirtaki_rpn_b4,hold_slack_ns,0.014142
+sirtaki_rpn_b4,hold_slack_ns,0.106352
 sirtaki_rpn_b4,max_delays_ns,55
 sirtaki_rpn_b4,period_ns,8
-sirtaki_rpn_b4,power_mw,193.271
+sirtaki_rpn_b4,power_mw,192.3
 sirtaki_rpn_b4,record_period_margin_cycles,763
-sirtaki_rpn_b4,setup_slack_ns,0.099432
-sirtaki_rpn_b4,synth_cells,114121
-sirtaki_rpn_b4,timed_endpoints,75618
-sirtaki_rpn_b4,wire_length_um,5.48815e+06
+sirtaki_rpn_b4,setup_slack_ns,0.128889
+sirtaki_rpn_b4,synth_cells,114683
+sirtaki_rpn_b4,timed_endpoints,75619
+sirtaki_rpn_b4,wire_length_um,5.34382e+06
 sirtaki_rpn_eco,bench_butterfly_units,1
 sirtaki_rpn_eco,bench_record_cycles,11345
 sirtaki_rpn_eco,cell_area_um2,2.44706e+06

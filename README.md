@@ -123,48 +123,51 @@ and its review, design review section 7). The three released revisions
 build the netlists and layouts of release 1.2 byte for byte (runs 28, 29
 and 43, `make check-release-netlists` and `make check-release-layouts`).
 
-Both levels are signed off. Run 43, a `make signoff` from a clean checkout
-at commit 71f04ae, ended SIGNOFF PASS for `rpn_fft` (28 checks) and for
-`sirtaki_rpn_b4` (30 checks, its levels check reading the partition's run),
-as well as for the three released revisions, with nothing pending. The
-derivative's RTL is frozen from commit b3bdd8b, and both outlines are fixed
-with it (derivative specification, section 8.1). The table gives run 43's
-figures unless a row names another run or an own check
-(runs/derivative_first_pass.rst).
+Both levels are closed on each corner's parasitics and signed off with
+their die-area goals from the locked limits: `rpn_fft` SIGNOFF PASS with
+29 checks (run 48) and `sirtaki_rpn_b4` SIGNOFF PASS with 30 checks (run
+51, its levels check reading run 48), both from the layouts of commit
+a076293. The derivative's RTL is frozen from commit b3bdd8b. The flow
+writes each level's extraction at the slow, typical and fast corners'
+capacitance (1.12, 1 and 0.88 times the rules' own, as sign-off takes
+them), repairs the partition once more on those wires, and times both
+levels flat on them. The table gives those runs' figures unless a row
+names another (runs/derivative_closure.rst).
 
 | Figure | Target | rpn_fft | sirtaki_rpn_b4 |
 |---|---|---|---|
-| Sign-off (run 43) | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks |
-| Setup, slow corner, and TNS | >= 0 | +0.015 ns, 0 | +0.099 ns, 0 |
-| Hold, fast corner | >= 0 | +0.090 ns | +0.014 ns |
-| Flat timing of both routed levels (own check, run 42, one flow extraction at every corner) | >= 0 | | setup +0.076 ns slow, hold +0.104 ns fast; boundary +1.085 ns and +0.191 ns |
+| Sign-off (runs 48 and 51) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks |
+| Die area, goal in the locked limits | 2,805,000 to 2,815,000 and 7,146,000 to 7,156,000 um2 | 2,810,732 um2 (1,749.6 x 1,606.5 um) | 7,151,040 um2 (2,591.5 x 2,759.4 um) |
+| Setup, slow corner, and TNS | >= 0 | +0.130 ns, 0 | +0.129 ns, 0 |
+| Hold, fast corner | >= 0 | +0.091 ns | +0.106 ns |
+| Flat timing of both routed levels on corner parasitics (own check, run 50), worst of both modes | >= 0 at every corner and mode | | setup +0.024 ns (slow), hold +0.080 ns (fast); boundary +1.057 ns and +0.201 ns |
+| Read address hold, flat (run 50) | >= 0 | | +0.686, +0.388 and +0.201 ns at slow, typical and fast |
 | Router violations, DRC, LVS | clean | 0, clean, clean | 0, clean, clean |
 | Static IR drop | 1.5 % each level, 3 % in sum | 0.077 % | 0.400 %; sum of both levels 0.477 % |
-| Power, workload at decimation 2, typical | recorded | 92.8 mW | 193.3 mW with the partition's 92.8 mW, 100.5 mW of its own |
-| Clock insertion delay | | 1.489 ns (slow) | 2.000 ns; partition pin tapped at 0.738 ns (own check, run 42) |
-| Register skew | design's own 0.3 ns | 0.191 ns (sign-off's figure, the level alone) | 0.287 ns slow, 0.255 ns typical, 0.243 ns fast over both levels' registers (own check, run 42) |
-| Clock slew, typical corner | <= 150 ps | 132.7 ps | 70.8 ps |
+| Power, workload at decimation 2, typical | recorded | 92.7 mW | 192.3 mW with the partition's 92.7 mW, 99.6 mW of its own |
+| Register skew over both levels (own check, run 49) | design's own 0.3 ns | | 0.274 ns slow, 0.178 ns typical, 0.144 ns fast |
+| Clock slew, typical corner | <= 150 ps | 129.4 ps | 75.4 ps |
 | Record period, workload at decimation 2 | <= 3,916 cycles | | 3,153 cycles, 4 butterfly units |
 | Coverage, lines and branches | >= 90 % | 100 %, 100 % | 96.8 %, 91.9 % |
 | Mutants, all and control | 85 % and 70 % | 93.3 %, 80.0 % | 93.3 %, 95.0 % |
-| Synthesized cells | ceilings 100,000 and 230,000 | 46,855 | 114,121 (152,155 in both levels) |
-| Outline, 62 % starting utilization | fixed at RTL freeze | die 1,749.6 x 1,606.5 um | die 2,591.5 x 2,759.4 um |
+| Synthesized cells | ceilings 100,000 and 230,000 | 46,855 | 114,680 (161,535 in both levels) |
 
-![Routed top sirtaki_rpn_b4 with the partition merged, run 42](runs/b4_top_routed.png)
+The own scripts on the closed levels pass: floorplan (0 misses), scan
+flush of all 16 chains, TM2.bR on both GDS files, equivalence of both
+routed levels, the four-state reset and the loop trace (runs 49 and 50).
+CI run 52 is described in runs/derivative_closure.rst, section 6.
+
+![Routed top sirtaki_rpn_b4 with the partition merged, run 49](runs/b4_top_routed.png)
 
 Still open for the derivative:
 
-- The two outlines are given as die_area_um2 goals in the derivative
-  specification but are not yet in the locked limits.
-- The own flat timing check reads each level's one flow extraction at
-  every corner. Given sign-off's fast-corner parasitics, it found the
-  sign-off's worst hold path (+0.014 ns, the partition's read address into
-  a record-buffer SRAM) at +0.015 ns, against its own +0.191 ns, so its
-  hold figures are optimistic. Given sign-off's slow-corner parasitics it
-  read -0.229 ns inside the partition and -0.017 ns on a top-only path
-  that the top's sign-off passes at +0.099 ns or more, so that reading does
-  not match sign-off and was not traced. Corner parasitics for the flat
-  check are the next fix (runs/derivative_first_pass.rst, section 7).
+- Sign-off times the cells with the platform's copies of the kit's views
+  (revision 0.1.3), the flow and the flat check with the kit's own
+  (revision 0.1.4, with input capacitance ranges). The levels are closed
+  to the stricter views, so sign-off's slacks lie up to 0.24 ns above the
+  flow's at the slow corner (runs/derivative_closure.rst, section 2).
+- Sign-off's DRC runs without the kit's extra rules and density, as for
+  the released revisions.
 - The partition's mutant survivors stand as the derivative's function
   record gives them.
 
