@@ -17,6 +17,8 @@ revision ``sirtaki_rpn``, the functional ECO revision ``sirtaki_rpn_eco``
 1.2, which is the ECO revision with CAPABILITY.VERSION = 2 and the revision
 for production of the ECO function (section 10). The interface description specifies every port and register, and
 the specification describes the function, floorplan and clock structure.
+Release 2.0 adds the derivative ``sirtaki_rpn_b4`` at four butterfly units,
+which section 11 describes with the figures of its own runs.
 
 Measured figures in these notes come from the layouts of release 1.0, both
 built by run 9 of the run records at commit cb70389, unless they name
@@ -962,3 +964,576 @@ gives its result.
        each corner
    * - SDC
      - equal, func and scan_shift
+
+11 Derivative sirtaki_rpn_b4
+============================
+
+The derivative ``sirtaki_rpn_b4`` of release 2.0 is the base revision's
+function, pins and register map at BUTTERFLIES = 4, with 24 SRAM macros. Its
+spectrum engine is hardened as the partition ``rpn_fft``, placed as the
+instance u_fft against the east edge, so the block is built and signed off
+in two levels. The partition passed sign-off with 29 checks in run 48 (setup
++0.130 ns at the slow corner, hold +0.091 ns at the fast corner), and the
+top passed with 30 checks in run 51 (+0.129 ns and +0.106 ns), its levels
+check reading run 48. Both layouts were built at commit a076293, the
+partition's by run 47 and the top's by run 49, from the RTL frozen at commit
+b3bdd8b. The derivative specification describes the partition, its boundary
+and both floorplans.
+
+The derivative hands over the cell ``sirtaki_rpn``, as the released
+revisions do, with the Liberty libraries ``sirtaki_rpn_b4_slow``, ``_typ``
+and ``_fast``. Its outline and the positions of some pins differ from
+theirs, so it does not drop into a floorplan made for release 1.2. The
+released revisions stay as released in 1.2.
+
+11.1 Changes for the chip
+-------------------------
+
+The table below sets the derivative against the revisions of release 1.2.
+
+.. list-table:: sirtaki_rpn_b4 against release 1.2
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.2
+     - sirtaki_rpn_b4
+   * - Butterfly units
+     - 1
+     - 4
+   * - CAPABILITY
+     - 0x0000_0101, or 0x0000_0201 in ``sirtaki_rpn_eco_m1``
+     - 0x0000_0104
+   * - Smallest decimation that drops no record
+     - 7
+     - 2
+   * - Structure
+     - one flat block
+     - top with the hardened partition rpn_fft as u_fft
+   * - Die
+     - 2,433.6 x 2,562.9 um
+     - 2,591.5 x 2,759.4 um (7,151,040 um2)
+   * - Pins
+     - 375 (section 5)
+     - the same 375, with clk, rst_n and the test ports moved (section
+       11.2)
+   * - Supply pins
+     - TopMetal1 straps over the whole core height
+     - TopMetal1 straps, interrupted over the partition (section 11.4)
+   * - Parasitics view
+     - one SPEF for every corner
+     - one SPEF a corner (section 11.8)
+
+CAPABILITY reads 0x0000_0104, with VERSION = 1 in bits 11:8 and
+BUTTERFLIES = 4 in bits 2:0, as the derivative specification gives in
+section 1. Firmware tells the derivative from every revision of release 1.2 by
+BUTTERFLIES. The derivative runs the base revision's loop rule of section 9,
+so firmware that reads BUTTERFLIES = 4 drives the base rule.
+
+A record pair arrives every 2,048 x D cycles at decimation D. At four units
+the engine takes one every 3,664 cycles, inside the limit of 3,916 cycles,
+and 2,048 x 2 = 4,096 covers that limit, so the smallest decimation that
+drops no record is 2 (derivative specification, section 2). This is also the
+lower end of the DECIMATION register's range, 2 to 256, which is the same at
+every B, and its reset value is 2. A write of 1, as of any value outside the
+range, is answered with SLVERR, raises EXE in the ESR and leaves every bit
+of DECIMATION unchanged (interface description, sections 8.2 and 9.2). Every
+decimation that the register accepts is therefore within the engine's
+throughput.
+
+The interface description gives the same ports and resets for every B, and
+the same registers apart from CAPABILITY, and the top is timed with the base
+revision's constraints. The clocks, the relation between clk and s_axil_aclk
+at the pins, the resets and the port budgets, driving cell and load of
+sections 2 to 4 hold unchanged.
+
+11.2 Pins and outline
+---------------------
+
+The die is 2,591.5 um by 2,759.4 um (2,591.52 by 2,759.40 um in the LEF
+view), fixed at the derivative's RTL freeze (derivative specification,
+section 8.1). Sign-off holds its area as a goal of 7,146,000 to 7,156,000
+um2, which it passed in run 51. The partition, 1,749.6 um by 1,606.5 um,
+stands against the east edge from y = 578.3 um to 2,184.8 um, between the
+record buffer in the south band and the cross-spectrum pair in the north
+band (floorplan check, run 49).
+
+The pins are the base revision's 375, with the same names and directions.
+The floorplan places each interface on the same edge as the base's does,
+with the pins of the east and west edges on Metal3 and those of the north
+and south edges on Metal2. The core clock, its reset and the test ports move
+from the centre line of the FFT spine and the opening between the record
+buffer macros to the channel between the west band and the partition, which
+carries them north. Every position in the table below is taken from the LEF
+view of run 49's layout and counts from the die's lower left corner.
+
+.. list-table:: Pin positions
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Ports
+     - Edge
+     - Position
+   * - s_axis_smp_*
+     - west
+     - y = 1,380.5 to 2,596.9 um, the north half
+   * - pt_*
+     - north
+     - x = 233.8 to 690.7 um, above the west band
+   * - s_axil_*, irq, m_axis_spec_*, rd_clk, rd_rst_n
+     - east
+     - y = 2,205.4 to 2,718.7 um, beside the north band
+   * - clk, rst_n
+     - south
+     - x = 750.2 and 773.3 um, at the centre of the channel
+   * - test_mode, scan_in[15:0]
+     - south
+     - x = 713.8 to 747.4 um, west of clk
+   * - scan_en, scan_out[15:0]
+     - south
+     - x = 776.2 to 808.8 um, east of rst_n
+
+11.3 Clocks
+-----------
+
+The clk tree of the top reaches the registers of both levels. It takes the
+partition's clk pin as a sink whose insertion delay is that of the
+partition's own tree, and drives the pin early by that amount, so that the
+registers of both levels see the same arrival. The clock check of run 49
+reads both routed levels with each corner's parasitics and gives the
+arrivals in the table below, in ns from the clk pin.
+
+.. list-table:: Clock arrivals over both levels, run 49 (ns)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Top registers, mean
+     - Partition clk pin
+     - Partition tree
+     - Register skew, both levels
+   * - slow
+     - 2.030
+     - 0.724
+     - 1.288
+     - 0.274
+   * - typical
+     - 1.289
+     - 0.463
+     - 0.813
+     - 0.178
+   * - fast
+     - 0.870
+     - 0.316
+     - 0.532
+     - 0.144
+
+The skew over the 20,974 registers of both levels stays within the design's
+0.3 ns at every corner. The chip's tree balances clk against the insertion
+delay arcs of the timing views, as in section 7. The arcs of the views
+written from run 49's layout are given in the table below for a rising edge
+with no transition at the pin. They grow with the transition, for clk at the
+slow corner to 1.684 and 2.202 ns at 0.174 ns. Sign-off records a clock
+latency of 2.089 ns at clk for the top in run 51.
+
+.. list-table:: Insertion delay arcs of the timing views, minimum to maximum (ns)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pin
+     - Slow
+     - Typical
+     - Fast
+   * - clk
+     - 1.593 to 2.111
+     - 1.009 to 1.341
+     - 0.671 to 0.901
+   * - s_axil_aclk
+     - 1.885 to 1.940
+     - 1.173 to 1.221
+     - 0.786 to 0.826
+   * - rd_clk
+     - 0.429 to 0.457
+     - 0.274 to 0.298
+     - 0.185 to 0.209
+
+The slow view gives minimum periods of 7.88 ns at clk, 10.21 ns at
+s_axil_aclk and 7.85 ns at rd_clk, against periods of 8.0, 16.0 and 10.0 ns.
+The partition has clk only, and s_axil_aclk and rd_clk clock the top's
+registers alone. The chip keeps s_axil_aclk within 0.3 ns of clk at the
+pins, as section 2 requires.
+
+11.4 Supply
+-----------
+
+The block has one supply domain with the nets VDD and VSS, and the SRAM
+array supply is joined to VDD inside the block. The supply pins are
+TopMetal1 straps, 6.0 um wide at a pitch of 75.6 um, running north to south
+as in the base. The LEF view holds 57 pin shapes on each rail, as sign-off
+counts them in run 51. Eleven lie over the west band and run the whole core
+height. The other 46 make 23 columns east of x = 857 um, each split into a
+south shape up to y = 575.1 um and a north shape from y = 2,188.1 um.
+Between these two shapes each strap runs on over the partition and lies on
+one of its 23 supply pins of that rail (sign-off, run 48), but it is not a
+pin of the view and the view's obstruction covers it. The chip can therefore
+feed these columns only in the south and north bands. The drops below hold
+with every pin shape taken as an ideal source, so the chip's TopMetal2
+straps must cross both shapes of every column.
+
+Both levels leave TopMetal2 empty. The TM2.bR check of run 49 found no
+TopMetal2 layer in either GDS file and behaved as it must on its five test
+cases, and the LEF view leaves TopMetal2 free. The chip routes over the
+block on TopMetal2 only and keeps to TM2.bR there, as section 6 gives.
+
+Each level's static IR drop is judged with its own TopMetal1 supply pins as
+the feed. The partition's current enters the top's grid at its pins, so the
+drops of the two levels add. The derivative specification therefore shares
+the 3 % of section 6 out, 1.5 % to each level (its section 6). The drops are
+given in the table below.
+
+.. list-table:: Static IR drop of both levels
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Level
+     - Run
+     - Static IR drop
+     - Limit
+   * - rpn_fft
+     - 48
+     - 0.077 %
+     - 1.5 %
+   * - sirtaki_rpn_b4, top
+     - 51
+     - 0.400 %
+     - 1.5 %
+   * - both levels
+     -
+     - 0.477 %
+     - 3 %
+
+The chip's own drop up to the top's supply pins must fit in the chip's
+budget beside the block's 3 %, as in section 6.
+
+11.5 Power
+----------
+
+Sign-off measures power at the typical corner on the derivative's own
+workload, whose records are taken at decimation 2. The top counts the
+partition with the figure of the partition's run, as the table below shows.
+
+.. list-table:: Power on the derivative's workload, typical corner
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Run
+     - Power
+   * - rpn_fft
+     - 48
+     - 92.7 mW
+   * - top logic and SRAMs
+     - 51
+     - 99.6 mW
+   * - sirtaki_rpn_b4
+     - 51
+     - 192.3 mW
+
+Activity comes from a run without cell delays, so glitch power is left out.
+The workload differs from that of the released revisions, so these figures
+are not comparable with those of section 6.1.
+
+11.6 Timing views and path exceptions
+-------------------------------------
+
+The timing views of both levels are written as the released revisions' are.
+Each corner's view comes from a session that loads only that corner and that
+corner's SPEF file, and is written from the func SDC without drivers at the
+inputs, with its arcs built as section 7 describes. The top's views time the
+partition through its own timing model of the same corner. Both levels were
+closed on the kit's own cell Liberty of revision 0.1.4, which the views also
+use. Sign-off times the cells with the platform's copies of revision 0.1.3,
+so its slacks lie up to 0.24 ns above the flow's at the slow corner (run
+46).
+
+The requirements that the top's views give at the pins are summarized in the
+table below, counted as in section 7.1 and including the block's clock
+insertion delay. They come from the views of run 49's layout.
+
+.. list-table:: Port requirements of the top's timing views, run 49 layout (ns)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Interface
+     - Input setup, slow
+     - Input hold, fast
+     - Output longest, slow
+     - Output shortest, fast
+   * - Samples
+     - 0.814
+     - 0.558
+     - 3.282
+     - 1.183
+   * - Pulse timing
+     - -0.355
+     - 0.546
+     - 3.750
+     - 1.155
+   * - Control
+     - 2.281
+     - 0.567
+     - 5.059
+     - 0.984
+   * - Results
+     - 2.136
+     - -0.100
+     - 1.704
+     - 0.395
+
+The top's func SDC is the base revision's and holds the same exceptions,
+which the views treat as section 7.2 describes. They are listed in the table
+below. The partition's constraints set no maximum delay, false path or
+multicycle path, so its views leave nothing out. Its rst_n comes from the
+top's core reset synchronizer and is timed as a clocked input.
+
+.. list-table:: Exceptions of the top's func SDC in the timing views
+   :header-rows: 1
+   :widths: 34 16 30 20
+
+   * - Exception
+     - In the views
+     - Cost at the block's ports
+     - Chip SDC
+   * - set_max_delay 6.0 to the D pins of the delay, lock sum, lock sample
+       and lock registers of both lanes (102 pins), the reserve of stage E8
+       (specification, section 3.1.3)
+     - left out
+     - none, since no port path ends at these registers
+     - nothing
+   * - set_max_delay 8.0 -ignore_clock_latency, and set_false_path -hold,
+       between the readout FIFO's clk registers and the rd_clk registers
+       that take them, and back
+     - left out
+     - none, since these paths run between registers inside the block
+     - nothing
+   * - set_max_delay -ignore_clock_latency from rst_n (8.0), s_axil_aresetn
+       (12.0) and rd_rst_n (9.0)
+     - left out, and replaced by a recovery check of the pin against its
+       clock
+     - the recovery checks in the table below
+     - set_false_path to the three reset pins where the reset source is
+       unrelated to the block's clocks
+   * - set_false_path -hold from the three reset pins
+     - carried, no hold arc
+     - none
+     - nothing
+
+The recovery checks of the reset pins are given in the table below, as the
+time before the clock's edge at the pin by which the pin must have changed.
+They are looser than the pins' budgets of section 4 at every corner, so a
+chip that meets those budgets loses no timing. A chip that drives a reset
+from a source unrelated to the block's clocks takes the checks off as
+section 7.2 gives.
+
+.. list-table:: Recovery checks of the reset pins in the top's views, run 49 layout (ns)
+   :header-rows: 1
+   :widths: 25 21 18 18 18
+
+   * - Pin
+     - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - rst_n
+     - clk
+     - -1.008
+     - -0.669
+     - -0.466
+   * - s_axil_aresetn
+     - axil_clk
+     - -0.938
+     - -0.584
+     - -0.408
+   * - rd_rst_n
+     - rd_clk
+     - 0.332
+     - 0.204
+     - 0.124
+
+The paths between the two levels lie inside the block, where the chip's
+timing cannot see them. The flat timing of both routed levels on each
+corner's parasitics (run 50) passed at every corner and mode. Across the
+boundary the worst setup is +1.057 ns at the slow corner. The worst hold is
++0.201 ns at the fast corner, from the partition's read address into the
+record buffer's SRAMs.
+
+11.7 Scan
+---------
+
+Every flip-flop of both levels is a mux-D scan flip-flop, and each level's
+chains are stitched in layout after its first placement, so the RTL ties
+scan_out low at both levels. The partition holds four chains of 1,448
+flip-flops on its own scan ports. Each of chains 0 to 3 of the top runs from
+its scan_in port through a share of the top's clk registers into the
+partition's scan input, through one partition chain, and out through the
+rest of that share to its scan_out port. The top's clk registers are shared
+so that all 14 clk chains are 1,498 or 1,499 flip-flops long. The chains
+found in the routed netlists of both levels by the scan flush of run 49 are
+given in the table below.
+
+.. list-table:: Scan chains, run 49
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Chains
+     - Clock
+     - Top flip-flops
+     - Partition flip-flops
+     - Length
+   * - 0, 1
+     - clk
+     - 51 each
+     - 1,448 each
+     - 1,499
+   * - 2, 3
+     - clk
+     - 50 each
+     - 1,448 each
+     - 1,498
+   * - 4 to 13
+     - clk
+     - 1,498 each
+     - none
+     - 1,498
+   * - 14
+     - s_axil_aclk
+     - 217
+     - none
+     - 217
+   * - 15
+     - rd_clk
+     - 99
+     - none
+     - 99
+
+The chains hold all 15,498 scan flip-flops of the top and all 5,792 of the
+partition, and every chain passed 3,006 of 3,006 pattern bits in the flush.
+Each chain stays inside one clock domain, so no lockup latch is needed, and
+a synchronizer's first stage is always followed in its chain by its own
+second stage. The partition's scan_en is driven by the top's scan_en tree,
+and its test_mode holds the engine's clock gate open in shift.
+
+Shift runs at 25 MHz on all three clocks, in phase, with test_mode and
+scan_en at 1, as in section 8. One load of the longest chain, 1,499
+flip-flops, takes 60.0 us. The scan_shift SDC of each level gives every port
+a budget of 10 ns in and out from the mean clock arrival. At the top each
+reset pin also carries a bound of 20 ns from the pin
+(-ignore_clock_latency), the readout crossing keeps its exceptions of
+functional mode, and the lanes' 6 ns bound does not apply. Scan shift has no
+Liberty view. The chip times it with the netlists and corner SPEF files of
+both levels and the top's scan_shift SDC, as the flat timing of run 50 did
+(setup +1.597 ns at the slow corner, hold +0.080 ns at the fast corner, and
++0.307 ns on the scan path from a top register into a partition flip-flop).
+
+Sign-off's equivalence check compares the top with scan_en, test_mode and
+the partition's four scan inputs at 0 and leaves scan_out out of the compare
+(run 51). The scan flush proves those pins instead.
+
+11.8 Hand-off views
+-------------------
+
+Each level is delivered as one folder of views, built from that level's
+final routed database. ``make fft-handoff`` writes the partition's folder
+build/fft/handoff and ``make b4-views`` the top's folder build/b4/handoff,
+and ``make views`` writes both beside the revision's folder of section 7.
+Each folder holds the files in the table below and the logs of the sessions
+that wrote them in logs/.
+
+.. list-table:: Contents of the derivative's view folders
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - View
+     - Top, build/b4/handoff
+     - Partition, build/fft/handoff
+   * - GDS
+     - sirtaki_rpn.gds, the routed top with the kit's cell and SRAM layouts
+       and the partition's layout merged in, top cell sirtaki_rpn
+     - rpn_fft.gds, the routed partition with the kit's cell and SRAM
+       layouts merged in, top cell rpn_fft
+   * - LEF
+     - sirtaki_rpn.lef, 373 signal pins on Metal2 and Metal3, the supply
+       pins on TopMetal1, one obstruction over the outline on each of
+       Metal1 to TopMetal1
+     - rpn_fft.lef, the abstract that the top was laid out with, 311 signal
+       pins on Metal2 and Metal3, Metal1 to Metal5 blocked over the
+       outline, TopMetal1 blocked except over its 46 supply pin columns
+   * - Liberty
+     - sirtaki_rpn_slow.lib, _typ.lib and _fast.lib, libraries
+       sirtaki_rpn_b4_slow, _typ and _fast
+     - rpn_fft_slow.lib, _typ.lib and _fast.lib, libraries rpn_fft_slow,
+       _typ and _fast
+   * - Netlist
+     - sirtaki_rpn.v, after layout with the scan chains stitched, u_fft an
+       instance of rpn_fft without its definition
+     - rpn_fft.v, after layout with its four chains stitched
+   * - SPEF
+     - sirtaki_rpn_slow.spef, _typ.spef and _fast.spef, the top's nets
+     - rpn_fft_slow.spef, _typ.spef and _fast.spef
+   * - SDC
+     - sirtaki_rpn_func.sdc and sirtaki_rpn_scan_shift.sdc, flat
+     - rpn_fft_func.sdc and rpn_fft_scan_shift.sdc, flat
+
+The SPEF files carry 1.12, 1 and 0.88 times the extracted capacitance at the
+slow, typical and fast corners, as sign-off's corners do, and the chip reads
+each corner's own file at that corner. The top's netlist and SPEF files stop
+at the partition's pins, so netlist simulation and the timing of scan shift
+read the partition's netlist and SPEF files beside them. The partition's
+folder also holds every view that another design needs to place rpn_fft as a
+hardened block, as the top places it. Such a design lays its TopMetal1
+straps on the partition's supply pins (derivative specification, section 6)
+and meets the partition's port budgets (derivative specification, section
+3.2).
+
+``make fft-check-views`` and ``make b4-check-views`` read each level's views
+as the level above reads them and hold them to the routed layout at every
+corner, as the checks of section 7.1 do for a revision. Beside those checks
+they compare each corner's SPEF file with the layout's and its capacitance
+with the corner's, check the GDS pins and labels against the LEF's pins, and
+read the top's netlist and views with the partition's timing models.
+``make check-views`` runs both beside the revision's checks, with two
+bad-input cases for each level. The views of the layouts of runs 47 and 49 passed all
+120 checks of the partition and all 147 of the top, with the results in the
+table below.
+
+.. list-table:: Checks of the derivative's views, layouts of runs 47 and 49
+   :header-rows: 1
+   :widths: 20 14 22 22 22
+
+   * - Level
+     - Checks
+     - Port checks a corner
+     - Largest difference, slow, typical, fast
+     - Netlist instances
+   * - rpn_fft
+     - 120
+     - 616
+     - 5, 2 and 2 ps
+     - 60,819
+   * - sirtaki_rpn_b4
+     - 147
+     - 713
+     - 4, 1 and 1 ps
+     - 129,103
+
+At the top the same 23 port checks as in section 7.1 are timed in neither
+session, and in the partition every port check is timed. Each bad-input case
+failed on the item that it spoils, as it must: the slow timing model
+replaced by the fast one fails the library name check, and the typical SPEF
+file replaced by the slow one fails the comparison with the layout's.
+
+The checks leave to others what section 7.1 lists. Sign-off's DRC ran on
+both levels without the kit's extra rules and the density check, which its
+configuration leaves off for a design of this size (runs 48 and 51). At the
+top, sign-off's DRC and LVS treat rpn_fft as a black box, whose own run
+passed.

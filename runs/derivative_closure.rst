@@ -401,7 +401,10 @@ command. The partition's ended SIGNOFF PASS with run 48's figures to the
 last digit and the top's was stopped; both ran beside CI run 52.
 
 CI run 52 ran ``.ci/run`` in a fresh clone at commit a076293 with an empty
-build folder and an empty HOME. CI_PLACEHOLDER
+build folder and an empty HOME. All 41 parts passed in 2,920 s (49
+minutes), the top's layout checks (957 s) and its flow with the flat check
+among them. The unintended sign-offs above ran beside it for about half
+an hour; run 44 had taken 2,064 s on a machine to itself.
 
 7 Open
 ======

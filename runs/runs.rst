@@ -594,3 +594,14 @@ placed cell area with macros over the core.
      -
      - 0
      -
+   * - 52
+     - .ci/run from a fresh clone at a076293, 41 parts with the corrected
+       flat check, 2,920 s with two sign-offs running beside it for about
+       half an hour (derivative_closure.rst, section 6)
+     - CI, PASS
+     -
+     -
+     -
+     -
+     -
+     -
