@@ -802,7 +802,7 @@ stage is always followed in its chain by its own second stage.
      - Length in the first placement
    * - 0 to 13
      - clk
-     - about 1,490 registers each
+     - 1,291 to 1,297 registers each
    * - 14
      - s_axil_aclk
      - 217 registers
