@@ -770,8 +770,8 @@ and its cover.
        default of four and u_fft without override. rpn_fft declares scan
        ports tied off in the RTL.
      - ``make check-release-netlists`` (three netlists byte-equal to
-       release 1.2's, run 28); the derivative's workload run reading four
-       units
+       release 1.2's, runs 28 and 53); the derivative's workload run
+       reading four units (runs 51 and 53)
    * - R13
      - A partition as wide as the first plan's FFT block spans from the
        west band to the east edge, so the clk trunk from the south-centre
@@ -781,8 +781,8 @@ and its cover.
      - The partition stands against the east edge with a 100 um channel
        beside it for the clk trunk, resets, test_mode and scan_en, counted
        in the top's outline.
-     - the top's first placement picture and congestion map; the first
-       full pass's clock tree report
+     - the top's placement picture and congestion map, and its clock tree
+       report (run 49)
    * - D1
      - The partition is flush with the east edge, so its origin lies about
        930 um from the top's, 22.8 um off the 75.6 um strap pitch. Every top
@@ -792,8 +792,8 @@ and its cover.
      - The partition's x is chosen so that the top's straps fall on its
        pins (a multiple of 151.2 um from the coinciding position), and the
        floorplan check fails on an uncovered supply pin.
-     - the top's floorplan check; the grid and drop checks of the first
-       full pass
+     - the top's floorplan check, 0 misses (runs 49 and 53); the grid and
+       drop checks of the top's sign-off (runs 51 and 53)
    * - D2
      - The spine's wire count left out the read port, which enters at the
        south edge, and the straps' via stacks. With them about 1,016 wires
@@ -802,7 +802,8 @@ and its cover.
      - The chapter counts every north to south net and the via stacks and
        takes Metal2 at 30 %, which needs 484 um. The first global route
        must show no overflow in the spine, or the spine widens.
-     - the partition's placed global route and congestion map
+     - the partition's placed global route and congestion map (run 30);
+       its route, 0 router violations (runs 47 and 53)
    * - D3
      - The partition's insertion delay changes by about 0.25 ns between
        corners. Counted whole inside the 0.3 ns skew target, it leaves
@@ -813,8 +814,8 @@ and its cover.
        and 0.06 ns is held for the difference in their scaling. The top's
        insertion delay is estimated at 1.6 to 2.0 ns, and the tree keeps
        the unshared part of each boundary path short.
-     - the skew check over both levels' registers at the slow and fast
-       corners in the first full pass
+     - the skew check over both levels' registers at every corner on
+       corner parasitics, 0.274 ns at most (runs 49 and 53)
    * - D4
      - The partition's budgets gave setup shares only. A scan path from a
        top register straight into scan_in[0] needs about 0.33 ns at the
@@ -823,7 +824,9 @@ and its cover.
      - Every port has a minimum delay of 0.0 ns in both modes, the top's
        hold repair reads the fast model's hold arcs, and the flat run
        judges the register to register paths across the boundary.
-     - the flat timing run at the fast corner in both modes
+     - the flat timing run at the fast corner in both modes on corner
+       parasitics, +0.307 ns on the scan path into the partition (runs
+       50 and 53)
    * - D5
      - The outline formula left out the keep-out ring around the
        partition, which puts the top at 64.1 % instead of 62 %, and did
@@ -831,7 +834,8 @@ and its cover.
      - medium
      - R_fft joins the formula, and cells count with every flop as its
        scan twin (run 28's areas are counted so).
-     - the starting utilization printed by each level's floorplan
+     - the starting utilization printed by each level's floorplan, 62.0 %
+       (runs 47 and 49)
    * - D6
      - With synchronous clears, a clock gate that latches an unknown
        enable in the first cycle of reset stays off and leaves its
@@ -840,7 +844,7 @@ and its cover.
      - none needed: every register has an asynchronous clear, and the
        top's synchronizer bypass holds the clears in shift, as the chapter
        now states.
-     - the four-state reset simulation of the derivative
+     - the four-state reset simulation of the derivative (runs 50 and 53)
    * - D7
      - After stitching, scan_out is a functional register's output while
        the RTL ties it low, so equivalence fails or scan_out drops out of
@@ -850,7 +854,7 @@ and its cover.
        the compare, as the chapter states, and the scan shift simulation
        proves those pins.
      - each level's equivalence check and the scan shift simulation of
-       the first full pass
+       all 16 chains (runs 49 and 53)
    * - D8
      - The chain length formula fails if the axil_clk and rd_clk registers
        exceed 1,002, since chains 0 to 3 would then be given a negative
@@ -858,20 +862,22 @@ and its cover.
      - low
      - The chapter states the two domains' registers (217 and 99 in the
        base) and the length of about 1,497.
-     - the scan stitch's chain lengths in the top's placement log
+     - the scan stitch's chain lengths in the top's placement log (run 49)
    * - D9
      - The rb_rd_addr budget left out the SRAM clock pin's lead of up to
        0.5 ns, which leaves 0.43 ns of margin against the plan's 0.5 ns.
      - low
      - The budget is 2.6 ns out.
-     - the flat run's slack on rb_rd_addr at the slow corner
+     - the flat run's slack on rb_rd_addr at the slow corner on corner
+       parasitics, setup +4.465 ns (runs 50 and 53)
    * - D10
      - The timing model's corners were not stated, nor how the top's tree
        reads the partition's insertion delay.
      - low
      - A model a corner, each in its own session, and the top's tree takes
        the clk pin as a sink with that insertion delay.
-     - the partition's views; the top's clock tree report
+     - the partition's views, one session a corner (runs 47 and 53); the
+       top's clock tree report (run 49)
    * - D11
      - engine_busy leaves the partition with nothing reading it at the top,
        so its output buffer serves nothing there.
@@ -886,7 +892,8 @@ and its cover.
      - Each level's drop is judged with its TopMetal1 supply pins as the
        feed, as in the base, and the drop between the chip's TopMetal2
        straps is the chip's, as the integration notes state.
-     - the drop check of each level in the first full pass
+     - the drop check of each level, 0.077 % and 0.400 % (runs 48, 51 and
+       53)
 
 The review found the other cases sound: the engine period of 3,664 cycles
 and the minimum decimation of 2, the boundary counts (168 read port and 110

@@ -605,3 +605,17 @@ placed cell area with macros over the core.
      -
      -
      -
+   * - 53
+     - make signoff from a fresh clone at 55dc1c4, empty build folder:
+       the three released revisions (SIGNOFF PASS, 29, 30 and 30 checks,
+       netlists and layouts byte-equal to release 1.2), rpn_fft (PASS,
+       29 checks) and sirtaki_rpn_b4 (PASS, 30 checks), layouts
+       byte-equal to runs 47 and 49, every own script and the
+       derivative's view checks passing; 12,988 s (release_2_0.rst)
+     - sign-off, PASS, all five
+     - +0.129
+     - 0
+     - +0.106
+     -
+     - 0
+     -

@@ -30,23 +30,47 @@ those of release 1.1.1.
 
 ## Status
 
-Release 1.2 signs off all three revisions. Run 22, a `make signoff` from a
-clean checkout at commit 1a59da7, ended SIGNOFF PASS for the base revision
-(29 checks), the ECO revision (30 checks) and the metal-only revision (30
-checks), with nothing pending and every own script passing on all three
-layouts (runs/release_1_2.rst). The sign-off power of the sustained
-workload is 127.0 mW for the base and 127.2 mW for the ECO and metal-only
-revisions, against the 140 mW goal (release 1.0: 175.6 mW), and the static
-IR drop is 0.076 %, 0.077 % and 0.077 % of the supply. The release runs
-of the three configurations on run 22's layouts, `signoff run --release`
-with run 22's record, ended SIGNOFF PASS with 30 checks for the base (run
-24) and 31 each for the ECO revision (run 25) and the metal-only revision
-(run 26).
-The hand-off views of all three revisions, made from layouts at commit
-d6e646b, pass all 135 checks of `make check-views` (run 23; integration
-notes, sections 7.1 and 10). The clk register skew of release 1.0 (0.338
-ns) is closed: all three layouts spread 0.255 ns at the slow corner,
-inside the design's own 0.3 ns.
+Release 2.0 delivers five configurations: the three revisions of release
+1.2, rebuilt byte for byte, and both levels of the derivative
+`sirtaki_rpn_b4` (section "Derivative sirtaki_rpn_b4" below). Run 53, a
+`make signoff` from a clean checkout at commit 55dc1c4, built and judged
+all five with every own script; release 2.0 is rebuilt from that commit
+(later commits change only documents and run records). The table gives run
+53's figures (runs/release_2_0.rst). The release runs of the derivative's
+two levels, `signoff run --release` on run 53's layouts, are not run yet.
+
+| Figure | sirtaki_rpn | sirtaki_rpn_eco | sirtaki_rpn_eco_m1 | rpn_fft | sirtaki_rpn_b4 |
+|---|---|---|---|---|---|
+| Sign-off, run 53 | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks |
+| Release run | PASS, 30 checks (run 24, release 1.2) | PASS, 31 checks (run 25) | PASS, 31 checks (run 26) | not run yet | not run yet |
+| Netlist and layout against release 1.2 | byte-equal | byte-equal | byte-equal | | |
+| Setup, slow corner | +0.355 ns | +0.195 ns | +0.195 ns | +0.130 ns | +0.129 ns |
+| Hold, fast corner | +0.058 ns | +0.058 ns | +0.058 ns | +0.091 ns | +0.106 ns |
+| Power, typical | 127.0 mW | 127.2 mW | 127.2 mW | 92.7 mW | 192.3 mW with the partition |
+| Static IR drop | 0.076 % | 0.077 % | 0.077 % | 0.077 % | 0.400 % (0.477 % with the partition's) |
+| Hand-off views, checks passed | 135 of 135 (run 23) | 135 of 135 (run 23) | 135 of 135 (run 23) | 120 of 120 (run 53) | 147 of 147 (run 53) |
+
+Release 1.2's three revisions were signed off in run 22, with release runs
+24 to 26, and their hand-off views pass all 135 checks of `make
+check-views` (run 23; integration notes, sections 7.1 and 10). The clk
+register skew of release 1.0 (0.338 ns) is closed: all three layouts
+spread 0.255 ns at the slow corner, inside the design's own 0.3 ns.
+
+Open in release 2.0, each with its reason:
+
+- Sign-off's DRC runs without the kit's extra rules and the density check
+  in every configuration (`[decks] extra_rules = false` over 10,000
+  cells).
+- Mutant survivors stand as recorded: the base's (design review, sections
+  3.1 and 3.2) and the partition's clock-enable terms, one redundant
+  enable term and one crossbar comparator that no schedule reaches (the
+  derivative's function record).
+- The enables of the clock gates are not observed by scan capture, since
+  test_mode holds every gate open, the partition's included
+  (specification, section 7.3).
+- Glitch power is in no power figure, since activity comes from a run
+  without cell delays.
+- The derivative's open items are listed in its section below.
 
 The metal-only stage adds, removes, resizes and moves no cell against the
 ECO layout (base_layer_changes = 0), reroutes 8 nets in the register bank
@@ -111,7 +135,8 @@ is rebuilt from commit 5ff8bdc (run 13), release 1.1.1 from commit abbdb76
 (run 15), which gives the same layouts (runs/release_1_1.rst and
 runs/release_1_1_1.rst), and release 1.2 from commit 1a59da7 (run 22,
 runs/release_1_2.rst), whose base and ECO layouts are those of release
-1.1.1.
+1.1.1. Release 2.0 is rebuilt from commit 55dc1c4 (run 53,
+runs/release_2_0.rst), whose released layouts are those of release 1.2.
 
 ## Derivative sirtaki_rpn_b4 (both levels signed off)
 
