@@ -835,7 +835,7 @@ and its cover.
      - R_fft joins the formula, and cells count with every flop as its
        scan twin (run 28's areas are counted so).
      - the starting utilization printed by each level's floorplan, 62.0 %
-       (runs 47 and 49)
+       (runs 49 and 53)
    * - D6
      - With synchronous clears, a clock gate that latches an unknown
        enable in the first cycle of reset stays off and leaves its
