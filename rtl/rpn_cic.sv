@@ -24,14 +24,45 @@ module rpn_cic (
 );
 
   // ==========================================================================
+  // Phase turns
+  // ==========================================================================
+  // The filled phase moves by less than 2^17 from one cycle to the next, so
+  // a step between its top and bottom quadrants is one wrap of the 32-bit
+  // phase. Counting the wraps gives the unwrapped phase modulo 2^44, wide
+  // enough for every sum difference within one record.
+  logic [1:0]  quadrant_last;
+  logic [11:0] turns;
+  logic [11:0] turns_now;
+  logic [43:0] phase_wide;
+
+  always_comb begin
+    turns_now = turns;
+    if (quadrant_last == 2'b11 && sample_phase[31:30] == 2'b00) begin
+      turns_now = turns + 12'd1;
+    end else if (quadrant_last == 2'b00 && sample_phase[31:30] == 2'b11) begin
+      turns_now = turns - 12'd1;
+    end
+  end
+
+  assign phase_wide = {turns_now, sample_phase};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quadrant_last <= 2'b00;
+      turns         <= '0;
+    end else begin
+      quadrant_last <= sample_phase[31:30];
+      turns         <= turns_now;
+    end
+  end
+
+  // ==========================================================================
   // Integrate and dump
   // ==========================================================================
-  // Sums wrap modulo 2^32. Only differences within one record are used, and
-  // those stay far inside the range.
-  logic [31:0] sum;
-  logic [31:0] sum_now;
+  logic [43:0] sum;
+  logic [43:0] sum_now;
 
-  assign sum_now = sample_first ? sample_phase : sum + sample_phase;
+  assign sum_now = sample_first ? phase_wide : sum + phase_wide;
 
   always_ff @(posedge clk) begin
     if (sample_in_word) begin
@@ -46,8 +77,8 @@ module rpn_cic (
   logic [8:0]  dump_decimation;
   logic [3:0]  dump_shift;
   logic        dump_abort;
-  logic [31:0] dump_sum;
-  logic [31:0] reference;
+  logic [43:0] dump_sum;
+  logic [43:0] reference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,7 +119,7 @@ module rpn_cic (
   logic [8:0]  format_decimation;
   logic [3:0]  format_shift;
   logic        format_abort;
-  logic [31:0] format_difference;
+  logic [43:0] format_difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,11 +145,11 @@ module rpn_cic (
     format_difference <= dump_sum - reference;
   end
 
-  logic signed [35:0] difference;
-  logic signed [35:0] scaled;
+  logic signed [46:0] difference;
+  logic signed [46:0] scaled;
   logic        [15:0] saturated;
 
-  assign difference = 36'($signed(format_difference));
+  assign difference = 47'($signed(format_difference));
 
   always_comb begin
     case (format_shift)
@@ -126,17 +157,17 @@ module rpn_cic (
       4'd2:    scaled = difference <<< 2;
       4'd3:    scaled = difference <<< 1;
       4'd4:    scaled = difference;
-      4'd5:    scaled = (difference + 36'sd1) >>> 1;
-      4'd6:    scaled = (difference + 36'sd2) >>> 2;
-      4'd7:    scaled = (difference + 36'sd4) >>> 3;
-      default: scaled = (difference + 36'sd8) >>> 4;
+      4'd5:    scaled = (difference + 47'sd1) >>> 1;
+      4'd6:    scaled = (difference + 47'sd2) >>> 2;
+      4'd7:    scaled = (difference + 47'sd4) >>> 3;
+      default: scaled = (difference + 47'sd8) >>> 4;
     endcase
   end
 
   always_comb begin
-    if (scaled > 36'sd32767) begin
+    if (scaled > 47'sd32767) begin
       saturated = 16'h7FFF;
-    end else if (scaled < -36'sd32768) begin
+    end else if (scaled < -47'sd32768) begin
       saturated = 16'h8000;
     end else begin
       saturated = scaled[15:0];

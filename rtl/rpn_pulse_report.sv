@@ -50,11 +50,13 @@ module rpn_pulse_report (
   end
 
   // The register bank reads these copies, so the loop registers carry one
-  // extra load next to the lanes instead of a wire to the east edge.
+  // extra load next to the lanes instead of a wire to the east edge. They
+  // reset to the delay registers' own reset value, so DELAY reads the same
+  // in and out of reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_delay_a <= '0;
-      state_delay_b <= '0;
+      state_delay_a <= 16'h4000;
+      state_delay_b <= 16'h4000;
     end else begin
       state_delay_a <= delay_a;
       state_delay_b <= delay_b;

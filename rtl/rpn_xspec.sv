@@ -10,7 +10,9 @@ module rpn_xspec (
   input  logic [15:0] averages,
   input  logic        restart,
 
-  // Spectrum engine
+  // Record buffer and spectrum engine
+  input  logic        record_framed,
+  input  logic        record_done,
   input  logic        record_taken,
   output logic        xs_accept,
   input  logic        un_valid,
@@ -39,6 +41,10 @@ module rpn_xspec (
   // unload or as the discard mark (first and last without valid).
   logic [1:0]  pending;
   logic [1:0]  stale;
+  logic        buffered;
+  logic        buffered_stale;
+  logic        done_seen;
+  logic [2:0]  restart_recent;
   logic [15:0] started;
   logic [15:0] target;
   logic [4:0]  average_log;
@@ -58,6 +64,8 @@ module rpn_xspec (
   logic        record_end;
   logic        average_end;
   logic [1:0]  pending_next;
+  logic        framed_before;
+  logic        stale_taken;
   logic [15:0] target_fill;
   logic [15:0] target_span;
   logic [15:0] target_now;
@@ -82,6 +90,13 @@ module rpn_xspec (
       pending_next = pending - 2'd1;
     end
   end
+
+  // A record whose last word reaches the buffer while restart is high, or up
+  // to seven cycles later, was framed before the restart. The decimator
+  // delays the word by three cycles, and a record framed after the restart
+  // ends 4,096 cycles or more later.
+  assign framed_before = restart || restart_recent != 3'd0;
+  assign stale_taken   = record_taken && buffered_stale;
 
   // An AVERAGES of 0 counts as 1
   assign target_fill = (averages == 16'd0) ? 16'd1 : averages;
@@ -113,6 +128,10 @@ module rpn_xspec (
     if (!rst_n) begin
       pending        <= 2'd0;
       stale          <= 2'd0;
+      buffered       <= 1'b0;
+      buffered_stale <= 1'b0;
+      done_seen      <= 1'b0;
+      restart_recent <= 3'd0;
       started        <= 16'd0;
       target         <= 16'd1;
       average_log    <= 5'd0;
@@ -122,11 +141,31 @@ module rpn_xspec (
     end else begin
       pending <= pending_next;
 
-      // Records taken before a restart are dropped as they reach the port
+      // Records collected before a restart are dropped as they reach the
+      // port. One still in the buffer joins them when it is taken.
       if (restart) begin
         stale <= pending_next;
-      end else if (record_arrives && stale != 2'd0) begin
-        stale <= stale - 2'd1;
+      end else begin
+        stale <= stale + {1'b0, stale_taken} - {1'b0, record_arrives && stale != 2'd0};
+      end
+
+      // Record between its last word and record_taken
+      done_seen <= record_done;
+      if (record_framed) begin
+        buffered <= 1'b1;
+      end else if (record_done) begin
+        buffered <= 1'b0;
+      end
+      if ((record_framed && framed_before) || (restart && buffered)) begin
+        buffered_stale <= 1'b1;
+      end else if (done_seen) begin
+        buffered_stale <= 1'b0;
+      end
+
+      if (restart) begin
+        restart_recent <= 3'd7;
+      end else if (restart_recent != 3'd0) begin
+        restart_recent <= restart_recent - 3'd1;
       end
 
       if (un_valid) begin

@@ -666,6 +666,8 @@ module sirtaki_rpn
     .test_mode     (test_mode),
     .averages      (averages),
     .restart       (restart),
+    .record_framed (word_valid && word_last),
+    .record_done   (record_done),
     .record_taken  (record_taken),
     .xs_accept     (xs_accept),
     .un_valid      (un_valid),

@@ -23,6 +23,7 @@ REF_READY = 64
 M16 = 0xFFFF
 M24 = 0xFFFFFF
 M32 = 0xFFFFFFFF
+WIDE_BITS = 44
 
 
 def signed(value, bits):
@@ -43,12 +44,11 @@ def shift_of(decimation):
 
 
 def word_scale(difference, shift):
-    """Record word from a 32-bit sum difference, rounded and saturated."""
-    value = signed(difference, 32)
+    """Record word from a sum difference, rounded and saturated."""
     if shift <= 4:
-        scaled = value << (4 - shift)
+        scaled = difference << (4 - shift)
     else:
-        scaled = (value + (1 << (shift - 5))) >> (shift - 4)
+        scaled = (difference + (1 << (shift - 5))) >> (shift - 4)
     return max(-32768, min(32767, scaled)) & M16
 
 
@@ -96,6 +96,8 @@ class PhasePath:
         self.latched_shift = 1
 
         # Integrate and dump
+        self.quadrant_last = 0
+        self.turns = 0
         self.sum = 0
         self.dump = {"valid": 0, "last": 0, "tag": 0, "index": 0,
                      "decimation": 2, "shift": 1, "abort": 0, "sum": 0}
@@ -303,8 +305,18 @@ class PhasePath:
     # Integrate and dump, word format
     # ========================================================================
     def _integrate(self, frame):
+        # The RTL counts wraps of the 32-bit fill in 12 bits and keeps the
+        # sums in 44 bits. Here the count and sums are unbounded, and every
+        # difference must fit the 44-bit range for the two to agree.
         phase = self.fill["phase"]
-        sum_now = phase if frame["first"] else (self.sum + phase) & M32
+        quadrant = phase >> 30
+        if self.quadrant_last == 3 and quadrant == 0:
+            self.turns += 1
+        elif self.quadrant_last == 0 and quadrant == 3:
+            self.turns -= 1
+        self.quadrant_last = quadrant
+        unwrapped = (self.turns << 32) + phase
+        sum_now = unwrapped if frame["first"] else self.sum + unwrapped
 
         dump = self.dump
         form = self.format
@@ -318,7 +330,10 @@ class PhasePath:
             "record_abort": form["abort"],
         }
         self.format = dict(dump)
-        self.format["difference"] = (dump["sum"] - self.reference) & M32
+        difference = dump["sum"] - self.reference
+        if dump["valid"] and signed(difference, WIDE_BITS) != difference:
+            raise ValueError(f"sum difference {difference} exceeds the {WIDE_BITS}-bit range")
+        self.format["difference"] = difference
         del self.format["sum"]
 
         if frame["in_word"]:

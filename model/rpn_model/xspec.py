@@ -17,6 +17,11 @@ DATA_BITS = 24
 ACC_MAX = (1 << 31) - 1
 ACC_MIN = -(1 << 31)
 
+# Restart pulse in clk cycles, and the cycles after it in which a last word
+# that reaches the record buffer still counts as framed before it
+RESTART_CYCLES = 2
+FRAMED_WINDOW = 7
+
 
 # ----------------------------------------------------------------------------
 # Word formats
@@ -118,8 +123,11 @@ class CrossSpectrum:
     bins when the engine found xs_accept high (accepts()) as the unload was
     due, or as discard() when it found it low. The first record of an average
     writes, the others add. A finished average is held until release(), and
-    xs_accept is low meanwhile. restart() drops the partial average and the
-    records already taken; reset() is the clk-domain reset.
+    xs_accept is low meanwhile. restart() drops the partial average and every
+    record collected before it that is not yet accumulated: those taken, and
+    one whose last word is in the record buffer (framed() to take() or
+    drop(), the engine's answer to record_done). reset() is the clk-domain
+    reset. Cycles are those of the record_taken and unload ports.
     """
 
     def __init__(self, averages=1):
@@ -129,6 +137,9 @@ class CrossSpectrum:
     def reset(self):
         self.pending = 0
         self.stale = 0
+        self.buffered = False
+        self.buffered_stale = False
+        self.restart_cycle = None
         self.started = 0
         self.target = 1
         self.log = 0
@@ -139,12 +150,32 @@ class CrossSpectrum:
     def accepts(self):
         return self.held is None and self.started < self.target
 
+    def framed(self, cycle):
+        """The last word of a record reaches the record buffer."""
+        self.buffered = True
+        if self.restart_cycle is not None:
+            window_end = self.restart_cycle + RESTART_CYCLES - 1 + FRAMED_WINDOW
+            if self.restart_cycle <= cycle <= window_end:
+                self.buffered_stale = True
+
     def take(self):
         self.pending += 1
+        if self.buffered_stale:
+            self.stale += 1
+        self.buffered = False
+        self.buffered_stale = False
 
-    def restart(self):
+    def drop(self):
+        """The engine drops the buffered record at record_done."""
+        self.buffered = False
+        self.buffered_stale = False
+
+    def restart(self, cycle=None):
         self.stale = self.pending
         self.started = 0
+        self.restart_cycle = cycle
+        if self.buffered:
+            self.buffered_stale = True
 
     def _arrive(self):
         """The oldest taken record reaches the port; True if taken before a restart."""

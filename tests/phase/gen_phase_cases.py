@@ -50,6 +50,8 @@ P_RUN_ON_2 = 18
 P_LOOP_ON = 19
 P_LOOP_OFF = 20
 P_LOOP_ON_2 = 21
+P_BEND_BASE = 22
+BENDS = 3
 P_SEGMENT_BASE = 32
 P_RESTART_BASE = 96
 PARAM_WORDS = 128
@@ -98,6 +100,28 @@ CASES = {
                        offset=(0x9C000000, 0x41000000),
                        loop_on=300, loop_off=3000, loop_on_2=3500,
                        restarts=[5200], interval=1, extra=3000),
+    # Frequency offsets far beyond the word range at D = 16: path A at
+    # +0.1 and path B at -0.07 cycle per sample for a whole record
+    "offset_d16": dict(decimation=16, read_words=4, quiet=200, run_on=20,
+                       segments=[(1 << 20, 0)], drift=(0x1999999A, -0x11EB851F),
+                       noise=(10, 11), records=1, stim_step=(0x028F5C29, 0x028F5C29)),
+    # Still through word 0, then path A out at +0.3 and path B at -0.22
+    # cycle per sample, both back to the phase of word 0 at word 1,500 and
+    # still from there on
+    "slew_d16": dict(decimation=16, read_words=2, quiet=200, run_on=20,
+                     segments=[(1 << 20, 0)], drift=(0, 0),
+                     bends=[(216, 0x4CCCCCCD, -0x3851EB85),
+                            (12216, -2 * 0x4CCCCCCD, 2 * 0x3851EB85),
+                            (24216, 0x4CCCCCCD, -0x3851EB85)],
+                     noise=(10, 11), records=1),
+    # The 32-bit unwrapped phase crosses 2^31 on path A and 0 on path B in
+    # the middle of the record, 750 LSB either side. Path A gets there at
+    # 0.484 cycle per sample before the record begins at the second mark.
+    "cross_d2": dict(decimation=2, read_words=4, quiet=200, run_on=1200,
+                     segments=[(67650, 0), (1 << 20, 0)], drift=(0x7C000000, 0),
+                     offset=(0x25120000, 750 << 16),
+                     bends=[(67850, 24000 - 0x7C000000, -24000)],
+                     noise=(10, 11), records=1, extra=67650),
 }
 
 
@@ -118,6 +142,10 @@ def xorshift_stream(seed, count):
         state ^= (state << 5) & 0xFFFFFFFF
         values[index] = state
     return values
+
+
+def signed32(value):
+    return value - ((value & 0x80000000) << 1)
 
 
 def interpolate(table, angle):
@@ -166,11 +194,14 @@ def stimulus(params, table):
 
     channels = {}
     truth = {}
-    for path, step_key, drift_key, offset_key, noise_key, draw in (
-            ("a", P_STIM_STEP_A, P_DRIFT_A, P_OFFSET_A, P_NOISE_A, draws[:, 0]),
-            ("b", P_STIM_STEP_B, P_DRIFT_B, P_OFFSET_B, P_NOISE_B, draws[:, 2])):
+    for path, step_key, drift_key, offset_key, noise_key, column, draw in (
+            ("a", P_STIM_STEP_A, P_DRIFT_A, P_OFFSET_A, P_NOISE_A, 1, draws[:, 0]),
+            ("b", P_STIM_STEP_B, P_DRIFT_B, P_OFFSET_B, P_NOISE_B, 2, draws[:, 2])):
         stim_angle = (time * params[step_key]) & 0xFFFFFFFF
-        difference = (params[offset_key] + time * params[drift_key]
+        bends = sum(signed32(params[P_BEND_BASE + 3 * index + column])
+                    * np.maximum(time - params[P_BEND_BASE + 3 * index], 0)
+                    for index in range(BENDS))
+        difference = (params[offset_key] + time * params[drift_key] + bends
                       + noise(params[noise_key], draw)) & 0xFFFFFFFF
         dut_angle = (stim_angle + difference) & 0xFFFFFFFF
         channels[path + "_stim"] = iq(stim_angle)
@@ -413,9 +444,11 @@ def linear_check(name, params, stim, records, sweep_log):
             measured = measured - ((measured & 0x8000) << 1)
             exact = ideal_sums(stim, path, start, decimation, RECORD_WORDS)
             kept = ideal_sums(stim, path, start, decimation, RECORD_WORDS, hold=True)
-            error = np.abs(measured - (exact - kept[0]))[corrected].max()
-            held_error = np.abs(measured - (kept - kept[0]))[held].max() if held.any() else 0.0
-            staircase = np.abs(kept - exact)[touches > 0].max()
+            line = np.clip(exact - kept[0], -32768, 32767)
+            hold = np.clip(kept - kept[0], -32768, 32767)
+            error = np.abs(measured - line)[corrected].max()
+            held_error = np.abs(measured - hold)[held].max() if held.any() else 0.0
+            staircase = np.abs(kept - exact)[touches > 0].max() if touches.any() else 0.0
             worst = max(worst, error, held_error)
             print(f"  {name} record {index} path {path}: {int(corrected.sum())} words on the "
                   f"line within {error:.1f} LSB, {int(held.sum())} held within {held_error:.1f} LSB, "
@@ -452,6 +485,10 @@ def params_for(case):
     params[P_QUIET] = quiet
     params[P_SEGMENTS] = len(case["segments"])
     params[P_INTERVAL] = case.get("interval", 64)
+    for index, (cycle, change_a, change_b) in enumerate(case.get("bends", [])):
+        params[P_BEND_BASE + 3 * index] = cycle
+        params[P_BEND_BASE + 3 * index + 1] = change_a & 0xFFFFFFFF
+        params[P_BEND_BASE + 3 * index + 2] = change_b & 0xFFFFFFFF
     for index, (on, off) in enumerate(case["segments"]):
         params[P_SEGMENT_BASE + 2 * index] = on
         params[P_SEGMENT_BASE + 2 * index + 1] = off

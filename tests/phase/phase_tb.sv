@@ -34,6 +34,8 @@ module phase_tb;
   localparam int P_LOOP_ON      = 19;
   localparam int P_LOOP_OFF     = 20;
   localparam int P_LOOP_ON_2    = 21;
+  localparam int P_BEND_BASE    = 22;
+  localparam int BENDS          = 3;
   localparam int P_SEGMENT_BASE = 32;
   localparam int P_RESTART_BASE = 96;
 
@@ -320,6 +322,12 @@ module phase_tb;
     stim_angle_b = stim_angle_b + params[P_STIM_STEP_B];
     drift_a      = drift_a + params[P_DRIFT_A];
     drift_b      = drift_b + params[P_DRIFT_B];
+    for (int index = 0; index < BENDS; index++) begin
+      if (cycle >= int'(params[P_BEND_BASE + 3 * index])) begin
+        drift_a = drift_a + params[P_BEND_BASE + 3 * index + 1];
+        drift_b = drift_b + params[P_BEND_BASE + 3 * index + 2];
+      end
+    end
 
     run = ((cycle >= int'(params[P_RUN_ON])) && (params[P_RUN_OFF] == NEVER || cycle < int'(params[P_RUN_OFF])))
           || (params[P_RUN_ON_2] != NEVER && cycle >= int'(params[P_RUN_ON_2]));

@@ -7,8 +7,9 @@
 Every case shares one set of records. A case gives the configuration of
 each average and the host actions (stalls and resets at a beat, restarts),
 and gets the expected bank contents, the distinct frames and the stream as
-segments. Each case runs with the engine stand-in at B = 1 and B = 4, and
-its run line carries the stand-in timing and the records dropped.
+segments. Each case runs with the engine stand-in at B = 1 and B = 4, or
+at the one count in its name, and its run line carries the stand-in timing
+and the records dropped.
 """
 
 import math
@@ -105,13 +106,19 @@ def engine_timing(butterflies):
 # Case evaluation
 # ----------------------------------------------------------------------------
 class Case:
-    def __init__(self, name, configs, actions, extra_frames, plusargs="", butterflies=(1, 4)):
+    def __init__(self, name, configs, actions, extra_frames, plusargs="", butterflies=(1, 4), close_delay=0):
         self.name = name
         self.configs = configs
         self.actions = actions
         self.extra_frames = extra_frames
         self.plusargs = plusargs
         self.butterflies = butterflies
+        self.close_delay = close_delay
+
+    def run_name(self, butterflies):
+        if len(self.butterflies) == 1:
+            return self.name
+        return f"{self.name}_b{butterflies}"
 
 
 class Timeline:
@@ -149,6 +156,10 @@ class Timeline:
     def config(self):
         return self.case.configs[min(self.config_index, len(self.case.configs) - 1)]
 
+    def framed_lead(self):
+        """Cycles from a record's last word in the buffer to record_taken."""
+        return 2 + self.case.close_delay
+
     def clear_engine(self):
         self.free_at = 0
         self.decisions = []
@@ -182,7 +193,9 @@ class Timeline:
         limit = 10 ** 7
         while len(self.held) < self.frames_wanted or self.release_at is not None or self.reset_at is not None:
             period = self.timing["record_period"]
-            candidates = [self.done_base + period * max(1, 1 + (t - self.done_base - 1) // period)]
+            lead = self.framed_lead()
+            candidates = [self.done_base + period * max(1, 1 + (t - self.done_base - 1) // period),
+                          self.done_base - lead + period * max(1, 1 + (t - self.done_base + lead - 1) // period)]
             for value in (self.decisions[0] if self.decisions else None, self.arrival and self.arrival[0],
                           self.closing_at, self.release_at, self.reset_at, self.next_restart()):
                 if value is not None:
@@ -223,7 +236,12 @@ class Timeline:
             self.restarts.pop(0)
             if self.unload_end is not None and t <= self.unload_end:
                 assert self.closing is None, "restart in the last unload of an average"
-            self.cross.restart()
+            self.cross.restart(t)
+
+        # Last word of a record in the buffer
+        since = t - self.done_base + self.framed_lead()
+        if since >= self.timing["record_period"] and since % self.timing["record_period"] == 0:
+            self.cross.framed(t)
 
         if self.closing_at is not None and t >= self.closing_at:
             self.closing_at = None
@@ -242,6 +260,7 @@ class Timeline:
                 if self.restarts and not self.restarts[0][5] and self.takes == self.restarts[0][1]:
                     self.anchor_cycle = t
             else:
+                self.cross.drop()
                 self.drops += 1
 
         # Unload decision on xs_accept
@@ -382,11 +401,12 @@ def write_case(case, records):
     runs = []
     for butterflies in case.butterflies:
         timing = engine_timing(butterflies)
-        runs.append(f"{case.name}_b{butterflies} +case={case.name} +configs={len(case.configs)} "
+        delay = f" +close_delay={case.close_delay}" if case.close_delay else ""
+        runs.append(f"{case.run_name(butterflies)} +case={case.name} +configs={len(case.configs)} "
                     f"+actions={len(case.actions)} +segments={len(segments)} "
                     f"+butterflies={butterflies} +record_period={timing['record_period']} "
                     f"+engine_cycles={timing['engine_cycles']} +decide_delay={timing['decide_delay']} "
-                    f"+decide_lead={fft.DECISION_LEAD} +drops={drops[butterflies]} {case.plusargs}".strip())
+                    f"+decide_lead={fft.DECISION_LEAD} +drops={drops[butterflies]}{delay} {case.plusargs}".strip())
     return runs
 
 
@@ -400,6 +420,14 @@ def write_case(case, records):
 def sweep(kind, pulse_offsets):
     """Resets at the minimum length at each offset after one FIFO transfer."""
     return [(kind, 20 + (97 * i) % 980, 1, 400, offset, 0) for i, offset in enumerate(pulse_offsets)]
+
+
+def framed_restarts(butterflies, counts, shifts, close_delay=0):
+    """Restarts at a shift from the cycle in which the last word of the record
+    after the count-th taken one reaches the buffer."""
+    period = engine_timing(butterflies)["record_period"]
+    lead = 2 + close_delay
+    return [(RESTART, count, 0, 0, period - lead + shift, 0) for count, shift in zip(counts, shifts)]
 
 
 def make_cases():
@@ -418,6 +446,18 @@ def make_cases():
         # Restart in the middle of an unload, then with a taken record not yet unloaded
         Case("restart", [(3, 0x4000, 15)],
              [(RESTART, 2, 0, 0, 500, 1), (RESTART, 5, 0, 0, 10, 0)], 2),
+        # Restart with the record after the anchor framed but not yet taken.
+        # The pulse begins from two cycles before its last word reaches the
+        # buffer to the cycle in which it does, and one cycle later as a
+        # control, whose second cycle meets record_taken. At B = 4 the restart
+        # drops the first unload of an average.
+        Case("restart_framed_b1", [(1, 0x4000, 15)],
+             framed_restarts(1, (2, 4, 6, 8), (-2, -1, 0, 1)), 6, butterflies=(1,)),
+        Case("restart_framed_b4", [(2, 0x4000, 15)],
+             framed_restarts(4, (3, 7, 11), (-2, -1, 0)), 5, butterflies=(4,)),
+        # The same while a long-gap correction holds record_done D - 2 cycles
+        Case("restart_framed_gap_b1", [(1, 0x4000, 15)],
+             framed_restarts(1, (2, 4, 6), (-2, 3, 5), close_delay=5), 5, butterflies=(1,), close_delay=5),
         Case("reset_core", [typical], [(CORE, 700, 0, 300, 0, 0)], 2),
         Case("reset_read", [typical], [(READ, 300, 0, 300, 0, 0)], 2),
         Case("reset_both", [typical], [(BOTH, 500, 0, 300, 0, 0)], 2),

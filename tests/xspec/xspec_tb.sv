@@ -19,6 +19,7 @@ module xspec_tb;
   int      engine_cycles = 3153;
   int      decide_delay = 3157;
   int      decide_lead = 7;
+  int      close_delay = 0;
   int      expected_drops = 0;
   int      core_reset_cycles = 12;
   int      read_reset_cycles = 11;
@@ -88,6 +89,8 @@ module xspec_tb;
   // --------------------------------------------------------------------------
   logic [15:0] averages = 16'd1;
   logic        restart = 1'b0;
+  logic        record_framed = 1'b0;
+  logic        record_done = 1'b0;
   logic [15:0] scale = 16'd0;
   logic [5:0]  scale_shift = 6'd0;
   logic        record_taken = 1'b0;
@@ -117,6 +120,8 @@ module xspec_tb;
     .test_mode     (1'b0),
     .averages      (averages),
     .restart       (restart),
+    .record_framed (record_framed),
+    .record_done   (record_done),
     .record_taken  (record_taken),
     .xs_accept     (xs_accept),
     .un_valid      (un_valid),
@@ -158,7 +163,8 @@ module xspec_tb;
   // Spectrum engine stand-in
   // --------------------------------------------------------------------------
   // A record completes every record_period cycles and is taken when the
-  // engine is free. Its unload is due decide_delay cycles later: with
+  // engine is free. Its last word reaches the record buffer close_delay + 2
+  // cycles before and record_done comes one cycle before. Its unload is due decide_delay cycles later: with
   // xs_accept high its 1,024 bins follow on consecutive cycles from
   // decide_lead cycles on, otherwise it is discarded and only the mark
   // (first and last without valid) comes then. Unloads carry the vector
@@ -213,10 +219,12 @@ module xspec_tb;
       @(posedge clk);
       #1;
       core_cycle++;
-      record_taken = 1'b0;
-      un_valid     = 1'b0;
-      un_first     = 1'b0;
-      un_last      = 1'b0;
+      record_taken  = 1'b0;
+      record_framed = 1'b0;
+      record_done   = 1'b0;
+      un_valid      = 1'b0;
+      un_first      = 1'b0;
+      un_last       = 1'b0;
       if (!rst_n || !core_reset_seen) begin
         core_reset_seen = core_reset_seen || !rst_n;
         decide_at.delete();
@@ -236,6 +244,8 @@ module xspec_tb;
 
         // Record done
         period_count++;
+        record_framed = (period_count == record_period - close_delay - 2);
+        record_done   = (period_count == record_period - 1);
         if (period_count >= record_period) begin
           period_count = 0;
           if (core_cycle >= free_at && !record_taken) begin
@@ -512,6 +522,7 @@ module xspec_tb;
     void'($value$plusargs("engine_cycles=%d", engine_cycles));
     void'($value$plusargs("decide_delay=%d", decide_delay));
     void'($value$plusargs("decide_lead=%d", decide_lead));
+    void'($value$plusargs("close_delay=%d", close_delay));
     void'($value$plusargs("drops=%d", expected_drops));
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     void'($value$plusargs("read_reset_cycles=%d", read_reset_cycles));
