@@ -161,7 +161,7 @@ $(FINAL): $(FINISH_STAMP) $(ECO)
 	    >> $(BUILD)/final/8_gds.log 2>&1 || (tail -20 $(BUILD)/final/8_gds.log; exit 1)
 
 # ==============================================================================
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
+# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC
 # ==============================================================================
 # One revision a folder. BUILD holds the revision's final layout and REVISION
 # names its Liberty libraries, while the cell stays sirtaki_rpn in both
@@ -170,6 +170,7 @@ REVISION     := sirtaki_rpn
 VIEWS        := $(BUILD)/views
 VIEW_CHECKS  := $(BUILD)/checks/views
 VIEW_THREADS := 3
+VIEW_CORNERS := slow typ fast
 
 # The flow builds the base revision's layout. Those of the ECO and the
 # metal-only revisions come from their own stages, so they are only required
@@ -191,31 +192,78 @@ else
 $(error REVISION is sirtaki_rpn, sirtaki_rpn_eco or sirtaki_rpn_eco_m1, not $(REVISION))
 endif
 
-.PHONY: check-views
+# The revision's own targets, since make views and make check-views also
+# build and check the derivative's views
+.PHONY: check-views revision-views revision-check-views revision-check-views-bad corner-timing
 
-views: $(VIEWS)/sirtaki_rpn.v
+# $(call view_session,CORNER,MODE,LOG): one session of the views script
+view_session = (cd $(VIEW_ROOT) && FLOW_CORNERS=$(1) FLOW_VIEW_MODE=$(2) FLOW_THREADS=$(VIEW_THREADS) \
+        FLOW_REVISION=$(REVISION) FLOW_IN=$(CURDIR)/$(BUILD)/final FLOW_OUT=$(CURDIR)/$(VIEWS) \
+        $(LAYOUT) flow/views.tcl) > $(VIEWS)/logs/$(3).log 2>&1 || { tail -20 $(VIEWS)/logs/$(3).log; exit 1; }
 
-# The slow session extracts the SPEF that the other corners read
-$(VIEWS)/sirtaki_rpn.v: $(VIEW_LAYOUT) flow/views.tcl
+views: revision-views
+revision-views: $(VIEWS)/sirtaki_rpn.v
+
+# One session extracts the layout and writes the SPEF of each corner, and
+# each corner's model is then written in a session with that corner alone
+$(VIEWS)/sirtaki_rpn.v: $(VIEW_LAYOUT) flow/views.tcl flow/corner_spef.tcl
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
 	$(VIEW_LINKS)
-	for corner in slow fast typ; do \
-	    (cd $(VIEW_ROOT) && FLOW_CORNERS=$$corner FLOW_THREADS=$(VIEW_THREADS) FLOW_REVISION=$(REVISION) \
-	        FLOW_IN=$(CURDIR)/$(BUILD)/final FLOW_OUT=$(CURDIR)/$(VIEWS) \
-	        $(LAYOUT) flow/views.tcl) > $(VIEWS)/logs/views_$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS)/logs/views_$$corner.log; exit 1; }; \
+	$(call view_session,slow,parasitics,parasitics)
+	for corner in $(VIEW_CORNERS); do \
+	    $(call view_session,$$corner,func,views_$$corner); \
 	done
-	(cd $(VIEW_ROOT) && FLOW_CORNERS=slow FLOW_THREADS=$(VIEW_THREADS) FLOW_REVISION=$(REVISION) \
-	    FLOW_VIEW_MODE=scan_shift FLOW_IN=$(CURDIR)/$(BUILD)/final FLOW_OUT=$(CURDIR)/$(VIEWS) \
-	    $(LAYOUT) flow/views.tcl) > $(VIEWS)/logs/views_scan_shift.log 2>&1 \
-	    || { tail -20 $(VIEWS)/logs/views_scan_shift.log; exit 1; }
+	$(call view_session,slow,scan_shift,views_scan_shift)
 	cp $(BUILD)/final/sirtaki_rpn.gds $(BUILD)/final/sirtaki_rpn.v $(VIEWS)/
 
 # Each view read as the chip reads it and held to the layout
-check-views: $(VIEWS)/sirtaki_rpn.v
-	LAYOUT="$(LAYOUT)" THREADS=$(VIEW_THREADS) PYTHON=$(PYTHON) \
-	    tests/views/check_views.sh $(VIEWS) $(BUILD)/final $(REVISION) $(VIEW_CHECKS)
+VIEW_CHECK = LAYOUT="$(LAYOUT)" THREADS=$(VIEW_THREADS) PYTHON=$(PYTHON) tests/views/check_views.sh
+
+check-views: revision-check-views revision-check-views-bad
+
+revision-check-views: $(VIEWS)/sirtaki_rpn.v
+	$(VIEW_CHECK) $(VIEWS) $(BUILD)/final $(REVISION) $(VIEW_CHECKS)
+
+# The slow corner's wires replaced by the typical ones, whose capacitance is
+# nominal, and the slow model by the fast one
+revision-check-views-bad: $(VIEWS)/sirtaki_rpn.v
+	$(call check_views_bad,$(VIEW_CHECK),$(VIEWS),$(BUILD)/final,$(REVISION),$(VIEW_CHECKS)_bad,\
+	    slow_wires_typ:sirtaki_rpn_slow.spef:sirtaki_rpn_typ.spef:spef_corner \
+	    slow_model_fast:sirtaki_rpn_slow.lib:sirtaki_rpn_fast.lib:liberty_cell)
+
+# ==============================================================================
+# Timing of the routed layout on each corner's wires
+# ==============================================================================
+# The kit's cell views as the flow loads them, and the views' SPEF of the
+# corner, one session a corner and mode. Every session runs before the
+# target fails. Last, the nominal extraction is given as the slow corner's
+# wires, and the script must refuse it.
+CORNER_TIMING := $(BUILD)/checks/corner_timing
+TIMING_MODES  := func scan_shift
+
+# $(call corner_session,CORNER,MODE,SPEF,LOG): one session of the timing script
+corner_session = (cd $(VIEW_ROOT) && FLOW_THREADS=$(VIEW_THREADS) FLOW_CORNERS=$(1) FLOW_MODE=$(2) \
+        FLOW_IN=$(CURDIR)/$(BUILD)/final FLOW_SPEF=$(3) FLOW_OUT=$(CURDIR)/$(CORNER_TIMING)/reports \
+        $(LAYOUT) flow/corner_timing.tcl) > $(CORNER_TIMING)/$(4).log 2>&1
+
+corner-timing: $(VIEWS)/sirtaki_rpn.v
+	rm -rf $(CORNER_TIMING)
+	mkdir -p $(CORNER_TIMING)/reports
+	$(VIEW_LINKS)
+	status=0; for mode in $(TIMING_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(call corner_session,$$corner,$$mode,$(CURDIR)/$(VIEWS)/sirtaki_rpn_$$corner.spef,timing_$${mode}_$$corner) \
+	        || { tail -5 $(CORNER_TIMING)/timing_$${mode}_$$corner.log; status=1; }; \
+	done; done; \
+	for mode in $(TIMING_MODES); do for corner in $(VIEW_CORNERS); do \
+	    cat $(CORNER_TIMING)/reports/summary_$${mode}_$$corner.rpt || status=1; \
+	done; done > $(CORNER_TIMING)/corner_timing.rpt; \
+	cat $(CORNER_TIMING)/corner_timing.rpt; \
+	test $$(grep -c ' ns  TNS ' $(CORNER_TIMING)/corner_timing.rpt) -eq 12 || status=1; \
+	$(call corner_session,slow,func,$(CURDIR)/$(BUILD)/final/sirtaki_rpn.spef,nominal_at_slow) \
+	    && { echo "corner timing passed the nominal extraction at the slow corner"; status=1; } \
+	    || grep -h "not the slow corner" $(CORNER_TIMING)/nominal_at_slow.log || status=1; \
+	exit $$status
 
 # ==============================================================================
 # Function checks and project tests
@@ -253,6 +301,7 @@ unit-tests:
 	tests/fft/run.sh
 	tests/xspec/run.sh
 	tests/regs/run.sh
+	tests/report/run.sh
 	$(PYTHON) model/check_fft_schedule.py
 	$(PYTHON) model/check_model.py
 
@@ -328,23 +377,24 @@ onpulse-power:
 # the base's final layout and the metal-only revision from the ECO
 # revision's, so they come in that order.
 SIGNOFF_STEPS := full checks eco_layout eco_full eco_checks m1_layout m1_full m1_checks \
-                 release fft_full b4_full b4_checks
+                 fft_full b4_full b4_checks
 
 signoff: $(FINAL)
 	mkdir -p build/signoff
 	rm -f $(foreach step,$(SIGNOFF_STEPS),build/signoff/$(step).status)
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full; echo $$? > build/signoff/full.status
-	$(MAKE) -k xprop trace check-scan check-layout check-equiv check-floorplan check-start; \
+	$(MAKE) -k xprop trace check-scan check-layout check-equiv check-floorplan check-start corner-timing; \
 	    echo $$? > build/signoff/checks.status
 	$(MAKE) eco-layout eco-null; echo $$? > build/signoff/eco_layout.status
 	signoff run $(ECO_CONFIG) --record --out build/signoff/eco_full; echo $$? > build/signoff/eco_full.status
-	$(MAKE) -k eco-xprop eco-trace eco-check-scan eco-check-layout eco-check-equiv eco-check-floorplan; \
+	$(MAKE) -k eco-xprop eco-trace eco-check-scan eco-check-layout eco-check-equiv eco-check-floorplan \
+	    && $(MAKE) corner-timing BUILD=$(ECO_FLOW) REVISION=sirtaki_rpn_eco; \
 	    echo $$? > build/signoff/eco_checks.status
 	$(MAKE) m1-layout m1-stage-test; echo $$? > build/signoff/m1_layout.status
 	signoff run $(M1_CONFIG) --record --out build/signoff/m1_full; echo $$? > build/signoff/m1_full.status
-	$(MAKE) -k m1-xprop m1-trace m1-unit-tests m1-check-scan m1-check-layout m1-check-equiv m1-check-floorplan; \
+	$(MAKE) -k m1-xprop m1-trace m1-unit-tests m1-check-scan m1-check-layout m1-check-equiv m1-check-floorplan \
+	    && $(MAKE) corner-timing BUILD=$(M1_FLOW) REVISION=sirtaki_rpn_eco_m1; \
 	    echo $$? > build/signoff/m1_checks.status
-	$(MAKE) check-release-netlists check-release-layouts; echo $$? > build/signoff/release.status
 	$(MAKE) fft-finish fft-views && signoff run signoff/rpn_fft.toml --record --out build/signoff/fft_full; \
 	    echo $$? > build/signoff/fft_full.status
 	$(MAKE) b4-finish && signoff run signoff/sirtaki_rpn_b4.toml --record --out build/signoff/b4_full; \
@@ -752,19 +802,6 @@ eco-check-floorplan: $(ECO_FINAL)
 	    FLOW_THREADS=$(CHECK_THREADS) $(LAYOUT) flow/check_floorplan.tcl
 
 include eco_m1/revision.mk
-
-# ==============================================================================
-# Released revisions against release 1.2
-# ==============================================================================
-# The derivative shares RTL with the released revisions, which must build the
-# netlists and layouts of release 1.2 byte for byte.
-.PHONY: check-release-netlists check-release-layouts
-
-check-release-netlists: $(NETLIST) $(ECO_NETLIST) $(M1_NETLIST)
-	tests/release/check_release.sh netlists
-
-check-release-layouts: $(FINAL) $(ECO_FINAL) $(M1_FINAL)
-	tests/release/check_release.sh layouts
 
 # Derivative sirtaki_rpn_b4: function at four units, the partition and the top
 -include derivative/function.mk

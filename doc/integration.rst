@@ -498,19 +498,20 @@ revision in run 13.
 
 Each revision is delivered as one folder of views, built by ``make views``
 from the revision's final routed database. ``BUILD`` names the build folder
-that holds that database and ``REVISION`` names the revision, so that
-``make views BUILD=build/flow REVISION=sirtaki_rpn`` writes
-build/flow/views, ``make views BUILD=build/eco/flow
-REVISION=sirtaki_rpn_eco`` writes build/eco/flow/views from the ECO layout
-that ``make eco-layout`` (or ``make signoff``) builds, and ``make views
-BUILD=build/eco_m1/flow REVISION=sirtaki_rpn_eco_m1`` writes
-build/eco_m1/flow/views from the metal-only layout that ``make m1-layout``
-(or ``make signoff``) builds. The ECO and metal-only views need their
-layout built first. Every revision hands over the cell ``sirtaki_rpn``,
-because the chip swaps one for another. The folder tells them apart, and
-so does the name of each Liberty library, which is that of the revision
-and the corner (``sirtaki_rpn_slow``, ``sirtaki_rpn_eco_slow`` or
-``sirtaki_rpn_eco_m1_slow``).
+that holds that database and ``REVISION`` names the revision, so that ``make
+views BUILD=build/flow REVISION=sirtaki_rpn`` writes build/flow/views,
+``make views BUILD=build/eco/flow REVISION=sirtaki_rpn_eco`` writes
+build/eco/flow/views from the ECO layout that ``make eco-layout`` (or ``make
+signoff``) builds, and ``make views BUILD=build/eco_m1/flow
+REVISION=sirtaki_rpn_eco_m1`` writes build/eco_m1/flow/views from the
+metal-only layout that ``make m1-layout`` (or ``make signoff``) builds. The
+ECO and metal-only views need their layout built first. ``make views`` also
+writes the derivative's folders of section 11.8, and ``make revision-views``
+writes the revision's folder alone. Every revision hands over the cell
+``sirtaki_rpn``, because the chip swaps one for another. The folder tells
+them apart, and so does the name of each Liberty library, which is that of
+the revision and the corner (``sirtaki_rpn_slow``, ``sirtaki_rpn_eco_slow``
+or ``sirtaki_rpn_eco_m1_slow``).
 
 A view folder holds exactly the files in the table below, and the logs of
 the sessions that wrote them in logs/.
@@ -534,8 +535,9 @@ the sessions that wrote them in logs/.
    * - sirtaki_rpn.v
      - gate-level netlist after layout, with the scan chains stitched and
        without filler cells
-   * - sirtaki_rpn.spef
-     - parasitics extracted from the routed layout, for all three corners
+   * - sirtaki_rpn_slow.spef, sirtaki_rpn_typ.spef, sirtaki_rpn_fast.spef
+     - parasitics extracted from the routed layout, with 1.12, 1 and 0.88
+       times the extracted capacitance at slow, typical and fast
    * - sirtaki_rpn_func.sdc, sirtaki_rpn_scan_shift.sdc
      - constraints of each mode, flat
 
@@ -543,12 +545,13 @@ The LEF view blocks every layer that the block uses over its whole outline,
 so the chip routes over the block on TopMetal2 only (section 6).
 
 Each Liberty view is written in a session of its own that loads only its
-corner, so that no view takes the clock-to-output delays of another corner.
-The views time functional mode with test_mode and scan_en at 0, so these two
-pins have no arcs. Scan shift is timed at chip level with the netlist, the
-SPEF and the scan_shift SDC. Each clock pin carries the insertion delay of
-the block's clock tree (min and max clock tree path arcs), which the chip's
-tree balances against. There is no arc between the clock pins (section 2).
+corner and reads only that corner's SPEF file, so that no view takes the
+delays of another corner. The views time functional mode with test_mode and
+scan_en at 0, so these two pins have no arcs. Scan shift is timed at chip
+level with the netlist, each corner's SPEF file and the scan_shift SDC. Each
+clock pin carries the insertion delay of the block's clock tree (min and max
+clock tree path arcs), which the chip's tree balances against. There is no
+arc between the clock pins (section 2).
 
 The arcs hold no clock uncertainty, since the chip's uncertainty on its own
 clocks applies at the block's pins. They hold the block's OCV derate of 5 %
@@ -559,11 +562,16 @@ exempts the instance from its derate must give it 5 %, for example with
 ``set_timing_derate -late -cell_delay 1.05 [get_cells u_rpn]`` and the early
 0.95 beside it, where u_rpn is the block's instance.
 
-The platform provides one set of extraction rules, without corners, and the
-sign-off command extracts with the same rules at every corner. One SPEF is
-therefore delivered, and the chip reads it at the slow, typical and fast
-corners alike. The session of the slow corner extracts it, and the Liberty
-views of all three corners are written with it.
+The platform provides one set of extraction rules, at nominal capacitance.
+Sign-off times the slow corner with maximum RC and the fast corner with
+minimum RC, so the wires of each corner are that extraction with the
+corner's capacitance: 1.12 times nominal at slow, nominal at typical and
+0.88 times nominal at fast, with the extracted resistance at all three. One
+session extracts the routed layout once and writes the three SPEF files,
+which carry the scale as the capacitance unit of their header and differ
+only in that line. Each session that writes a view reads the unit of its
+corner's file back and stops on another corner's. The chip reads each
+corner's own file at that corner.
 
 The timing views and the SDC are written without driving cells at the
 inputs, since the chip's constraints set them. Each mode's SDC is written
@@ -574,19 +582,18 @@ refer to the clock pin of the block register nearest the mean clock arrival
 7.1 Checks of the views
 -----------------------
 
-``make check-views``, with the same ``BUILD`` and ``REVISION``, reads each
-view as the chip reads it and holds it to the routed layout. It fails on any
-miss, on a file that is missing, empty or not a view, and on any view or tool
-that it cannot read. It passed all 135 checks on the views of both
-revisions, made from the final layouts of run 9 at commit cb70389, and again
-on the views of both revisions of release 1.1, made from layouts at commit
-5ff8bdc whose DEF and netlist equal run 13's, and in run 23 on the views
-of all three revisions of release 1.2, made from layouts at commit
-d6e646b (section 10). The
-checks and their results on the base revision's views are listed in the
+``make revision-check-views``, with the same ``BUILD`` and ``REVISION``,
+reads each view as the chip reads it and holds it to the routed layout, and
+``make check-views`` runs it and its bad-input cases (below) beside the
+derivative's checks. It fails on any miss, on a file that is missing, empty
+or not a view, and on any view or tool that it cannot read. It passed all
+143 checks on the views of release 1.2's base layout in run 54. The views of
+runs 9, 13 and 23 were written on the nominal extraction at every corner,
+and passed the 135 checks of that time, which held each model to the layout
+on that same extraction. The checks and their results are listed in the
 table below.
 
-.. list-table:: Checks of the views, run 9 base layout
+.. list-table:: Checks of the views, run 54 base layout
    :header-rows: 1
    :widths: 12 54 34
 
@@ -605,12 +612,18 @@ table below.
    * - GDS
      - Read by KLayout. One top cell, sirtaki_rpn, whose extent is the LEF
        outline from the origin, and no placed cell without shapes.
-     - 86 placed cell layouts
+     - 83 placed cell layouts
+   * - SPEF
+     - Each corner's file holds the nets of the layout's own extraction
+       (sirtaki_rpn.spef of the final folder), each with its total
+       capacitance within 0.1 fF or 0.1 %, and the capacitance unit of its
+       header is the corner's scale.
+     - 153,078 nets, units 1.12, 1 and 0.88 pF
    * - Netlist
      - Read by the timer with the kit's slow Liberty of the cells and of the
        four SRAM macros, and linked as sirtaki_rpn, without a warning and
        without an instance that lacks a Liberty cell.
-     - 152,567 instances (152,699 in the ECO revision)
+     - 151,902 instances
    * - SDC
      - Each mode's file read against the linked netlist. Any warning fails,
        since it names an object that the chip's timer would drop.
@@ -620,24 +633,23 @@ table below.
        the netlist's ports. The library name, every port, the three clock
        pins with their insertion delay arcs, and the minimum period and pulse
        widths at the clock pins. Port timing against the layout, below.
-     - minimum period of clk 7.66 ns at slow in both revisions, against
-       8.0 ns
+     - minimum period of clk 7.85 ns at slow, against 8.0 ns
 
 Port timing is compared for every port that the func SDC constrains. Each
 port is timed at each corner in two sessions, in the layout tool on the
-routed database with the view's SPEF and func SDC, and in the timer on the
-Liberty view in its top level. Both replace the port delays by 0 ns from the
-clock's edge at the port and leave the clock uncertainty out, so that a
-slack reads directly as the port's setup or hold requirement or as its
-longest or shortest delay. The layout session keeps the SDC's derates and
-exceptions, except the bound from the reset pins (section 7.2). The Liberty
-session applies the same derate as the chip does. A requirement that differs
-by more than 50 ps fails, as does a check timed in one session only. The
-results are given in the table below, and are the same in both revisions. The 23 checks that
-neither session times are the ten unread address and protection inputs and
-the hold side of the three reset pins.
+routed database with that corner's SPEF file and the func SDC, and in the
+timer on the Liberty view in its top level. Both replace the port delays by
+0 ns from the clock's edge at the port and leave the clock uncertainty out,
+so that a slack reads directly as the port's setup or hold requirement or as
+its longest or shortest delay. The layout session keeps the SDC's derates
+and exceptions, except the bound from the reset pins (section 7.2). The
+Liberty session applies the same derate as the chip does. A requirement that
+differs by more than 50 ps fails, as does a check timed in one session only.
+The results are given in the table below. The 23 checks that neither session
+times are the ten unread address and protection inputs and the hold side of
+the three reset pins.
 
-.. list-table:: Port timing of the Liberty views against the layout, run 9
+.. list-table:: Port timing of the Liberty views against the layout, run 54
    :header-rows: 1
    :widths: 20 40 40
 
@@ -646,13 +658,19 @@ the hold side of the three reset pins.
      - Largest difference
    * - slow
      - 713
-     - 4 ps
+     - 5 ps
    * - typical
      - 713
-     - 4 ps
+     - 5 ps
    * - fast
      - 713
      - 3 ps
+
+Two bad inputs are checked with ``make revision-check-views-bad``, and the
+check must fail on each. In run 54 the slow SPEF file replaced by the
+typical one failed the unit check at the slow corner (19 misses, with port
+timing up to 0.29 ns off), and the slow model replaced by the fast one
+failed the library name check (21 misses).
 
 The requirements that the views give at the block's pins are summarized in
 the table below, setup and longest delay at the slow corner and hold and
@@ -661,7 +679,7 @@ Input times count from the clock's edge at the block's clock pin, setup
 before it and hold after it, and output delays run from that edge to the
 output pin. They include the block's clock insertion delay.
 
-.. list-table:: Port requirements of the Liberty views, run 9 base layout (ns)
+.. list-table:: Port requirements of the Liberty views, run 54 base layout (ns)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -671,35 +689,34 @@ output pin. They include the block's clock insertion delay.
      - Output longest, slow
      - Output shortest, fast
    * - Samples
-     - 1.466
-     - 0.498
-     - 3.478
-     - 1.289
+     - 1.199
+     - 0.603
+     - 3.549
+     - 1.239
    * - Pulse timing
-     - -0.209
-     - 0.490
-     - 3.332
-     - 1.122
+     - -0.736
+     - 0.603
+     - 4.060
+     - 1.201
    * - Control
-     - 1.556
-     - 0.447
-     - 3.192
-     - 0.895
+     - 1.086
+     - 0.595
+     - 3.868
+     - 1.035
    * - Results
-     - 1.460
-     - -0.043
-     - 1.347
-     - 0.401
-
-The ECO revision's views give the same requirements within 3 ps.
+     - 1.384
+     - 0.010
+     - 1.625
+     - 0.432
 
 The checks leave some properties to others. The GDS shapes are checked by
 the DRC and LVS of sign-off on the final GDS, which the view copies. The
-SPEF enters the checks only through the Liberty comparison, and the LEF's
-antenna figures are not compared. The netlist is linked with the slow
-Liberty only, whose cells are those of the other corners. Scan shift has no
-Liberty view, so its port timing is not compared. Access of the chip's
-router to the pins under the obstruction is not tried.
+SPEF files are held to the layout's extraction net by net, but their
+resistances and coupling enter the checks only through the Liberty
+comparison, and the LEF's antenna figures are not compared. The netlist is
+linked with the slow Liberty only, whose cells are those of the other
+corners. Scan shift has no Liberty view, so its port timing is not compared.
+Access of the chip's router to the pins under the obstruction is not tried.
 
 7.2 Path exceptions left out of the Liberty views
 -------------------------------------------------
@@ -723,7 +740,8 @@ and what that costs the chip are listed in the table below.
        section 3.1.3)
      - left out
      - none at any corner, since no port path ends at these registers. The
-       layout session keeps the bound and agrees with the views to 3 ps.
+       layout session keeps the bound and agrees with the views within 5 ps
+       (run 54).
      - nothing
    * - set_max_delay 8.0 -ignore_clock_latency, and set_false_path -hold,
        between the readout FIFO's clk registers and the rd_clk registers
@@ -759,7 +777,7 @@ clocks sees each check as a crossing, and takes it off with
 ``set_false_path -to [get_pins {u_rpn/rst_n u_rpn/s_axil_aresetn
 u_rpn/rd_rst_n}]``, where u_rpn is the block's instance.
 
-.. list-table:: Recovery checks of the reset pins in the Liberty views, run 9 (ns)
+.. list-table:: Recovery checks of the reset pins in the Liberty views, run 54 (ns)
    :header-rows: 1
    :widths: 25 21 18 18 18
 
@@ -770,19 +788,87 @@ u_rpn/rd_rst_n}]``, where u_rpn is the block's instance.
      - Fast
    * - rst_n
      - clk
-     - -1.038
-     - -0.703
-     - -0.513
+     - -1.375
+     - -0.903
+     - -0.632
    * - s_axil_aresetn
      - axil_clk
-     - -1.091
-     - -0.693
-     - -0.481
+     - -1.484
+     - -0.916
+     - -0.619
    * - rd_rst_n
      - rd_clk
-     - 0.691
-     - 0.410
-     - 0.254
+     - 0.682
+     - 0.372
+     - 0.201
+
+7.3 Timing of the layout on each corner's wires
+-----------------------------------------------
+
+``make corner-timing``, with the same ``BUILD`` and ``REVISION``, times the
+routed layout on each corner's SPEF file of the view folder, with the kit's
+own cell and SRAM Liberty (cells of revision 0.1.4) that the flow and the
+views load. It runs one session for each corner in func and in scan_shift
+mode, with that mode's constraints and their driving cells, and writes the
+worst setup and hold slack, the TNS and the end points of each worst path to
+checks/corner_timing/corner_timing.rpt in ``BUILD``. It fails on any negative
+slack, on a driver without parasitics other than a constant or unconnected
+one, and on a SPEF file that is missing or whose capacitance unit is not its
+corner's. Each run also gives it the nominal extraction as the slow
+corner's wires, which it must refuse.
+
+Release 1.2's base layout has positive slack at every corner and mode on
+these wires (run 54), as the table below gives. TNS is 0 in all six
+sessions.
+
+.. list-table:: Slack of the base layout on each corner's wires, run 54 (ns)
+   :header-rows: 1
+   :widths: 14 10 10 10 56
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Worst setup path
+   * - func
+     - slow
+     - 0.154
+     - 0.310
+     - u_lane_a.u_detector.carry_e6[1] to step_e7[0]
+   * - func
+     - typical
+     - 1.426
+     - 0.160
+     - u_pulse_report.pt_delay[5] to the output pt_delay[5]
+   * - func
+     - fast
+     - 1.853
+     - 0.082
+     - u_pulse_report.pt_delay[5] to the output pt_delay[5]
+   * - scan_shift
+     - slow
+     - 1.618
+     - 0.310
+     - rst_n to the reset of u_lane_b.ref_phase_q[1]
+   * - scan_shift
+     - typical
+     - 4.820
+     - 0.160
+     - rst_n to the reset of u_lane_b.ref_phase_q[1]
+   * - scan_shift
+     - fast
+     - 6.706
+     - 0.082
+     - rst_n to the reset of u_lane_b.dut_line[319]
+
+The worst hold path of every session runs from a bank_data register of the
+spectrum engine's memory into an SRAM data input (A_DIN). At nominal
+capacitance the same layout's func setup slack at slow is 0.319 ns and its
+hold slack at fast 0.111 ns (final stage report of run 54), so the corner
+capacitance takes 0.165 ns of setup and 0.029 ns of hold from them.
+Sign-off times the cells with the platform's copies of revision 0.1.3, so
+its slacks differ from these. The layouts of the ECO and metal-only revisions
+have not been timed by ``make corner-timing``.
 
 8 Scan
 ======
@@ -870,7 +956,8 @@ differ between the two folders.
      - 132 more instances (release 1.1: 138), and 10 spare flops renamed to
        u_lane_a.pulse_count[0] to [4] and u_lane_b.pulse_count[0] to [4]
    * - SPEF
-     - differs on the 206 nets that the ECO stage routed (release 1.1: 215)
+     - each corner's file differs on the 206 nets that the ECO stage routed
+       (release 1.1: 215)
    * - Liberty
      - library names sirtaki_rpn_eco_slow, _typ and _fast, and port timing
        within 4 ps of the base's
@@ -934,8 +1021,9 @@ revisions, as section 9 says, and VERSION = 2 names the ECO rule.
 The metal-only revision's views, made by ``make views
 BUILD=build/eco_m1/flow REVISION=sirtaki_rpn_eco_m1`` from the layout that
 ``make m1-layout`` built at commit d6e646b (run 23 of the run records),
-passed all 135 checks of ``make check-views``, as the views of the other
-two revisions made in the same run did. ``make m1-compare-views`` then
+passed all 135 checks of ``make check-views``, as the views of the other two
+revisions made in the same run did. These views were written on the nominal
+extraction at every corner (section 7.1). ``make m1-compare-views`` then
 compared them with the ECO revision's views of that run; the table below
 gives its result.
 
@@ -956,8 +1044,9 @@ gives its result.
        differ, on u_regs._0984_ (A1, A2, B2), u_regs._0995_ (A2, B1, B2),
        u_regs._0987_ (C) and u_regs._0997_ (C)
    * - SPEF
-     - the 8 rerouted nets gain 5.7 to 22.6 fF each; 265 neighbouring nets
-       change by 1.8 fF at most through coupling
+     - at nominal capacitance, the 8 rerouted nets gain 5.7 to 22.6 fF
+       each and 265 neighbouring nets change by 1.8 fF at most through
+       coupling
    * - Liberty
      - library names sirtaki_rpn_eco_m1_slow, _typ and _fast; the port
        timing of all 713 port checks within 1 ps of the ECO revision's at
@@ -1020,9 +1109,6 @@ The table below sets the derivative against the revisions of release 1.2.
    * - Supply pins
      - TopMetal1 straps over the whole core height
      - TopMetal1 straps, interrupted over the partition (section 11.4)
-   * - Parasitics view
-     - one SPEF for every corner
-     - one SPEF a corner (section 11.8)
 
 CAPABILITY reads 0x0000_0104, with VERSION = 1 in bits 11:8 and
 BUTTERFLIES = 4 in bits 2:0, as the derivative specification gives in

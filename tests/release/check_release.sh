@@ -3,6 +3,9 @@
 # check_release.sh  Released netlists and layouts against release 1.2
 # ============================================================================
 # Usage: tests/release/check_release.sh netlists|layouts [ROOT]
+# Run with the build of commit 55dc1c4 (release 2.0), whose released
+# revisions are release 1.2's. From the repair of release 2.1 on, the RTL
+# builds new netlists and layouts, and no target runs this script.
 set -u
 
 kind=${1:-}

@@ -5,8 +5,8 @@
 # Usage: check_views.sh VIEWS_DIR LAYOUT_DIR REVISION OUT_DIR
 # LAYOUT is the layout tool's command line, THREADS its thread count.
 # VIEW_CELL names the cell (sirtaki_rpn). VIEW_LEVEL=1 takes a derivative
-# level's set, with a SPEF for each corner, and also checks its SPEF files
-# against the layout's and its GDS pins. VIEW_BLOCK is the path, less
+# level's set, whose SPEF files are compared with the layout's own corner
+# files and whose GDS pins are checked. VIEW_BLOCK is the path, less
 # _CORNER.lib, of a partition's timing models, read with the top's netlist
 # and layout.
 
@@ -55,12 +55,7 @@ session() {
 # ==============================================================================
 # Folder and tools
 # ==============================================================================
-if [ "$level" = 1 ]; then
-    spef="${cell}_slow.spef ${cell}_typ.spef ${cell}_fast.spef"
-else
-    spef="$cell.spef"
-fi
-expected="$cell.gds $cell.lef $cell.v $spef
+expected="$cell.gds $cell.lef $cell.v ${cell}_slow.spef ${cell}_typ.spef ${cell}_fast.spef
           ${cell}_slow.lib ${cell}_typ.lib ${cell}_fast.lib
           ${cell}_func.sdc ${cell}_scan_shift.sdc"
 for file in $expected; do
@@ -81,7 +76,9 @@ if [ -n "$block" ]; then
     done
 fi
 
-# The handed-off wires must be the layout's own at each corner
+# The handed-off wires must be the layout's own at each corner. A derivative
+# level's final folder holds the same corner files. A revision's holds the
+# nominal extraction alone, whose nets each corner's file must repeat.
 if [ "$level" = 1 ]; then
     for corner in slow typ fast; do
         file=${cell}_$corner.spef
@@ -102,13 +99,20 @@ command -v sta > /dev/null || result FAIL tools "the timer sta is not installed"
 # Views
 # ==============================================================================
 export VIEWS_DIR=$views LAYOUT_DIR=$layout_dir CHECK_OUT=$out CHECK_REVISION=$revision FLOW_THREADS=$threads
-export CHECK_CELL=$cell CHECK_LEVEL=$level CHECK_BLOCK=$block
+export CHECK_CELL=$cell CHECK_BLOCK=$block
 
 FLOW_CORNERS=slow session lef $layout tests/views/check_lef.tcl
 if [ "$level" = 1 ]; then
     session gds "$python" tests/views/check_gds.py "$views" "$cell" --pins
 else
     session gds "$python" tests/views/check_gds.py "$views" "$cell"
+fi
+
+if [ "$level" != 1 ]; then
+    for corner in slow typ fast; do
+        session "spef_$corner" "$python" tests/views/spef_nets.py "spef/$corner" \
+            "$views/${cell}_$corner.spef" "$layout_dir/$cell.spef"
+    done
 fi
 
 for mode in func scan_shift; do

@@ -11,7 +11,8 @@
 #   - the LEF, line for line and as a set of lines (order aside);
 #   - the func and scan_shift SDC, byte for byte;
 #   - the netlist: instances, their masters and pin connections;
-#   - the SPEF: total capacitance of each net, by name;
+#   - each corner's SPEF: total capacitance of each net, by name, in pF
+#     after the header's capacitance unit;
 #   - the port tables of the view checks: the view's port timing at each
 #     corner.
 # It stops with status 1 on a missing or unreadable file, and on a netlist
@@ -52,8 +53,17 @@ def netlist(path):
 def spef(path):
     names, caps = {}, {}
     in_map = False
+    unit = None
+    if not path.is_file() or path.stat().st_size == 0:
+        fail(f"{path} is missing or empty")
     with open(path) as handle:
         for line in handle:
+            if line.startswith("*C_UNIT"):
+                fields = line.split()
+                if len(fields) != 3 or fields[2] != "PF":
+                    fail(f"unparsed line in {path}: {line.strip()}")
+                unit = float(fields[1])
+                continue
             if line.startswith("*NAME_MAP"):
                 in_map = True
                 continue
@@ -68,7 +78,9 @@ def spef(path):
                 fields = line.split()
                 if len(fields) != 3:
                     fail(f"unparsed line in {path}: {line.strip()}")
-                caps[names.get(fields[1], fields[1]).replace("\\", "")] = float(fields[2])
+                if unit is None:
+                    fail(f"no *C_UNIT line ahead of the nets in {path}")
+                caps[names.get(fields[1], fields[1]).replace("\\", "")] = float(fields[2]) * unit
     if not caps:
         fail(f"no net in {path}")
     return caps
@@ -121,17 +133,19 @@ def main():
                 print(f"netlist: {name} ({master_b}) pin {pin}: {pins_a.get(pin)} -> {pins_b.get(pin)}")
     print(f"netlist: {changed_pins} pin connections differ")
 
-    caps_a, caps_b = spef(views_a / "sirtaki_rpn.spef"), spef(views_b / "sirtaki_rpn.spef")
-    common = set(caps_a) & set(caps_b)
-    differ = sorted(common, key=lambda net: -abs(caps_b[net] - caps_a[net]))
-    differ = [net for net in differ if caps_a[net] != caps_b[net]]
-    print(f"spef: {len(caps_a)} and {len(caps_b)} nets, {len(set(caps_a) ^ set(caps_b))} in one only, "
-          f"{len(differ)} with another total capacitance")
-    for net in differ[:12]:
-        print(f"spef: {net} {caps_a[net]:.5f} -> {caps_b[net]:.5f} pF")
-    if len(differ) > 12:
-        rest = max(abs(caps_b[net] - caps_a[net]) for net in differ[12:])
-        print(f"spef: the other {len(differ) - 12} nets change by at most {rest * 1000:.2f} fF")
+    for corner in ("slow", "typ", "fast"):
+        name = f"sirtaki_rpn_{corner}.spef"
+        caps_a, caps_b = spef(views_a / name), spef(views_b / name)
+        common = set(caps_a) & set(caps_b)
+        differ = sorted(common, key=lambda net: -abs(caps_b[net] - caps_a[net]))
+        differ = [net for net in differ if caps_a[net] != caps_b[net]]
+        print(f"spef {corner}: {len(caps_a)} and {len(caps_b)} nets, {len(set(caps_a) ^ set(caps_b))} in one only, "
+              f"{len(differ)} with another total capacitance")
+        for net in differ[:12]:
+            print(f"spef {corner}: {net} {caps_a[net]:.5f} -> {caps_b[net]:.5f} pF")
+        if len(differ) > 12:
+            rest = max(abs(caps_b[net] - caps_a[net]) for net in differ[12:])
+            print(f"spef {corner}: the other {len(differ) - 12} nets change by at most {rest * 1000:.2f} fF")
 
     for corner in ("slow", "typ", "fast"):
         rows_a = ports(checks_a / f"ports_{corner}.tsv")

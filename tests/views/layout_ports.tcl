@@ -10,22 +10,18 @@ set corner [lindex $corners 0]
 if {$view_block ne ""} { read_liberty -corner $corner ${view_block}_$corner.lib }
 read_db $::env(LAYOUT_DIR)/$view_cell.odb
 
-# A level's corner files differ only in their capacitance unit, which must
-# be the corner's own
-if {$view_level} {
-    source flow/corner_spef.tcl
-    set wires $views/${view_cell}_$corner.spef
-    if {[catch {corner_spef_scale $wires} scale]} {
-        result 0 spef_corner $scale
-    } else {
-        set expected [dict get $corner_cap_scale $corner]
-        result [expr {$scale == $expected}] spef_corner \
-            "${view_cell}_$corner.spef capacitance scale $scale, the $corner corner's $expected"
-    }
-    read_spef $wires
+# The corner files differ only in their capacitance unit, which must be
+# the corner's own
+source flow/corner_spef.tcl
+set wires $views/${view_cell}_$corner.spef
+if {[catch {corner_spef_scale $wires} scale]} {
+    result 0 spef_corner $scale
 } else {
-    read_spef $views/$view_cell.spef
+    set expected [dict get $corner_cap_scale $corner]
+    result [expr {$scale == $expected}] spef_corner \
+        "${view_cell}_$corner.spef capacitance scale $scale, the $corner corner's $expected"
 }
+read_spef $wires
 
 set commands [sdc_commands $views/${view_cell}_func.sdc]
 set ports    [port_clocks $commands]

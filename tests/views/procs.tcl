@@ -138,8 +138,6 @@ if {![dict exists $view_cells $view_cell]} {
 }
 set view_setting [dict get $view_cells $view_cell]
 
-# A derivative level's set holds one SPEF for each corner (CHECK_LEVEL), and
-# a top is timed with its partition's model of the corner, whose path less
+# A top is timed with its partition's model of the corner, whose path less
 # _CORNER.lib is CHECK_BLOCK.
-set view_level [expr {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL)}]
 set view_block [expr {[info exists ::env(CHECK_BLOCK)] ? $::env(CHECK_BLOCK) : ""}]
