@@ -16,9 +16,10 @@ AXI4-Stream. Pulse timing enters beside the samples and a per-pulse lock flag
 and integer delay are returned. An AXI4-Lite slave holds the settings and an
 IEEE 488.2 status model, whose service request is the ``irq`` output.
 
-The parameter ``BUTTERFLIES`` (1 to 4, default 4) sets the number of
-butterfly units of the spectrum engine and is reported in the CAPABILITY
-register. Everything else at the ports is the same for every value.
+The parameter ``BUTTERFLIES`` (1 to 4, default 1, and 4 in
+``sirtaki_rpn_b4``) sets the number of butterfly units of the spectrum
+engine and is reported in the CAPABILITY register. Everything else at the
+ports is the same for every value.
 
 2 Ports
 =======
@@ -348,8 +349,9 @@ what they see.
   at most four more beats leave the FIFO after the core logic enters reset,
   the beat shown when the stop reaches rd_clk is completed, and one closing
   beat of zeros with tlast and tuser ends the frame. A frame whose last beat
-  was already shown ends normally, and a frame with no beat shown yet sends
-  nothing. Settings and events are kept.
+  was already shown ends normally, and a frame with no beat shown when the
+  stop reaches rd_clk (at most one clk and three rd_clk cycles after the core
+  logic enters reset) sends nothing. Settings and events are kept.
 * s_axil_aresetn alone: every setting returns to its reset value, so RUN and
   LOOP_ENABLE become 0. The phase paths abandon the record being collected
   and the lanes load DELAY_INIT (0x4000). An average in progress stays in
@@ -422,8 +424,9 @@ boundaries are defined on the slot index, whatever the pipeline latency.
 
 The throughput is one record pair per 2,048 x D slots, where D is the
 decimation. The spectrum engine takes one record pair per 11,264/B + 1,100
-cycles, where B is BUTTERFLIES, so the smallest decimation that drops no
-record is 2 for B = 4, 3 for B = 3, 4 for B = 2 and 7 for B = 1.
+cycles, where B is BUTTERFLIES, so no record is dropped from a decimation
+of 2 for B = 4, 3 for B = 3, 4 for B = 2 and 7 for B = 1 (at B = 1 the
+engine also takes every record at 6).
 
 6 Pulse timing
 ==============
@@ -565,9 +568,9 @@ reset value. Offsets 0x038, 0x03C and 0x058 to 0xFFC are unmapped.
    * - 0x004
      - CAPABILITY
      - RO
-     - 0x00000104
-     - version and butterfly units (reset value for B = 4; 0x00000204 in
-       ``sirtaki_rpn_eco_m1``, and 0x00000101 and 0x00000201 at B = 1)
+     - 0x00000101
+     - version and butterfly units (0x00000201 in ``sirtaki_rpn_eco_m1``
+       and 0x00000104 in ``sirtaki_rpn_b4``)
    * - 0x008
      - CONTROL
      - RW
@@ -709,8 +712,8 @@ included) raises EXE.
      - 2
      - RESTART
      - write 1: one-shot, reads 0. Abandons the record being collected,
-       discards records taken but not yet accumulated and starts a new
-       average. A held spectrum stays held. The discarded records count in
+       discards every record collected before it that is not yet
+       accumulated and starts a new average. A held spectrum stays held. The discarded records count in
        DROPPED only if their transform finishes while MAV is 1. RESTART
        also restarts the reference phase, and the lanes hold their delays
        as after a rising edge of LOOP_ENABLE.
@@ -899,7 +902,8 @@ cleared only by a read of ESR, by \*CLS and by s_axil_aresetn.
        ready when the record ends, or transform finished while a spectrum is
        held for readout), or a lost gap correction: a long gap that ends
        while the corrections of two earlier gaps are still pending, or a gap
-       longer than 65,534 samples. A gap that runs past the record end, and
+       longer than 65,534 samples that ends inside a record and holds some
+       of its words. A gap that runs past the record end, and
        one that ends too close to it for its correction to finish, leave
        words held at the end of the record and raise nothing (the
        specification's section on the limits of the gap fill)

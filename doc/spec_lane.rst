@@ -244,7 +244,7 @@ path's measured phase difference, x'[n] = x[n] exp(j ref_phase), so that the
 loop behaves alike for any insertion phase of the DUT. The rotation runs in
 eight stages of the stimulus line and adds no cycle to the loop. ref_phase is
 registered at the lane input. The stimulus word at the lane input in one cycle
-is rotated by the ref_phase at the input five cycles later.
+is rotated by the value on the lane's ref_phase port five cycles later.
 
 The first stage turns the word by a whole number of quarter turns,
 q = ref_phase[15:14] + ref_phase[13] (modulo 4), which leaves the residual
@@ -260,7 +260,8 @@ positive and by minus the angle otherwise, with arithmetic right shifts.
 The CORDIC gain of 1.6468 is not removed, since it only scales the loop gain.
 The components are divided by 16 with rounding towards minus infinity and
 recoded to Booth digits. This gives x' = 0.4117 x exp(j ref_phase), within
-0.03 degrees for samples of more than 1,000 LSB in magnitude.
+0.23 degrees for samples of more than 1,000 LSB in magnitude and 0.03 degrees
+above 10,000 LSB.
 
 3.1.6 Timing error detector
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

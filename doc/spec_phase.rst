@@ -24,10 +24,11 @@ record buffer, and path B contributes only its words and its phase steps.
 
 ``rpn_cordic`` is a vectoring CORDIC with one iteration per pipeline stage.
 A first stage turns samples in the left half plane by 90 degrees toward the
-right half plane, and sixteen iterations (i = 0 to 15) follow, each adding
-or subtracting the arc tangent of 2^-i. The x and y registers are 21 bits
-wide (18 integer bits and 3 guard bits), and the angle register holds 20
-bits, 2^20 per turn. The angle starts half an output LSB high, so the
+right half plane, by -90 degrees when Q >= 0 and by +90 degrees otherwise.
+Sixteen iterations (i = 0 to 15) follow, and each adds or subtracts
+round(2^20 atan(2^-i) / (2 pi)). The x and y registers are 21 bits wide (18
+integer bits and 3 guard bits), and the angle register holds 20 bits, 2^20
+per turn. The angle starts half an output LSB high, so the
 output, its upper 16 bits, is rounded. The marks travel in reset registers
 beside the data, and the data registers have no reset.
 
@@ -35,10 +36,10 @@ The latency is 17 cycles (``rpn_pkg::CORDIC_LATENCY``), so an on-pulse sample
 presented in cycle t appears at the outputs in cycle t + 17. The data registers
 run only while an on-pulse sample enters or is inside the pipeline (section
 7.4), so the marks of an off-pulse sample come out on time but out_phase then
-holds an earlier value. For samples of magnitude
-above 10,000 LSB the error is at most 1.2 output LSB (0.007 degrees) with an
-rms of 0.36 LSB, and above 1,000 LSB it is at most 6 LSB. The sample (0, 0) gives
-0x4707. The ports are listed in the table below.
+holds an earlier value. For samples of magnitude above 10,000 LSB the error
+is at most 1.42 output LSB (0.008 degrees) with an rms of 0.36 LSB, and
+above 1,000 LSB at most 7.3 LSB. The sample (0, 0) gives 0x4707. The ports
+are listed in the table below.
 
 .. list-table:: CORDIC ports
    :header-rows: 1
@@ -168,8 +169,10 @@ noise between pulses never enters the unwrapped phase. After reset the
 reference is 0, so the first on-pulse sample starts the unwrapped phase at
 its own d.
 
-The unwrapped phase u is kept modulo 2^32 in units of 2^-16 turn. All later
-arithmetic is linear and uses differences within one record only, so the
+The unwrapped phase u is kept modulo 2^32 in units of 2^-16 turn. The filled
+phase that reaches the decimator moves by less than 2^17 from one cycle to
+the next, so the decimator counts the wraps of u in 12 bits and sums u
+modulo 2^44. Every difference within one record is then exact, and the
 wrap of u is never seen.
 
 ref_phase is an average of d over on-pulse samples that starts again at
@@ -248,8 +251,12 @@ word m and sh = ceil(log2 D), word m is
    w_m = sat16(round((S_m - S_0) * 2^(4 - sh)))
 
 where round adds a half before a right shift and sat16 limits to -32,768 and
-32,767. The word is the mean phase of its window in units of 2^-20 turn,
-times the gain G = D / 2^sh (0.5 < G <= 1). It carries four bits below the
+32,767. S_m is a sum of the true unwrapped phase. The unwrap moves it by at
+most 2^15 a sample, so the magnitude of S_m - S_0 stays below 2^42 within a
+record, and the 44-bit sums give the difference exactly for every
+excursion. A word therefore saturates, and never wraps, however far the
+phase moves. The word is the mean phase of its window in units of 2^-20
+turn, times the gain G = D / 2^sh (0.5 < G <= 1). It carries four bits below the
 phase LSB, so the quantization floor of the words is D / (256 G^2) times
 that of the input phase, at most equal to it up to D = 128 and at most 3 dB
 above it up to D = 256. The full scale is 1/32 turn / G (11.25 to 22.5
@@ -434,20 +441,51 @@ all words keep one common reference.
 Path A's framing stage counts, per long gap and per record, the words that
 the gap touches. When the gap ends it sends a descriptor with the first
 touched word of the current record, the count n of touched words, P of the
-first, second and last of them, delta of each path and L + 1. The touched
-words between the first and the last hold full windows, so their sums grow
-by D^2 from word to word.
+first, second and last of them, delta of each path and L + 1. A long gap
+that touches no word of the record in collection sends no descriptor. The
+touched words between the first and the last hold full windows, so their
+sums grow by D^2 from word to word.
 
 The record buffer keeps one descriptor waiting and works on one at a time,
 for both paths in step. For each path it divides for s in 41 cycles,
 multiplies s by P of the first word in 24 cycles and corrects that word,
 then multiplies for the second word and for s D^2 in 24 cycles and corrects
 the middle words one a cycle, adding s D^2 each time, and last multiplies for
-the last word and corrects it. A correction reads the word on port B, adds
-two cycles later and writes it back. Without stalls a descriptor takes about
-118 + n cycles, and the last touched word is written back 156 + n cycles
-after the sample that ends the gap enters the phase path. The sweep waits
-for a word that the writer has not yet written.
+the last word and corrects it. With two touched words the second is
+corrected as the last, and with one the sweep ends after the first. A
+correction reads the word on port B, adds two cycles later and writes it
+back.
+
+A descriptor is taken in the cycle after it arrives, or in the cycle in
+which the sweep becomes free if it arrives while a sweep runs. The table
+below gives the cycles without stalls, counted from the cycle t in which a
+descriptor that finds the sweep free arrives at the record buffer. In the
+cycle in which the sweep becomes free, a waiting descriptor is taken and a
+new one can arrive without being dropped.
+
+.. list-table:: Sweep cycles without stalls
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Touched words n
+     - Last word written back
+     - Sweep free
+   * - 1
+     - t + 70
+     - t + 72
+   * - 2
+     - t + 95
+     - t + 97
+   * - 3 or more
+     - t + 117 + n
+     - t + 119 + n
+
+The descriptor arrives 39 cycles after the sample that ends the gap enters
+the phase path, so the last touched word is written back 109, 134 or
+156 + n cycles after that sample. The sweep waits for a word that the
+writer has not yet written. A word can be read from the second cycle after
+it is at the record buffer inputs, and every later cycle of the sweep moves
+by the same wait.
 
 3.2.9 Limits of the gap fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,13 +498,15 @@ following:
   the last sample of a record leaves that record's words held.
 * The gap is at most 65,534 samples long.
 * Its descriptor finds the waiting place free. A descriptor that arrives
-  while another waits is dropped, so long gaps that end less than about
-  118 + n cycles apart lose corrections.
-* The sample that ends the gap comes at least 119 + n - D samples before the
-  last sample of the record, with n its touched words in the record, so that
-  the sweep finishes by the latest record_done. FFT reads of the macro that
-  the sweep reads add their cycles to this figure. They occur only while
-  the FFT's stage 1 reads the previous record.
+  while another waits is dropped. The waiting descriptor is taken when the
+  sweep becomes free (section 3.2.8), so a long gap loses its correction
+  when it ends while the descriptor of an earlier gap still waits.
+* The sample that ends the gap comes before the last sample of the record
+  by at least 70 - D samples for one touched word in the record, 95 - D for
+  two and 117 + n - D for n of 3 or more, so that the last correction is
+  written back by the cycle before the latest record_done. FFT reads of the
+  macro that the sweep reads add their cycles to these figures. They occur
+  only while the FFT's stage 1 reads the previous record.
 
 Where a condition fails, the record is still delivered on time, and words
 whose correction was not made keep the held phase, a straight piece at u_a.
@@ -478,7 +518,8 @@ gap_lost is 1 for two cycles, which the status unit counts as DDE, only for
 the losses that can leave held words anywhere in a record:
 
 * a descriptor dropped because another one waits, and
-* a gap longer than 65,534 samples.
+* a gap longer than 65,534 samples that ends inside a record and holds
+  some of its words.
 
 A gap that runs past the record end and a sweep cut at record_done raise
 nothing. Both leave held words only in the last pulse periods of the record,
@@ -519,7 +560,7 @@ cycle c shows its effects. Each CORDIC adds 17 cycles before that.
 ~~~~~~~~~~~~
 
 rst_n clears the marks in the CORDICs, the unwrap reference and the unwrapped
-phase, ref_phase, the reference count and ref_ready, the line's gates and marks, the framing (no record is
+phase, the decimator's wrap count, ref_phase, the reference count and ref_ready, the line's gates and marks, the framing (no record is
 collected), the descriptor counts, the writer, the sweep and record_done. The
 CORDIC data registers, the line's steps, the sums and the macros are not
 cleared, and nothing reads them before valid data has reached them. The
@@ -579,6 +620,18 @@ the held fill. The cases are listed in the table below.
      - 2
      - LOOP_ENABLE rising twice and a RESTART, ref_phase compared in every
        cycle
+   * - offset_d16
+     - 16
+     - frequency offsets of +0.1 and -0.07 cycle per sample for a whole
+       record, so every word after word 0 saturates
+   * - slew_d16
+     - 16
+     - the phase moves out at +0.3 and -0.22 cycle per sample and back to
+       the phase of word 0, so words saturate and return into range
+   * - cross_d2
+     - 2
+     - the 32-bit unwrapped phase crosses 2^31 on path A and 0 on path B
+       within a record, with words up to 24,000 LSB
 
 ``tests/phase/run.sh`` builds the bench and replays every case. It then
 replays one case with a flipped bit in an expected word and acquire_d2 with

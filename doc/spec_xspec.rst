@@ -59,6 +59,14 @@ of ``rpn_xspec`` are listed below.
      - in
      - 1
      - RESTART pulse, high for two clk cycles
+   * - record_framed
+     - in
+     - 1
+     - strobe: the last word of a record enters the record buffer
+   * - record_done
+     - in
+     - 1
+     - strobe: the record buffer has closed a record
    * - record_taken
      - in
      - 1
@@ -255,10 +263,17 @@ readout owns the banks. avg_busy is high from the first bin of an average
 until the average is complete, restarted or reset.
 
 The restart pulse drops the partial average, including the rest of an
-unload in progress. The records that the engine holds at the restart were
-collected before it. They are dropped without a bank access as they reach
-the port, or discarded by the engine if a spectrum is held by then, and the
-next record after them starts a new average. A spectrum already held is not
+unload in progress, and discards every record collected before it that is
+not yet accumulated. Such a record is held by the engine, or its last word
+is in the record buffer and the engine has not yet taken it. The unit marks
+a record of the second kind when its last word enters the buffer while
+restart is high or up to seven cycles later, or when restart rises between
+record_framed and record_done. The decimator delays the last word by three
+cycles, and a record framed after the restart ends 4,096 cycles or more
+later, so that window holds only records framed before the restart. These
+records are dropped without a bank access as they reach the port, or
+discarded by the engine if a spectrum is held by then, and the next record
+after them starts a new average. A spectrum already held is not
 affected. The unit also drops an unload without a bank access if one ever
 begins while a spectrum is held, and an assertion stops the simulation if
 it does.
@@ -378,7 +393,8 @@ reference model states the same rules.
        closing beat of zeros with tlast and tuser ends the frame. At most
        four beats leave the FIFO after the internal reset asserts. A frame
        whose last beat was already shown ends normally, and a frame with no
-       beat shown yet sends nothing.
+       beat shown when the stop reaches rd_clk (at most one clk and three
+       rd_clk cycles after the core logic enters reset) sends nothing.
    * - rd_rst_n alone
      - tvalid falls and the frame is cut after the beats already taken.
        The held spectrum is sent again from bin 0 with the SCALE and SHIFT
@@ -447,7 +463,8 @@ due one single-record period later (11,349 and 3,157 cycles after the
 record ends), where xs_accept decides between the unload and the discard
 mark. The generator follows each run in clk cycles with the model's record
 and average sequence at both ends of an estimate of the host timing, and
-fails if the outcome differs between them. Every case runs at both B.
+fails if the outcome differs between them. Every case runs at both B, except
+the restart_framed runs, which name their B.
 
 Every run starts from a random register state with both resets at their
 minimum length, takes a random rd_clk phase, and compares every beat of the
@@ -481,6 +498,12 @@ The runs are listed below with the records dropped at B = 1 and B = 4.
    * - restart
      - a restart 500 cycles into the second unload, and one 10 cycles after
        the fifth record is taken, while it waits for its unload
+     - 0, 0
+   * - restart_framed (B = 1 and B = 4), restart_framed_gap (B = 1)
+     - restarts two and one cycles before and in the cycle in which the last
+       word of a record enters the buffer, and after it while the record
+       waits for record_done (five cycles later in the gap run, as a
+       long-gap correction delays it); each record must be discarded
      - 0, 0
    * - reset_core, reset_read, reset_both
      - the reset at beat 700, 300 and 500 with tready low, followed by an
