@@ -16,7 +16,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC     := constraints/sirtaki_rpn_flow.sdc
 
-.PHONY: all synth floorplan place picture check-floorplan check-start cts route eco finish views signoff clean
+.PHONY: all synth floorplan place picture check-floorplan check-start cts route eco corner finish views signoff clean
 
 all: place
 
@@ -40,7 +40,8 @@ PLACE_STAMP     := $(call stamp,place,$(FLOORPLAN_STAMP) flow/place.tcl flow/pla
 CTS_STAMP       := $(call stamp,cts,$(PLACE_STAMP) flow/cts.tcl flow/route_layers.tcl)
 ROUTE_STAMP     := $(call stamp,route,$(CTS_STAMP) flow/route.tcl flow/congestion.py)
 ECO_STAMP       := $(call stamp,eco,$(ROUTE_STAMP) flow/eco.tcl flow/eco_hold.tcl)
-FINISH_STAMP    := $(call stamp,finish,$(ECO_STAMP) flow/finish.tcl flow/gds_merge.py flow/gds_picture.py)
+CORNER_STAMP    := $(call stamp,corner,$(ECO_STAMP) flow/fft_corner_eco.tcl flow/b4_eco_procs.tcl flow/corner_spef.tcl)
+FINISH_STAMP    := $(call stamp,finish,$(CORNER_STAMP) flow/finish.tcl flow/gds_merge.py flow/gds_picture.py)
 
 # ==============================================================================
 # Synthesis
@@ -144,15 +145,33 @@ $(ECO): $(ECO_STAMP) $(ROUTED)
 	    || (tail -20 $(BUILD)/eco/6_eco_hold.log; exit 1)
 
 # ==============================================================================
+# Repair on each corner's wires
+# ==============================================================================
+# The ECO stages repair on the nominal extraction, while sign-off times the
+# slow corner at 1.12 times its capacitance and the fast one at 0.88 times,
+# where a long SRAM address net can pass the macro pin's slew limit. The
+# partition's corner round, which reads each corner's own wires, runs here
+# on the whole block.
+CORNER := $(BUILD)/corner/6_route.odb
+
+corner: $(CORNER)
+
+$(CORNER): $(CORNER_STAMP) $(ECO)
+	mkdir -p $(BUILD)/corner
+	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(BUILD)/corner \
+	    $(LAYOUT) flow/fft_corner_eco.tcl > $(BUILD)/corner/6_corner.log 2>&1 \
+	    || (tail -20 $(BUILD)/corner/6_corner.log; exit 1)
+
+# ==============================================================================
 # Final layout: database, DEF, netlist, extracted timing, GDS and picture
 # ==============================================================================
 FINAL := $(BUILD)/final/sirtaki_rpn.gds
 
 finish: $(FINAL)
 
-$(FINAL): $(FINISH_STAMP) $(ECO)
+$(FINAL): $(FINISH_STAMP) $(CORNER)
 	mkdir -p $(BUILD)/final
-	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(BUILD)/final \
+	FLOW_IN=$(BUILD)/corner FLOW_OUT=$(BUILD)/final \
 	    $(LAYOUT) flow/finish.tcl > $(BUILD)/final/7_finish.log 2>&1 \
 	    || (tail -20 $(BUILD)/final/7_finish.log; exit 1)
 	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final/sirtaki_rpn.def $@ sirtaki_rpn \
