@@ -40,7 +40,8 @@ PLACE_STAMP     := $(call stamp,place,$(FLOORPLAN_STAMP) flow/place.tcl flow/pla
 CTS_STAMP       := $(call stamp,cts,$(PLACE_STAMP) flow/cts.tcl flow/route_layers.tcl)
 ROUTE_STAMP     := $(call stamp,route,$(CTS_STAMP) flow/route.tcl flow/congestion.py)
 ECO_STAMP       := $(call stamp,eco,$(ROUTE_STAMP) flow/eco.tcl flow/eco_hold.tcl)
-CORNER_STAMP    := $(call stamp,corner,$(ECO_STAMP) flow/fft_corner_eco.tcl flow/b4_eco_procs.tcl flow/corner_spef.tcl)
+CORNER_STAMP    := $(call stamp,corner,$(ECO_STAMP) flow/fft_corner_eco.tcl flow/corner_slew.tcl flow/b4_eco_procs.tcl \
+                     flow/corner_spef.tcl)
 FINISH_STAMP    := $(call stamp,finish,$(CORNER_STAMP) flow/finish.tcl flow/gds_merge.py flow/gds_picture.py)
 
 # ==============================================================================
@@ -151,7 +152,8 @@ $(ECO): $(ECO_STAMP) $(ROUTED)
 # slow corner at 1.12 times its capacitance and the fast one at 0.88 times,
 # where a long SRAM address net can pass the macro pin's slew limit. The
 # partition's corner round, which reads each corner's own wires, runs here
-# on the whole block.
+# on the whole block, and SRAM inputs still near their limit on the slow
+# corner's extracted wires get a buffer beside the pin.
 CORNER := $(BUILD)/corner/6_route.odb
 
 corner: $(CORNER)
@@ -161,6 +163,9 @@ $(CORNER): $(CORNER_STAMP) $(ECO)
 	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(BUILD)/corner \
 	    $(LAYOUT) flow/fft_corner_eco.tcl > $(BUILD)/corner/6_corner.log 2>&1 \
 	    || (tail -20 $(BUILD)/corner/6_corner.log; exit 1)
+	FLOW_IN=$(BUILD)/corner FLOW_OUT=$(BUILD)/corner \
+	    $(LAYOUT) flow/corner_slew.tcl > $(BUILD)/corner/6_slew.log 2>&1 \
+	    || (tail -20 $(BUILD)/corner/6_slew.log; exit 1)
 
 # ==============================================================================
 # Final layout: database, DEF, netlist, extracted timing, GDS and picture
