@@ -1165,18 +1165,24 @@ to the period before the change. Lane B stays 0.01 ns under the stage's
 margin of 0.3 ns, which the sign-off extraction's heavier wires were meant
 to use up.
 
-8.2 Metal-only revision (release 1.2)
--------------------------------------
+8.2 Metal-only revision
+-----------------------
 
-Both revisions of release 1.1 read CAPABILITY.VERSION = 1, so instrument
-firmware cannot tell which loop rule it drives. The third revision,
+Both earlier revisions read CAPABILITY.VERSION = 1, so instrument firmware
+cannot tell which loop rule it drives. The third revision,
 ``sirtaki_rpn_eco_m1``, is the ECO revision with VERSION = 2 in bits 11:8
 of CAPABILITY, and it is the revision for production of the ECO function.
 The ECO revision's base layers are taken as committed to masks: every cell
 of its layout, its master, its place and orientation, and every filler,
 stay as they are. The change is made with metal and via masks only, on the
 ECO revision's final routed layout, and the base and ECO revisions stay as
-released in 1.1.1.
+released.
+
+The plan below is made on the ECO layout of release 2.1. That layout comes
+from a new synthesis of the repaired RTL, so the register bank's cells and
+nets carry other names than in earlier releases. Release 1.2's plan, made on
+the ECO layout of releases 1.2 to 2.0, is kept as flow/metal_edits_1_2.tsv
+and runs with the stage at commit 55dc1c4.
 
 8.2.1 Logic
 ~~~~~~~~~~~
@@ -1185,14 +1191,15 @@ VERSION changes from 4'd1 to 4'd2, so CAPABILITY read data bit 8 falls
 from 1 to 0 and bit 9 rises from 0 to 1, at B = 1 from 0x0000_0101 to
 0x0000_0201. No other register or bit changes. The RTL change is one line
 of rpn_regs (the VERSION parameter), a patch of its own on the ECO
-revision's patched copy; the bench copy of this revision expects VERSION 2
+revision's patched copy. The bench copy of this revision expects VERSION 2
 through its own patch, and the root testbench keeps VERSION 1.
 
-Read data is registered: at the read handshake s_axil_rdata takes the
+Read data is registered. At the read handshake s_axil_rdata takes the
 decoded value (rpn_regs, read data), so bits 8 and 9 each have a cone of
 AND-OR terms, one for each register that has the bit, selected by the
-access_word decode. In the ECO layout (which takes the register bank
-unchanged from the base) the cones end as follows, with synthesis names:
+access_word decode. The ECO stage takes the register bank unchanged from the
+base layout. The table below gives the ends of both cones in the ECO layout
+with layout names, as ``make m1-plan`` prints them.
 
 .. list-table:: Cones of read data bits 8 and 9 in the ECO layout
    :header-rows: 1
@@ -1202,29 +1209,29 @@ unchanged from the base) the cones end as follows, with synthesis names:
      - Cell
      - Terms
    * - 8
-     - u_regs._0984_ (a221oi_1)
-     - A: DECIMATION (select u_regs._0059_, data _0265_); B: DELAY_INIT
-       (select net34127, data _0197_ = delay_init_a[8]); C1: the CAPABILITY
-       hit _1355_ (nor2 _2163_)
+     - u_regs._1128_ (a221oi_1)
+     - A: DECIMATION (select u_regs._0207_, data net5656 = decimation[8]
+       through two inverters); B: DELAY_INIT (select net10921, data _0197_ =
+       delay_init_a[8]); C1: the CAPABILITY hit _1967_ (nor2 _2756_)
    * - 8
-     - u_regs._0986_ (a22oi_1), u_regs._0985_ (nand2_1)
-     - AVERAGES and SCALE; LOCK_LEVEL (RECORDS, PULSES and DROPPED join
-       further on, through u_regs._0983_ and u_regs._0988_)
+     - u_regs._1129_ (a22oi_1), u_regs._1126_ (nand2_1)
+     - AVERAGES and SCALE; LOCK_LEVEL (DROPPED, PULSES, RECORDS, ENGINE and
+       LANE_STATE join further on, through u_regs._1131_ to u_regs._1133_)
    * - 8
-     - u_regs._0987_ (nand3_1)
-     - joins the three above, input C from _0984_ (net u_regs._0170_)
+     - u_regs._1130_ (nand3_1)
+     - joins the three above, input B from _1128_ (net u_regs._0321_)
    * - 9
-     - u_regs._0995_ (a22oi_1)
-     - A: DELAY_INIT (select net34127, data _0198_ = delay_init_a[9]); B:
-       SCALE (data _0176_ = scale[9], select net26073)
+     - u_regs._1136_ (a22oi_1)
+     - A: DELAY_INIT (select net10921, data _0198_ = delay_init_a[9]); B:
+       SCALE (data _0176_ = scale[9], select net10570)
    * - 9
-     - u_regs._0996_, u_regs._0993_, rebuffer35278
-     - AVERAGES and LOCK_LEVEL; LANE_STATE; RECORDS and PULSES
+     - u_regs._1137_, u_regs._1135_, u_regs._1138_
+     - AVERAGES and LOCK_LEVEL; PULSES and RECORDS; LANE_STATE
    * - 9
-     - u_regs._0997_ (nand4_1)
-     - joins the four above, input C from _0995_ (net u_regs._0181_)
+     - u_regs._1139_ (nand4_1)
+     - joins the four above, input B from _1136_ (net u_regs._0329_)
 
-The CAPABILITY hit enters bit 8 at _0984_.C1 alone and bit 9 nowhere. The
+The CAPABILITY hit enters bit 8 at _1128_.C1 alone and bit 9 nowhere. The
 other terms of both bits (ENGINE, DROPPED, LANE_STATE and the handshake
 selection) sit in cells that the change does not touch.
 
@@ -1234,22 +1241,31 @@ selection) sit in cells that the change does not touch.
 The change uses two existing gates whose inputs can be exchanged, and no
 spare, tie or new cell. Three kinds of cell were weighed.
 
-- Spare gates with tied inputs: every spare of the base lies by the lanes,
-  at x 575 to 830 um and y 1,720 to 1,950 um, and the register bank at x
-  1,430 to 1,470 um and y 1,930 to 1,985 um, 600 to 880 um away. An OR of
-  the CAPABILITY hit into bit 9 through a spare would need two wires of
-  that length, on Metal4 and Metal5, and a tie-low for bit 8's C1.
-- Tie cells: the nearest tie-low is a tie cell of an SRAM's unused
-  inputs, 110 um from _0984_. A tie can take the CAPABILITY hit off bit 8,
-  but gives bit 9 no OR input for it.
-- Swapped inputs: _0984_ and _0995_ are both AND-OR-invert gates whose
-  output enters a NAND of their own bit, 38 um apart, and they share the
-  DELAY_INIT select net34127 on the same kind of pin. _0984_ moves to bit 9
-  and keeps the CAPABILITY hit on C1; its A pair takes bit 9's SCALE term
-  and its B pair bit 9's DELAY_INIT data. _0995_ moves to bit 8 and takes
-  bit 8's DELAY_INIT data on its A pair and the DECIMATION term on its B
-  pair. Bit 8 then holds every term it held but CAPABILITY, and bit 9 every
-  term it held and CAPABILITY, which is VERSION = 2.
+- Spare gates with tied inputs: every spare lies in the lanes' update rooms
+  (section 8), far from the register bank. An OR of the CAPABILITY hit into
+  bit 9 through a spare would need two long wires on Metal4 and Metal5, and
+  a tie-low for bit 8's C1.
+- Tie cells: a tie-low can take the CAPABILITY hit off bit 8, but gives
+  bit 9 no OR input for it.
+- Swapped inputs: _1128_ and _1136_ are both AND-OR-invert gates whose
+  output enters a NAND of their own bit. They are placed at x 1,440.00 um,
+  y 1,939.14 um and x 1,438.08 um, y 1,950.48 um, in rows 11.34 um apart,
+  and share the DELAY_INIT select net10921 (B1 of _1128_, A1 of _1136_).
+  _1128_ moves to bit 9 and keeps the CAPABILITY hit on C1. Its A pair
+  takes bit 9's SCALE term and its B2 bit 9's DELAY_INIT data. _1136_
+  moves to bit 8 and takes bit 8's DELAY_INIT data on A2 and the
+  DECIMATION term on its B pair. Bit 8 then holds every term it held but
+  CAPABILITY, and bit 9 every term it held and CAPABILITY, which is
+  VERSION = 2.
+
+The other gates of bit 9 with two pairs, _1137_ and _1135_, are placed at x
+1,490.88 um and 1,499.04 um and share no select with _1128_, so a swap with
+either would take ten pin moves and longer wires.
+
+The table of pin moves is written by flow/metal_plan.py from the stage's
+start. It finds the two gates by their DELAY_INIT terms and the lone input
+of _1128_, and ``make m1-plan`` fails when the committed table differs from
+the one that the start layout gives. The pin moves are listed below.
 
 .. list-table:: Pin moves
    :header-rows: 1
@@ -1258,59 +1274,70 @@ spare, tie or new cell. Three kinds of cell were weighed.
    * - Pin
      - Net before
      - Net after
-   * - u_regs._0984_ A1
-     - u_regs._0059_ (DECIMATION select)
-     - net26073 (SCALE select)
-   * - u_regs._0984_ A2
-     - _0265_ (decimation[8])
+   * - u_regs._1128_ A1
+     - u_regs._0207_ (DECIMATION select)
+     - net10570 (SCALE select)
+   * - u_regs._1128_ A2
+     - net5656 (decimation[8])
      - _0176_ (scale[9])
-   * - u_regs._0984_ B2
+   * - u_regs._1128_ B2
      - _0197_ (delay_init_a[8])
      - _0198_ (delay_init_a[9])
-   * - u_regs._0995_ A2
+   * - u_regs._1136_ A2
      - _0198_ (delay_init_a[9])
      - _0197_ (delay_init_a[8])
-   * - u_regs._0995_ B1
+   * - u_regs._1136_ B1
      - _0176_ (scale[9])
-     - _0265_ (decimation[8])
-   * - u_regs._0995_ B2
-     - net26073 (SCALE select)
-     - u_regs._0059_ (DECIMATION select)
-   * - u_regs._0987_ C
-     - u_regs._0170_ (from _0984_)
-     - u_regs._0181_ (from _0995_)
-   * - u_regs._0997_ C
-     - u_regs._0181_ (from _0995_)
-     - u_regs._0170_ (from _0984_)
+     - net5656 (decimation[8])
+   * - u_regs._1136_ B2
+     - net10570 (SCALE select)
+     - u_regs._0207_ (DECIMATION select)
+   * - u_regs._1130_ B
+     - u_regs._0321_ (from _1128_)
+     - u_regs._0329_ (from _1136_)
+   * - u_regs._1139_ B
+     - u_regs._0329_ (from _1136_)
+     - u_regs._0321_ (from _1128_)
 
-The names follow synthesis and the base layout. The stage checks each
-pin's cell master and its net before the move, and fails if the layout is
-not the one planned; a new base layout needs the plan done again.
+The names follow synthesis and the ECO layout. The stage checks each pin's
+cell master and its net before the move, and each new net by its driver,
+and fails if the layout is not the one planned. A new base layout needs the
+plan done again with ``make m1-plan``.
 
 8.2.3 Wires and masks
 ~~~~~~~~~~~~~~~~~~~~~
 
 Eight nets change their pins, and every other net keeps its wiring shape
-for shape. Five of them reach six to nine pins and run up to Metal4
-(u_regs._0059_, _0176_, net26073) or Metal5 (_0197_, _0198_), and each
-loses one pin and gains one. For each pin that such a net leaves, the stage removes the
-shapes on Metal1 to Metal3 and Via1 and Via2 that serve that pin alone,
-and keeps every shape on Via3 and above with its Metal3 landing. A patch
-that fills a notch or an area of kept wiring stays. Where a removed Via2
-was the end of a kept Metal3 wire, its Metal3 enclosure stays as a patch,
-so that wire keeps its area. The new pin is then joined by a branch routed
-from the nearest pin that the net reaches through a Via1 on the pin. The
-other three nets (_0265_ and the two gate outputs u_regs._0170_ and
-u_regs._0181_) run on Metal1 to Metal3 alone and are routed again as a
-whole. Partial rerouting of _0265_ was tried first: its Metal2 wire past
-_0984_'s A2 pin, which that net leaves, left the router no legal access
-to A1, A2 and Y together in any of six trials (section 8.2.6).
+for shape. Four of them run on Metal1 to Metal3 alone and are routed again
+as a whole: u_regs._0207_, net5656 and the two gate outputs u_regs._0321_
+and u_regs._0329_. The other four run up to Metal4 (net10570, _0176_) or
+Metal5 (_0197_, _0198_), and each loses one pin and gains one. For each pin
+that such a net leaves, the stage removes the shapes on Metal1 to Metal3 and
+Via1 and Via2 that serve that pin alone, and keeps every shape on Via3 and
+above with its Metal3 landing. Where a removed Via2 was the end of a kept
+Metal3 wire, its Metal3 enclosure stays as a patch, so that wire keeps its
+area. A patch that fills a notch or an area of kept wiring stays. A patch
+that abuts removed wiring and overlaps no kept wiring filled the corner
+between the two, and it is removed with that wiring. The new pin is then
+joined by a branch routed from the nearest pin that the net reaches through
+a Via1 on the pin.
 
-The router holds every other wire by taking it as fixed special wiring in
-a scratch session read from the DEF, routes the new connections there, and
-the stage splices their wiring into a copy of the ECO layout's DEF in
-which only the eight nets differ. The masks planned to change and their
-reasons:
+Wiring kept for another pin can still cross a left pin. Where no Via1 fits
+on the left pin with its Metal2 at the Metal2 spacing from that net's kept
+Metal2, the crossing wiring is removed with all that hangs below the held
+vias beyond it, and each pin cut off that way is joined again by a branch.
+In the ECO layout the kept Metal2 of _0198_ runs across A2 of _1136_, from
+a held Via3 to the scan input of delay_init_a[10]. That Metal2 and its Via2
+are removed, and the scan link from delay_init_a[9].Q to
+delay_init_a[10].SCD is routed again as a branch.
+
+The router holds every other wire by taking it as fixed special wiring in a
+scratch session read from the DEF, and routes the new connections there.
+The stage splices their wiring into a copy of the ECO layout's DEF in which
+only the eight nets differ. The router redraws the kept access of a
+branch's start pin, so the splice drops every new routing statement that
+repeats a kept one of its net. The masks planned to change and their
+reasons are given below.
 
 .. list-table:: Masks of the change
    :header-rows: 1
@@ -1331,7 +1358,7 @@ reasons:
        onto Metal3
    * - Metal3
      - new wires run east to west on Metal3, and the Metal3 wiring of the
-       three nets routed again as a whole, and of stubs that served a left
+       four nets routed again as a whole, and of stubs that served a left
        pin alone, is removed
 
 Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
@@ -1343,30 +1370,25 @@ reports.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The changed paths run from access_word and the register flops to
-s_axil_rdata[8] and [9] on axil_clk (16 ns). On the base layout of
-release 1.1.1 (run 15, flow extraction) the paths through _0984_ keep
-+8.673 ns of setup at the slow corner and +0.733 ns of hold at the fast
-one, and those through _0995_ +9.104 ns and +0.745 ns. The CAPABILITY term
-moves from bit 8's endpoint, behind a dlygate4sd3_1 hold buffer, to bit
-9's, behind a dlygate4sd2_1, about 0.12 ns faster, so its hold margin
-falls to roughly +0.6 ns. Both hold buffers stay.
+s_axil_rdata[8] and [9] on axil_clk (16 ns). Section 8.2.6 gives their
+slack on the metal-only layout. The other loads of the eight nets see only
+the capacitance of the new wire.
 
-The eight nets have 28 other loads, and their timing changes only by the
-capacitance of the new wire. Four of the nets carry scan shift links
-(delay_init_a[8] to delay_init_a[4].SCD, delay_init_a[9] to
-averages[12].SCD, scale[9] to scale[10].SCD, and decimation[8] to
-loop_enable.SCD through two inverters), and _0197_ and _0198_ reach lane
-A's delay_q[8] and [9] from axil_clk. No flop's D, SCD, SCE, CLK, RESET_B
-or Q changes net, so the 16 scan chains, their order and their lengths
-are those of the ECO revision. In scan_shift (40 ns) the read data paths
-are capture paths, whose captured values in s_axil_rdata[8] and [9]
-differ from the ECO revision's, so test patterns for this revision are
+Three of the nets carry scan shift links: delay_init_a[8] to
+decimation[2].SCD, delay_init_a[9] to delay_init_a[10].SCD, and scale[9] to
+scale[10].SCD. The link into delay_init_a[10].SCD is routed again (section
+8.2.3). _0197_ and _0198_ also reach lane A's loop logic. No flop's D, SCD,
+SCE, CLK, RESET_B or Q changes net, so the 16 scan chains, their order and
+their lengths are those of the ECO revision. In scan_shift (40 ns) the read
+data paths are capture paths, whose captured values in s_axil_rdata[8] and
+[9] differ from the ECO revision's, so test patterns for this revision are
 made from its own netlist.
 
 CAPABILITY is a constant decoded from access_word, which resets to 0 (the
-ID word), and s_axil_rdata resets to 0, so a read during or just after any
-of the three resets behaves as in the ECO revision with only the value of
-bits 8 and 9 changed. No reset net, clock net or clock gate is touched.
+ID word), and s_axil_rdata resets to 0. A read during or just after any of
+the three resets therefore behaves as in the ECO revision with only the
+value of bits 8 and 9 changed. No reset net, clock net or clock gate is
+touched.
 
 8.2.5 Checks
 ~~~~~~~~~~~~
@@ -1376,38 +1398,76 @@ shapes added and removed on each layer, which names the masks that
 changed. The revision is signed off as ``sirtaki_rpn_eco_m1`` with the
 frozen check against the ECO layout (base layers, ports, pins, pin order,
 outline and clock tree) and the goal base_layer_changes = 0, equivalence
-of its final netlist to its patched RTL (VERSION is a constant; no register
-holds it, so it stands in the next state of s_axil_rdata[8] and [9]
-alone), setup and hold at every corner and mode, antennas, power and IR
-drop. A new wire with an antenna fault is mended by a hop between Metal1,
-Metal2 and Metal3, never by a diode. A fault on Metal3 would need Via3
-and Metal4, which are frozen, and would be listed.
+of its final netlist to its patched RTL, setup and hold at every corner and
+mode, antennas, power and IR drop. VERSION is a constant that no register
+holds, so it stands in the next state of s_axil_rdata[8] and [9] alone. A
+new wire with an antenna fault is mended by a hop between Metal1, Metal2
+and Metal3, never by a diode. A fault on Metal3 would need Via3 and Metal4,
+which are frozen, and would be listed.
 
 8.2.6 Metal stage as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage at commit e50938b ran on the ECO layout of release 1.1.1 (run
-15, commit abbdb76), whose DEF the stage's start copy equals byte for
-byte. It added, removed,
-moved and resized no cell, and rerouted the eight nets of section 8.2.3:
-five by a branch from the nearest pin that the net reaches through a Via1
-on the pin, three (_0265_, u_regs._0170_, u_regs._0181_) as a whole. The
-router left no violation on the new wiring. The two that it reported, a
-minimum area on Metal2 of _0197_ and of _0198_, lie on the kept access of
-a branch's start pin, which the scratch session leaves out and the splice
-puts back. Five patches join new wiring to that kept access where the two
-came closer than the spacing of Metal1 or Metal2, and three new Via1 whose
-cuts overlapped a kept cut there give way to the kept via, with a patch
-over both enclosures on Metal2. The whole sign-off of this layout passed
-(run 20); a first layout without the via rule failed the router's check
-and DRC on those three cuts (run 18). Release 1.2's clean ``make signoff``
-(run 22) made the same layout from an empty build folder, with the same
-log lines and counts, and signed it off. Before _0265_ was
-routed as a whole, six trials with its wiring held (Metal1 to Metal3 or
-to Metal4, the A pair of _0984_ swapped, twice the router's rounds, the
-outputs' driver access held or left open) each ended with shorts on
-Metal2 between the new accesses of _0984_'s A1, A2 and Y. The table below
-gives the routing statements added and removed on each mask.
+The stage ran on the ECO layout of release 2.1, whose final DEF the stage's
+start copy equals byte for byte. It added, removed, moved and resized no
+cell, and rerouted the eight nets of section 8.2.3. The nine connections
+that the router made, and their lengths as ``make m1-layout`` prints them,
+are listed below.
+
+.. list-table:: Connections routed by the metal stage
+   :header-rows: 1
+   :widths: 16 48 18 18
+
+   * - Net
+     - Connection
+     - Kind
+     - Length (um)
+   * - u_regs._0207_
+     - all eight pins of the net
+     - whole
+     - 113.140
+   * - net10570
+     - u_regs._1128_ A1 from u_regs._1176_ B1
+     - branch
+     - 41.100
+   * - net5656
+     - u_regs._1136_ B1 from rebuffer5656 Y
+     - whole
+     - 48.780
+   * - _0176_
+     - u_regs._1128_ A2 from u_regs._1358_ B1
+     - branch
+     - 79.475
+   * - _0197_
+     - u_regs._1136_ A2 from decimation[2].SCD
+     - branch
+     - 132.035
+   * - _0198_
+     - u_regs._1128_ B2 from _2361_ A2
+     - branch
+     - 16.560
+   * - _0198_
+     - delay_init_a[10].SCD from delay_init_a[9].Q
+     - joined again
+     - 44.890
+   * - u_regs._0321_
+     - u_regs._1139_ B from u_regs._1128_ Y
+     - whole
+     - 59.280
+   * - u_regs._0329_
+     - u_regs._1130_ B from u_regs._1136_ Y
+     - whole
+     - 84.660
+
+The new wiring is 619.9 um long in all. The router left one violation, a
+minimum area on Metal2 of net10570 at the kept access of the branch's start
+pin u_regs._1176_ B1, which the scratch session leaves out and the splice
+puts back. At that pin and at the start pin of _0197_'s branch
+(decimation[2].SCD) one new Via1 each gives way to the kept via, and two
+patches on Metal2 join _0197_'s new wiring to its kept access. The splice
+dropped six routing statements that repeated kept ones (five of _0198_ and
+one of _0176_). The antenna check of the stage found no violation. The
+table below gives the routing statements added and removed on each mask.
 
 .. list-table:: Shapes changed by the metal stage
    :header-rows: 1
@@ -1417,32 +1477,29 @@ gives the routing statements added and removed on each mask.
      - Added
      - Removed
    * - Metal1
-     - 2
+     - 1
      - 1
    * - Via1
-     - 11
-     - 11
+     - 12
+     - 12
    * - Metal2
-     - 78
-     - 24
+     - 85
+     - 25
    * - Via2
-     - 56
-     - 11
+     - 71
+     - 14
    * - Metal3
-     - 42
-     - 5
+     - 55
+     - 10
    * - Via3 to TopMetal2
      - 0
      - 0
 
-The new wiring is 437 um long, 22.6 to 98.3 um a net, and 59 um of wire
-was removed. The antenna check of the stage found no fault. The least
-slack of a path through each rewired gate at the stage's own extraction,
-in func mode, is given below, one session a corner (``make
-m1-changed-paths``, run 23 on a layout equal to run 22's). Every worst path
-ends at s_axil_rdata[8] or [9] on axil_clk. In scan_shift the same paths
-have the same hold slack and at least 24 ns more setup slack, since the
-shift clock's period is 40 ns.
+The least slack of a path through each rewired gate at the stage's own
+extraction, in func mode, is given below, one session a corner (``make
+m1-changed-paths``). Every worst path ends at s_axil_rdata[8] or [9] on
+axil_clk. In scan_shift the same paths have the same hold slack and at
+least 24 ns more setup slack, since the shift clock's period is 40 ns.
 
 .. list-table:: Slack through the rewired gates, stage extraction, func (ns)
    :header-rows: 1
@@ -1455,34 +1512,69 @@ shift clock's period is 40 ns.
      - Hold, slow
      - Hold, typ
      - Hold, fast
-   * - u_regs._0984_ (bit 9)
-     - +9.027
-     - +11.558
-     - +13.020
-     - +2.171
-     - +1.329
-     - +0.842
-   * - u_regs._0995_ (bit 8)
-     - +8.483
-     - +11.223
-     - +12.790
-     - +2.029
-     - +1.241
-     - +0.804
-   * - u_regs._0987_ (bit 8)
-     - +8.483
-     - +11.223
-     - +12.790
-     - +1.908
-     - +1.169
-     - +0.755
-   * - u_regs._0997_ (bit 9)
-     - +4.233
-     - +5.416
-     - +6.116
-     - +1.296
-     - +0.705
-     - +0.353
+   * - u_regs._1128_ (bit 9)
+     - +8.306
+     - +11.135
+     - +12.738
+     - +1.526
+     - +0.920
+     - +0.581
+   * - u_regs._1136_ (bit 8)
+     - +8.110
+     - +11.018
+     - +12.667
+     - +2.275
+     - +1.388
+     - +0.875
+   * - u_regs._1130_ (bit 8)
+     - +8.110
+     - +11.018
+     - +12.667
+     - +1.527
+     - +0.921
+     - +0.581
+   * - u_regs._1139_ (bit 9)
+     - +4.726
+     - +5.696
+     - +6.272
+     - +0.847
+     - +0.451
+     - +0.214
+
+The revision's own checks on this layout gave the results below. The whole
+sign-off of the revision is run separately and is not part of them.
+
+.. list-table:: Checks of the metal-only layout
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Result
+   * - make m1-plan
+     - passes, the committed table is the one that the start gives
+   * - make m1-stage-test
+     - fails. The null table reproduces the start byte for byte, but the
+       twin-name case still names release 1.2's gate u_regs._0984_, which in
+       this layout is an a22oi_1, so the stage refuses it by its master
+       before it reaches the driver check that the test looks for.
+   * - make m1-check-equiv
+     - passes. The same check with the ECO layout's netlist in place of
+       this revision's fails, at s_axil_rdata[8].
+   * - make m1-function
+     - 16 of 17 bench items pass. reset_core fails because the locked bench
+       expects DELAY to read 0x0000_0000 during rst_n, where the repaired
+       pulse report returns the reset value 0x4000_4000. This is the DELAY
+       repair of this release and not the VERSION change.
+   * - make m1-unit-tests
+     - passes, with the register bank's bench at VERSION 2
+   * - make m1-xprop
+     - passes
+   * - make m1-check-scan
+     - passes, 16 chains
+   * - make m1-check-floorplan
+     - passes, 0 misses
+   * - make m1-check-layout
+     - passes, 0 misses at the slow and the fast corner
 
 9 RTL freeze
 ============

@@ -113,6 +113,15 @@ $(M1_START): $(ECO_FINAL)
 	cp $(ECO_FLOW)/final/sirtaki_rpn.def $@
 	cmp $@ $(ECO_FLOW)/final/sirtaki_rpn.def
 
+# The plan from the start: the cones of read data bits 8 and 9, and the pin
+# moves that this layout gives, which must be flow/metal_edits.tsv
+.PHONY: m1-plan
+
+m1-plan: $(M1_START)
+	mkdir -p $(M1_FLOW)/plan
+	$(PYTHON) flow/metal_plan.py $(M1_START) $(word 1,$(M1_LEFS)) $(M1_FLOW)/plan/metal_edits.tsv
+	cmp flow/metal_edits.tsv $(M1_FLOW)/plan/metal_edits.tsv
+
 # The stage with no pin move must reproduce its start byte for byte, and a
 # move to the twin of the planned net must be refused
 .PHONY: m1-stage-test

@@ -43,7 +43,7 @@ while {[gets $tasks task] >= 0} {
         $other disconnect
         $other connect $route
         lappend routed_nets $route
-        dict set branches $net_name [$other getBBox]
+        dict lappend branches $net_name [$other getBBox]
         set terms [list $iterm $other]
     }
     foreach term $terms {
@@ -82,9 +82,9 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
         set box [$wire getBBox]
         if {[$box xMax] >= $left && [$box xMin] <= $right && [$box yMax] >= $bottom && [$box yMin] <= $top} {
-            set start_pin {}
+            set start_pins {}
             if {[dict exists $branches [$net getName]]} {
-                set start_pin [dict get $branches [$net getName]]
+                set start_pins [dict get $branches [$net getName]]
             }
             set swire [odb::dbSWire_create $net ROUTED]
             lappend held_wires $swire
@@ -103,9 +103,15 @@ foreach net [$block getNets] {
                 } else {
                     set level [[$shape getTechLayer] getRoutingLevel]
                 }
-                if {$start_pin ne "" && $level <= 2
-                    && [$shape xMax] >= [$start_pin xMin] - 500 && [$shape xMin] <= [$start_pin xMax] + 500
-                    && [$shape yMax] >= [$start_pin yMin] - 500 && [$shape yMin] <= [$start_pin yMax] + 500} {
+                set open 0
+                foreach start_pin $start_pins {
+                    if {$level <= 2
+                        && [$shape xMax] >= [$start_pin xMin] - 500 && [$shape xMin] <= [$start_pin xMax] + 500
+                        && [$shape yMax] >= [$start_pin yMin] - 500 && [$shape yMin] <= [$start_pin yMax] + 500} {
+                        set open 1
+                    }
+                }
+                if {$open} {
                     incr left_open
                     continue
                 }

@@ -405,6 +405,28 @@ def components(shapes, kept, terminals, layout, links=None):
     return list(groups.values())
 
 
+def gap(a, b):
+    """Distance between two rectangles, 0 where they touch or overlap."""
+    dx = max(a[0] - b[2], b[0] - a[2], 0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0)
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def via1_room(pin_boxes, metal2, tech_vias, spacings, step=5):
+    """Whether a Via1 fits on the pin with its Metal2 clear of the given
+    Metal2 rectangles."""
+    for _, box in pin_boxes:
+        for name in ("Via1_XY", "Via1_YX", "Via1_XX", "Via1_YY"):
+            lower = tech_vias[name]["Metal1"][0]
+            upper = tech_vias[name]["Metal2"][0]
+            for x in range(box[0] - lower[0], box[2] - lower[2] + 1, step):
+                for y in range(box[1] - lower[1], box[3] - lower[3] + 1, step):
+                    enclosure = (x + upper[0], y + upper[1], x + upper[2], y + upper[3])
+                    if all(gap(enclosure, rect) >= spacings["Metal2"] for rect in metal2):
+                        return True
+    return False
+
+
 def check_connected(net, shapes, kept, terminals, layout):
     groups = components(shapes, kept, terminals, layout)
     if len(groups) != 1:
@@ -415,12 +437,6 @@ def check_connected(net, shapes, kept, terminals, layout):
 # ==============================================================================
 # Edits
 # ==============================================================================
-def distance(layout, first, second):
-    a = layout.pin_boxes(*first)[0][1]
-    b = layout.pin_boxes(*second)[0][1]
-    return abs(a[0] + a[2] - b[0] - b[2]) / 2 + abs(a[1] + a[3] - b[1] - b[3]) / 2
-
-
 def distance(layout, first, second):
     a = layout.pin_boxes(*first)[0][1]
     b = layout.pin_boxes(*second)[0][1]
@@ -459,6 +475,7 @@ def format_block(net, connections, attributes, statements):
 def prepare(start_def, lef_file, tech_lef, edits_file, out_def, tasks_file):
     layout = Layout(start_def, lef_file)
     tech_vias = read_tech_vias(tech_lef)
+    widths, spacings = read_layer_rules(tech_lef)
     design = layout.design
     edits = read_edits(edits_file)
 
@@ -494,10 +511,12 @@ def prepare(start_def, lef_file, tech_lef, edits_file, out_def, tasks_file):
         terminals = [c for c in connections if c not in leaving]
         whole = all(mask(shape) in ROUTED_LAYERS for shape in shapes)
         kept = set() if whole else set(range(len(shapes)))
+        rejoin = []
         if not whole:
             links = neighbours(shapes)
-            terminal_boxes = [layout.pin_boxes(*t) for t in terminals]
             for left in leaving:
+                live = [t for t in terminals if t not in rejoin]
+                terminal_boxes = [layout.pin_boxes(*t) for t in live]
                 left_boxes = layout.pin_boxes(*left)
                 queue = [i for i in sorted(kept) if touches_pin(shapes[i], left_boxes)]
                 while queue:
@@ -513,7 +532,7 @@ def prepare(start_def, lef_file, tech_lef, edits_file, out_def, tasks_file):
                         continue
 
                     trial = kept - {i}
-                    groups = components(shapes, trial, terminals, layout, links)
+                    groups = components(shapes, trial, live, layout, links)
                     main = [g for g in groups if any(kind == "pin" for kind, _ in g)]
                     if len(main) != 1:
                         continue
@@ -525,16 +544,61 @@ def prepare(start_def, lef_file, tech_lef, edits_file, out_def, tasks_file):
                     for j in floating:
                         queue.extend(sorted(links[j]))
 
+                still = [i for i in kept if touches_pin(shapes[i], left_boxes)]
+                if still:
+                    fail(f"net {name} keeps {len(still)} shapes on {left[0]}/{left[1]}")
+
+                # Wiring kept for another pin can still cross the left pin on
+                # Metal2, where the joining net needs its Via1. That wiring
+                # goes, with all below the held vias on the far side of it,
+                # and each pin there is joined again by a branch.
+                near = {i: [rect for layer, rect in shape_rects(statements[i], shapes[i], tech_vias, widths)
+                            if layer == "Metal2" and any(gap(rect, box) < spacings["Metal2"] for _, box in left_boxes)]
+                        for i in kept}
+                near = {i: rects for i, rects in near.items() if rects}
+                crossing = set()
+                if not via1_room(left_boxes, [r for rects in near.values() for r in rects], tech_vias, spacings):
+                    crossing = {i for i in near if shapes[i]["kind"] != "patch"}
+                if crossing:
+                    trial = kept - crossing
+                    groups = components(shapes, trial, live, layout, links)
+                    held = [g for g in groups if any(kind == "shape" and mask(shapes[j]) not in REMOVABLE
+                                                     for kind, j in g)]
+                    if len(held) != 1:
+                        fail(f"net {name} parts in {len(held)} pieces of held wiring at {left[0]}/{left[1]}")
+                    for group in groups:
+                        if group is held[0]:
+                            continue
+                        trial -= {j for kind, j in group if kind == "shape"}
+                        pins = [t for kind, t in group if kind == "pin"]
+                        rejoin += pins
+                        for pin in pins:
+                            print(f"metal: net {name} crosses {left[0]}/{left[1]} on Metal2, "
+                                  f"{pin[0]}/{pin[1]} joined again")
+                    kept = trial
+
                 # A patch goes with the last wire or via that it touches,
-                # and stays where it fills a notch or an area of kept wiring
+                # and stays where it fills a notch or an area of kept wiring.
+                # One that abuts removed wiring without overlapping kept
+                # wiring filled the corner between the two, so it goes too.
                 for i in sorted(kept):
                     if shapes[i]["kind"] == "patch" and not any(
                             shapes[j]["kind"] != "patch" for j in links[i] & kept):
                         kept.discard(i)
-                still = [i for i in kept if touches_pin(shapes[i], left_boxes)]
-                if still:
-                    fail(f"net {name} keeps {len(still)} shapes on {left[0]}/{left[1]}")
-            check_connected(name, shapes, kept, terminals, layout)
+                drawn = {i: shape_rects(statements[i], shapes[i], tech_vias, widths) for i in range(len(shapes))}
+                for i in sorted(kept):
+                    if shapes[i]["kind"] != "patch":
+                        continue
+                    layer, box = drawn[i][0]
+                    inside = any(other == layer and box[0] < rect[2] and rect[0] < box[2]
+                                 and box[1] < rect[3] and rect[1] < box[3]
+                                 for j in kept if j != i and shapes[j]["kind"] != "patch"
+                                 for other, rect in drawn[j])
+                    beside = any(other == layer and overlap(box, rect)
+                                 for j in set(range(len(shapes))) - kept for other, rect in drawn[j])
+                    if beside and not inside:
+                        kept.discard(i)
+            check_connected(name, shapes, kept, [t for t in terminals if t not in rejoin], layout)
         for i in set(range(len(shapes))) - kept:
             removed[mask(shapes[i])] += 1
 
@@ -558,13 +622,16 @@ def prepare(start_def, lef_file, tech_lef, edits_file, out_def, tasks_file):
         # Via1 on the pin itself, where the router can reach it again
         if whole:
             tasks.append((name, "whole", joining[0] if joining else None, None))
-        for pin in joining if not whole else []:
+        starts = []
+        for pin in (joining + rejoin) if not whole else []:
             reached = [t for t in terminals
-                       if any(shapes[i]["cut"] == "Via1" and touches_pin(shapes[i], layout.pin_boxes(*t))
-                              for i in kept)]
+                       if t not in rejoin and t not in starts
+                       and any(shapes[i]["cut"] == "Via1" and touches_pin(shapes[i], layout.pin_boxes(*t))
+                               for i in kept)]
             if not reached:
                 fail(f"net {name} reaches none of its pins through a Via1 on the pin")
-            tasks.append((name, "branch", pin, min(reached, key=lambda t: distance(layout, pin, t))))
+            starts.append(min(reached, key=lambda t: distance(layout, pin, t)))
+            tasks.append((name, "branch", pin, starts[-1]))
         blocks[name] = format_block(name, terminals + joining, attributes,
                                     [statements[i] for i in sorted(kept)] + landings)
 
@@ -646,6 +713,12 @@ def splice(patched_def, routed_def, lef_file, tech_lef, tasks_file, start_def, o
     lines = list(design.lines)
     for net in sorted(added, key=lambda n: -design.nets[n][0]):
         connections, attributes, statements, shapes = parse_block(design.block(net), design.vias)
+
+        # The router redraws the kept access of a branch's start pin
+        repeated = [statement for statement in added[net] if statement in statements]
+        if repeated:
+            print(f"metal: {len(repeated)} routing statements of {net} repeat kept ones and are dropped")
+        added[net] = [statement for statement in added[net] if statement not in statements]
         _, _, _, new_shapes = parse_block(format_block(net, connections, attributes, added[net]), design.vias)
         added[net] = merge_vias(list(zip(statements, shapes)), list(zip(added[net], new_shapes)), tech_vias)
         _, _, _, new_shapes = parse_block(format_block(net, connections, attributes, added[net]), design.vias)
