@@ -138,7 +138,7 @@ eco: $(ECO)
 
 $(ECO): $(ECO_STAMP) $(ROUTED)
 	mkdir -p $(BUILD)/eco
-	FLOW_IN=$(BUILD)/route FLOW_OUT=$(BUILD)/eco \
+	FLOW_IN=$(BUILD)/route FLOW_OUT=$(BUILD)/eco FLOW_WIDE_SINKS=1 \
 	    $(LAYOUT) flow/eco.tcl > $(BUILD)/eco/6_eco.log 2>&1 \
 	    || (tail -20 $(BUILD)/eco/6_eco.log; exit 1)
 	FLOW_IN=$(BUILD)/eco FLOW_OUT=$(BUILD)/eco \

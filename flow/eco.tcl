@@ -67,17 +67,22 @@ global_route -start_incremental
 # pin to 150 ps of slew at the typical corner, which read 1.2 times the slow
 # corner's slew here. A register over clock_slew at the slow corner moves to
 # the nearest leaf of its own branch that has room and an arrival within
-# arrival_window of its own, if it lies over far_sink from its driver. Where
-# no such leaf is near, one within wide_window is taken, up to the kit's
-# fanout limit of 8, as in the derivative: a register 290 um from a leaf
-# already at the largest size kept 158 ps at the typical corner. The SRAM
-# clock pins hang on taps of their own and are left to the tree stage.
-# Otherwise the leaf driver takes the next size up.
+# arrival_window of its own, if it lies over far_sink from its driver. With
+# FLOW_WIDE_SINKS set, where no such leaf is near, one within wide_window is
+# taken, up to the kit's fanout limit of 8, as in the derivative: a base
+# register 290 um from a leaf already at the largest size kept 158 ps at the
+# typical corner. The partition keeps the narrow search of its released
+# layout. The SRAM clock pins hang on taps of their own and are left to the
+# tree stage. Otherwise the leaf driver takes the next size up.
 set clock_slew     0.12
 set far_sink       200.0
 set arrival_window 0.03
 set wide_window    0.10
 set leaf_loads     7
+set searches [list $arrival_window 0.5 $leaf_loads]
+if {[info exists ::env(FLOW_WIDE_SINKS)]} {
+    lappend searches $wide_window 0.75 [expr {$leaf_loads + 1}]
+}
 set releafed [dict create]
 set moved_sinks 0
 
@@ -123,7 +128,7 @@ foreach sink $slow_sinks {
     if {$distance > $far_sink} {
         set arrival [get_property [get_pins "[$inst getName]/[[$term getMTerm] getName]"] arrival_max_rise]
         set best {}
-        foreach {window reach room} [list $arrival_window 0.5 $leaf_loads $wide_window 0.75 [expr {$leaf_loads + 1}]] {
+        foreach {window reach room} $searches {
             foreach leaf [dict get $leaves $branch] {
                 if {$leaf eq $net || [llength [$leaf getITerms]] > $room} continue
                 set leaf_time [leaf_arrival $leaf]
