@@ -587,7 +587,8 @@ reads each view as the chip reads it and holds it to the routed layout, and
 ``make check-views`` runs it and its bad-input cases (below) beside the
 derivative's checks. It fails on any miss, on a file that is missing, empty
 or not a view, and on any view or tool that it cannot read. It passed all
-143 checks on the views of release 1.2's base layout in run 54. The views of
+143 checks on the views of release 1.2's base layout in run 54, and on
+those of release 2.1's base layout, which run 59 signs off. The views of
 runs 9, 13 and 23 were written on the nominal extraction at every corner,
 and passed the 135 checks of that time, which held each model to the layout
 on that same extraction. The checks and their results are listed in the
@@ -867,8 +868,42 @@ capacitance the same layout's func setup slack at slow is 0.319 ns and its
 hold slack at fast 0.111 ns (final stage report of run 54), so the corner
 capacitance takes 0.165 ns of setup and 0.029 ns of hold from them.
 Sign-off times the cells with the platform's copies of revision 0.1.3, so
-its slacks differ from these. The layouts of the ECO and metal-only revisions
-have not been timed by ``make corner-timing``.
+its slacks differ from these.
+
+The layouts of release 2.1 give the figures below on the same wires, TNS 0
+unless a row gives it. The ECO and metal-only revisions miss by 0.078 ns at
+the slow corner on nine E8 update ends of lane B under their 6 ns bound,
+which their ECO stage repairs on the nominal extraction only. Sign-off
+passes those ends on its own cell views.
+
+.. list-table:: Slack of the release 2.1 layouts on each corner's wires (ns)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 26
+
+   * - Layout
+     - Setup, func, slow
+     - Hold, func, fast
+     - Setup, scan_shift, slow
+     - Hold, scan_shift, fast
+     - Worst setup path
+   * - sirtaki_rpn
+     - 0.147
+     - 0.084
+     - 1.291
+     - 0.084
+     - lane B carry_e6[3] to step_e7[0]
+   * - sirtaki_rpn_eco
+     - -0.078 (TNS -0.506)
+     - 0.084
+     - 1.285
+     - 0.084
+     - lane B step_e7[2] to delay_q[4]
+   * - sirtaki_rpn_eco_m1
+     - -0.078 (TNS -0.506)
+     - 0.084
+     - 1.285
+     - 0.084
+     - lane B step_e7[2] to delay_q[4]
 
 8 Scan
 ======

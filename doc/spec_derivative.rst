@@ -47,8 +47,9 @@ The table below gives both levels with the cells of the trial synthesis at
      - 4 x 2P 512x32, 2 x 1P 512x64 and rpn_fft
 
 The released revisions ``sirtaki_rpn``, ``sirtaki_rpn_eco`` and
-``sirtaki_rpn_eco_m1`` stay as released in 1.2. Two shared RTL files change
-for the derivative, and neither change alters their netlists (section 9).
+``sirtaki_rpn_eco_m1`` share the derivative's RTL. Two shared RTL files
+change for the derivative, and neither change alters their netlists
+(section 9).
 
 2 Throughput
 ============
