@@ -174,6 +174,20 @@ set fft_x     [expr {$strap * $strap_pitch + $strap_offset - $vss_local}]
 set core_width [snap [expr {$fft_x + $fft_width}] $site_width]
 set west_width [expr {$fft_x - $edge_gap - $channel}]
 set core_height  [expr {max($core_height, [snap [expr {$core_area / $core_width}] $row_height])}]
+
+# The outline is held at the derivative's RTL freeze, whose die area its
+# limits hold as a goal. The repair of release 2.1 adds about 1 % of cells,
+# which would take four more rows at the target utilization, so the north
+# band runs above it. A core wider than the frozen one stops the stage.
+set frozen_width  2571.36
+set frozen_height 2736.72
+if {$core_width > $frozen_width + 1e-6} {
+    error [format "core width %.2f um is over the frozen %.2f um" $core_width $frozen_width]
+}
+puts [format "regions: core %.1f x %.1f um at the target utilization, held at %.1f x %.1f um" \
+    $core_width $core_height $frozen_width $frozen_height]
+set core_width   $frozen_width
+set core_height  $frozen_height
 set north_height [expr {$core_height - $south_height - $fft_height}]
 
 puts [format "regions: cells west %.3f south %.3f north %.3f mm2, partition %.3f mm2" \
