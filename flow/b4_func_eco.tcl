@@ -5,8 +5,8 @@
 # test_mode is held at 0, so a reset pin's bound ends at the gate that the
 # held control blocks, and those ends exist in func mode alone. repair_timing
 # finds them there but takes back every move, so a buffer or inverter with a
-# slow output edge on such a path takes the next size until every path
-# keeps path_margin at the slow corner's wires.
+# slow output edge or under weak_size on such a path takes the next size
+# until every path keeps path_margin at the slow corner's wires.
 
 source flow/setup.tcl
 read_db $::env(FLOW_IN)/6_route.odb
@@ -24,6 +24,7 @@ source flow/b4_eco_procs.tcl
 
 set path_margin 0.1
 set slow_edge   0.3
+set weak_size   4
 set next_size   {1 2 2 4 4 8 8 16}
 
 proc short_ends {} {
@@ -54,10 +55,10 @@ for {set round 1} {$round <= 4} {incr round} {
     foreach end [short_ends] {
         foreach pin [[$end path] pins] {
             if {[get_property $pin direction] ne "output"} continue
-            if {[get_property $pin slew_max] < $slow_edge} continue
             set cell   [get_cells -of_objects $pin]
             set master [get_property $cell ref_name]
             if {![regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} $master -> family size]} continue
+            if {[get_property $pin slew_max] < $slow_edge && $size >= $weak_size} continue
             if {![dict exists $next_size $size]} continue
             set bigger $family[dict get $next_size $size]
             replace_cell $cell $bigger

@@ -762,7 +762,9 @@ if {!$null_eco} {
         }
 
         # Adder step inputs onto the selected step, through a new inverter
-        # where they sat behind an odd number of inverters on a scan link
+        # where they sat behind an odd number of inverters on a scan link.
+        # The inverter and its output net take different names, since a
+        # netlist can't hold a cell and a wire of one name.
         dict for {bit loads} [dict get $data loads] {
             set selected [dict get $port_nets step_selected\[$bit\]]
             set inverted NULL
@@ -773,7 +775,7 @@ if {!$null_eco} {
                     continue
                 }
                 if {$inverted eq "NULL"} {
-                    set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] $lane.u_eco_step.step_inverted_$bit]
+                    set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] $lane.u_eco_step.step_inverter_$bit]
                     if {$inverter eq "NULL"} { fail "$lane: inverter of step_selected\[$bit\] not made" }
                     set inverted [new_net $lane.u_eco_step.step_inverted_$bit]
                     [$inverter findITerm A] connect $selected
