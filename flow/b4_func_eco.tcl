@@ -69,6 +69,48 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     if {!$sized} break
 }
+
+# ==============================================================================
+# Reset bypass muxes
+# ==============================================================================
+# Synthesis leaves each reset synchronizer's test bypass as a mux at the top
+# level, and the placer can put it far from its synchronizer, so the pin's
+# wire crosses the die on a chain of buffers. A mux whose path from a reset
+# pin is still short loses that chain and moves beside the flop that drives
+# its other data input through buffers, which stands by the pin. The reset tree behind it
+# has ample margin for the longer wire, which repair_design buffers again.
+set reset_pins {rst_n s_axil_aresetn rd_rst_n}
+set moved_muxes 0
+foreach end [short_ends] {
+    set mux [get_cells -of_objects [$end pin]]
+    if {![string match sg13g2_mux2_* [get_property $mux ref_name]]} continue
+    if {[get_full_name [$end startpoint]] ni $reset_pins} continue
+    set chain {}
+    foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} { lappend chain [get_full_name $cell] }
+    }
+    set inst   [$block findInst [get_full_name $mux]]
+    set source [[[$inst findITerm A0] getNet] getFirstOutput]
+    for {set hop 0} {$hop < 10 && $source ne "NULL"} {incr hop} {
+        set driver [$source getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set source [[[$driver findITerm A] getNet] getFirstOutput]
+    }
+    if {$source eq "NULL"} continue
+    lassign [[$source getInst] getLocation] x y
+    if {[llength $chain]} { remove_buffers {*}$chain }
+    $inst setLocation [expr {$x + 20000}] $y
+    $inst setPlacementStatus PLACED
+    puts [format "func eco: %s moved beside %s, %d buffers removed" [get_full_name $mux] \
+        [[$source getInst] getName] [llength $chain]]
+    incr moved_muxes
+}
+if {$moved_muxes} {
+    repair_design -slew_margin 15 -cap_margin 15
+}
+
 legalize_changed $existing
 reroute_changed $existing {} $reports/drc_func.rpt
 
