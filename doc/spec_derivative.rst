@@ -475,7 +475,10 @@ derivative's first full pass).
 The derivative's limits hold the outlines as goals on die_area_um2, from
 2,805,000 to 2,815,000 um2 for rpn_fft and from 7,146,000 to 7,156,000 um2
 for sirtaki_rpn_b4, so that a later change cannot grow or shrink either
-unseen.
+unseen. The top's floorplan therefore holds its core at the freeze's
+2,571.36 x 2,736.72 um. The repair of release 2.1 adds about 1 % of cells,
+which at 62 % would take four more rows, so the north band runs above the
+target utilization.
 
 9 Shared RTL and the released revisions
 =======================================
@@ -485,5 +488,5 @@ bench, gives sirtaki_rpn its default of four units and places u_fft with no
 parameter override, since a hardened block takes none. rpn_fft declares its
 scan ports, with scan_out tied low in the RTL, so that the partition's LEF
 pins match its RTL after scan insertion. The released revisions do not set
-the define, and their synthesized netlists are proved equal to release
-1.2's.
+the define. Their synthesized netlists were proved equal to release 1.2's
+up to release 2.0; the repair of release 2.1 changes them.
