@@ -619,3 +619,120 @@ placed cell area with macros over the core.
      -
      - 0
      -
+   * - 54
+     - views, view checks and corner timing of release 1.2's base layout, rebuilt at 2a96e07 (release_2_1.rst)
+     - own checks
+     - +0.154
+     - 0
+     - +0.082
+     -
+     -
+     -
+   * - 55
+     - rpn_fft sign-off at 2a96e07 on its layout rebuilt in this session
+     - sign-off, PASS
+     - +0.130
+     - 0
+     - +0.091
+     -
+     - 0
+     -
+   * - 56
+     - sirtaki_rpn sign-off of the repaired RTL's first layout (7d62664): SRAM address slew; stopped
+     - sign-off, FAIL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 57
+     - sirtaki_rpn sign-off with the corner round (fdf1ffb): the same slew and one clock pin's slew; stopped
+     - sign-off, FAIL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 58
+     - rpn_fft sign-off in the repaired tree; its GDS was written again afterwards
+     - sign-off, OPEN
+     - +0.130
+     - 0
+     - +0.091
+     -
+     - 0
+     -
+   * - 59
+     - sirtaki_rpn sign-off at 91882b1: SRAM inputs buffered, far clock sink moved
+     - sign-off, OPEN
+     - +0.386
+     - 0
+     - +0.086
+     -
+     - 0
+     -
+   * - 60
+     - sirtaki_rpn_b4 sign-off (fdf1ffb): die-area goal, off-grid pins, levels and lvs failed
+     - sign-off, FAIL
+     - +0.234
+     - 0
+     - +0.091
+     -
+     - 13,312
+     -
+   * - 61
+     - probe: coverage and mutants on a copy whose bench expects DELAY = 0x40004000 in reset
+     - probe
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 62
+     - sirtaki_rpn_eco sign-off: a cell and a wire of one name; stopped
+     - sign-off, FAIL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 63
+     - rpn_fft sign-off of the partition as released in 2.0
+     - sign-off, OPEN
+     - +0.130
+     - 0
+     - +0.091
+     -
+     - 0
+     -
+   * - 64
+     - sirtaki_rpn_eco sign-off at 68b251a
+     - sign-off, OPEN
+     - +0.196
+     - 0
+     - +0.086
+     -
+     - 0
+     -
+   * - 65
+     - sirtaki_rpn_b4 sign-off with the outline held and the reset bypass mux moved (6294a7f)
+     - sign-off, FAIL
+     - +0.299
+     - 0
+     - +0.094
+     -
+     - 0
+     -
+   * - 66
+     - sirtaki_rpn_eco_m1 sign-off of the metal stage planned again
+     - sign-off, OPEN
+     - +0.196
+     - 0
+     - +0.086
+     -
+     - 0
+     -
