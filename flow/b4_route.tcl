@@ -21,10 +21,13 @@ file mkdir $reports
 # ==============================================================================
 # Antenna diodes at the partition's edge
 # ==============================================================================
-# The partition's abstract has no antenna values, so the router cannot see
-# the gates behind its input pins, nor count its output drivers on the top's
-# nets. A diode stands beside each input pin and beside each top gate that
-# an output pin drives, and the legalizer takes them out of the keep-out.
+# The partition's abstract gives the gate area behind each input and the
+# drivers' area behind each output, but most inputs' gates on the layer
+# through which they join the pin inside the partition, above the pin's
+# own, where the router counts none of the top's lower wires against them
+# (flow/b4_antenna.tcl enters them on the pin's layer after the route). A
+# diode stands beside each input pin and beside each top gate that an
+# output pin drives, and the legalizer takes them out of the keep-out.
 set partition [$block findInst u_fft]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
