@@ -737,7 +737,8 @@ eco_stamp = $(shell mkdir -p $(ECO_FLOW)/eco_stamps; \
     echo $$file)
 
 ECO_SYNTH_STAMP  := $(call eco_stamp,synth,$(ECO_SOURCE_STAMP) tools/synth.tcl)
-ECO_STAGE_FILES  := flow/eco_change.tcl flow/eco_step.sdc flow/setup.tcl flow/route_layers.tcl tools/eco_cone.tcl
+ECO_STAGE_FILES  := flow/eco_change.tcl flow/eco_step.sdc flow/setup.tcl flow/route_layers.tcl flow/corner_spef.tcl \
+                    tools/eco_cone.tcl
 ECO_CHANGE_STAMP := $(call eco_stamp,change,$(ECO_SYNTH_STAMP) $(ECO_STAGE_FILES),$(ECO_BASE))
 ECO_FINISH_STAMP := $(call eco_stamp,finish,$(ECO_CHANGE_STAMP) flow/finish.tcl flow/gds_merge.py flow/gds_picture.py)
 ECO_NULL_STAMP   := $(call eco_stamp,null,$(ECO_SOURCE_STAMP) $(ECO_STAGE_FILES),$(ECO_BASE))

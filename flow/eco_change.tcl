@@ -62,12 +62,13 @@ proc output_iterm {inst} {
 # ==============================================================================
 # Parasitics and the base's timing
 # ==============================================================================
+# Each loaded corner reads the extraction at its own capacitance
+# (flow/corner_spef.tcl), as sign-off and the hand-off views time it.
+source flow/corner_spef.tcl
 proc extract {name} {
-    global platform out
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/$name.spef
-    read_spef -corner slow $out/$name.spef
-    read_spef -corner fast $out/$name.spef
+    global out
+    write_corner_spefs $out/$name
+    read_corner_spefs $out/$name
 }
 
 # Worst setup slack at the slow corner into the update registers and the
