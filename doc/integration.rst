@@ -588,7 +588,8 @@ reads each view as the chip reads it and holds it to the routed layout, and
 derivative's checks. It fails on any miss, on a file that is missing, empty
 or not a view, and on any view or tool that it cannot read. It passed all
 143 checks on the views of release 1.2's base layout in run 54, and on
-those of release 2.1's base layout, which run 59 signs off. The views of
+those of release 2.1's base, ECO and metal-only layouts, which runs 59, 68
+and 69 sign off. The views of
 runs 9, 13 and 23 were written on the nominal extraction at every corner,
 and passed the 135 checks of that time, which held each model to the layout
 on that same extraction. The checks and their results are listed in the
@@ -870,11 +871,10 @@ capacitance takes 0.165 ns of setup and 0.029 ns of hold from them.
 Sign-off times the cells with the platform's copies of revision 0.1.3, so
 its slacks differ from these.
 
-The layouts of release 2.1 give the figures below on the same wires, TNS 0
-unless a row gives it. The ECO and metal-only revisions miss by 0.078 ns at
-the slow corner on nine E8 update ends of lane B under their 6 ns bound,
-which their ECO stage repairs on the nominal extraction only. Sign-off
-passes those ends on its own cell views.
+The layouts of release 2.1 give the figures below on the same wires, with
+TNS 0 in every session. The ECO stage times and repairs the new logic of
+the ECO revision on these wires too, and the metal-only revision keeps
+that layout's cells.
 
 .. list-table:: Slack of the release 2.1 layouts on each corner's wires (ns)
    :header-rows: 1
@@ -893,17 +893,17 @@ passes those ends on its own cell views.
      - 0.084
      - lane B carry_e6[3] to step_e7[0]
    * - sirtaki_rpn_eco
-     - -0.078 (TNS -0.506)
+     - 0.115
      - 0.084
-     - 1.285
+     - 1.283
      - 0.084
-     - lane B step_e7[2] to delay_q[4]
+     - lane B carry_e6[12] to step_e7[0]
    * - sirtaki_rpn_eco_m1
-     - -0.078 (TNS -0.506)
+     - 0.115
      - 0.084
-     - 1.285
+     - 1.283
      - 0.084
-     - lane B step_e7[2] to delay_q[4]
+     - lane B carry_e6[12] to step_e7[0]
 
 8 Scan
 ======
@@ -985,17 +985,19 @@ differ between the two folders.
      - equal in pins, outline and obstructions
    * - GDS
      - differs inside the two lanes' update logic only, with 132 cells added
-       and 30 spare gates and 10 spare flops reconnected (release 1.1: 138
+       and 36 spare gates and 10 spare flops reconnected (release 1.1: 138
        cells added)
    * - Netlist
      - 132 more instances (release 1.1: 138), and 10 spare flops renamed to
        u_lane_a.pulse_count[0] to [4] and u_lane_b.pulse_count[0] to [4]
    * - SPEF
-     - each corner's file differs on the 206 nets that the ECO stage routed
+     - each corner's file differs on the 219 nets that the ECO stage routed
        (release 1.1: 215)
    * - Liberty
-     - library names sirtaki_rpn_eco_slow, _typ and _fast, and port timing
-       within 4 ps of the base's
+     - library names sirtaki_rpn_eco_slow, _typ and _fast, port timing
+       within 0.03 ns of the base's (the most at s_axis_smp_tdata[62]'s
+       setup at slow), and a clk minimum period of 7.885 ns at slow
+       against the base's 7.853 ns
    * - SDC
      - the func SDC lacks the base's 6 ns bound on the lanes' update
        registers (specification, section 8.1.3), and scan_shift is equal
