@@ -57,7 +57,9 @@ B4_ROUTE_STAMP     := $(call b4_stamp,route,$(B4_CTS_STAMP) flow/b4_route.tcl fl
 B4_ECO_STAMP       := $(call b4_stamp,eco,$(B4_ROUTE_STAMP) flow/b4_eco.tcl flow/b4_eco_procs.tcl flow/corner_spef.tcl)
 B4_FUNC_STAMP      := $(call b4_stamp,func,$(B4_ECO_STAMP) flow/b4_func_eco.tcl flow/b4_eco_procs.tcl \
                         flow/corner_spef.tcl $(B4_SDC_FILES))
-B4_ANTENNA_STAMP   := $(call b4_stamp,antenna,$(B4_FUNC_STAMP) flow/b4_antenna.tcl flow/b4_eco_procs.tcl \
+B4_SKEW_STAMP      := $(call b4_stamp,skew,$(B4_FUNC_STAMP) flow/b4_skew.tcl flow/b4_eco_procs.tcl \
+                        flow/corner_spef.tcl $(B4_SDC_FILES))
+B4_ANTENNA_STAMP   := $(call b4_stamp,antenna,$(B4_SKEW_STAMP) flow/b4_antenna.tcl flow/b4_eco_procs.tcl \
                         flow/corner_spef.tcl $(B4_SDC_FILES))
 B4_FINISH_STAMP    := $(call b4_stamp,finish,$(B4_ANTENNA_STAMP) flow/b4_finish.tcl flow/corner_spef.tcl flow/b4_gds_merge.py \
                         flow/gds_picture.py $(wildcard $(B4_FFT_GDS)))
@@ -203,6 +205,21 @@ $(B4_FUNC): $(B4_FUNC_STAMP) $(B4_ECO)
 	    || (tail -20 $(B4_BUILD)/func/6_func.log; exit 1)
 
 # ==============================================================================
+# Late clock leaves: repeaters of fanout one on their arms removed
+# ==============================================================================
+B4_SKEW := $(B4_BUILD)/skew/6_route.odb
+
+.PHONY: b4-skew
+
+b4-skew: $(B4_SKEW)
+
+$(B4_SKEW): $(B4_SKEW_STAMP) $(B4_FUNC)
+	mkdir -p $(B4_BUILD)/skew
+	FLOW_THREADS=$(B4_THREADS) FLOW_IN=$(B4_BUILD)/func FLOW_OUT=$(B4_BUILD)/skew \
+	    $(B4_BLOCK_ENV) $(LAYOUT) flow/b4_skew.tcl > $(B4_BUILD)/skew/6_skew.log 2>&1 \
+	    || (tail -20 $(B4_BUILD)/skew/6_skew.log; exit 1)
+
+# ==============================================================================
 # Antenna rounds: the partition's inputs read at their pins' layer
 # ==============================================================================
 B4_ANTENNA := $(B4_BUILD)/antenna/6_route.odb
@@ -211,9 +228,9 @@ B4_ANTENNA := $(B4_BUILD)/antenna/6_route.odb
 
 b4-antenna: $(B4_ANTENNA)
 
-$(B4_ANTENNA): $(B4_ANTENNA_STAMP) $(B4_FUNC)
+$(B4_ANTENNA): $(B4_ANTENNA_STAMP) $(B4_SKEW)
 	mkdir -p $(B4_BUILD)/antenna
-	FLOW_THREADS=$(B4_THREADS) FLOW_IN=$(B4_BUILD)/func FLOW_OUT=$(B4_BUILD)/antenna \
+	FLOW_THREADS=$(B4_THREADS) FLOW_IN=$(B4_BUILD)/skew FLOW_OUT=$(B4_BUILD)/antenna \
 	    $(B4_BLOCK_ENV) $(LAYOUT) flow/b4_antenna.tcl > $(B4_BUILD)/antenna/6_antenna.log 2>&1 \
 	    || (tail -20 $(B4_BUILD)/antenna/6_antenna.log; exit 1)
 
