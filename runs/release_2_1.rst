@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =================================================================
-Runs 54 to 66: repair of three function faults, release 2.1
+Runs 54 to 70: repair of three function faults, release 2.1
 =================================================================
 
 1 Faults and repairs
@@ -117,6 +117,32 @@ what the flow had not repaired, and each finding was mended in the flow.
        output net (u_lane_b.u_eco_step.step_inverted_2), which sign-off's
        netlist reader refuses
      - the inverter is named step_inverter_N
+   * - 65
+     - derivative top, antenna: net17965 into the partition's
+       rb_rd_data[108] at a Metal2 ratio of 293 against 200. The
+       partition's abstract gives that input's gate area on Metal3, the
+       layer through which the gate joins the pin inside the partition,
+       so the route's check counted none of the top's 250 um of Metal1
+       and Metal2 on that net against it. Sign-off reads the gate at the
+       pin's layer, and the diode beside the pin joined the net on Metal4
+     - an antenna stage after the functional sizing (flow/b4_antenna.tcl)
+       enters each partition input's gate area on its pin's layer as well
+       (59 of the 138 inputs), checks and repairs: one metal bridge on
+       that net, no cell added. The route, ECO and sizing stages rebuild
+       byte for byte, and the netlist is unchanged
+   * - own corner timing
+     - ECO and metal-only revisions: lane B's E8 update paths at -0.078 ns
+       (TNS -0.506 ns, 9 ends) at the slow corner on the kit's views and
+       the slow corner's wires, and a clk minimum period of 8.078 ns in
+       their slow models. The ECO stage timed its new logic on the
+       nominal extraction, where those paths kept 0.263 ns and took no
+       sizing
+     - the ECO stage reads each corner's scaled extraction
+       (flow/corner_spef.tcl) and sizes on it: 8 new cells of each lane
+       take a larger size, the same 132 cells are added, and
+       the metal-only plan is unchanged. Both revisions then time at
+       +0.115 ns setup and +0.084 ns hold on every corner's wires, and
+       their views pass 143 of 143 checks
 
 The base's wider clock sink search also ran in the partition's ECO step,
 which shares the script, and moved two of its sinks. It is now set by the
@@ -204,22 +230,46 @@ at the commits that the table names. Each sign-off ran with ``--record``.
      - SIGNOFF OPEN, 26 passed, open: bench, coverage, mutants,
        gatesim; frozen passes; setup +0.196 ns, hold +0.086 ns, power 128.9 mW,
        IR 0.073 %
+   * - 67
+     - whole sign-off of sirtaki_rpn_b4 at e93d03f, with the antenna
+       stage, its levels check reading run 63
+     - SIGNOFF OPEN, 25 passed, open: bench, coverage, mutants, gatesim
+       and levels; antenna, DRC, LVS and the die-area goal pass; setup
+       +0.299 ns, hold +0.094 ns, power 194.9 mW, IR 0.400 %
+   * - 68
+     - whole sign-off of sirtaki_rpn_eco at ca24bc3, the ECO stage
+       repairing on corner wires
+     - SIGNOFF OPEN, 26 passed, open: bench, coverage, mutants, gatesim;
+       frozen passes; setup +0.386 ns, hold +0.086 ns, power 128.9 mW, IR
+       0.073 %, 142 ECO cells
+   * - 69
+     - whole sign-off of sirtaki_rpn_eco_m1 at ca24bc3
+     - SIGNOFF OPEN, 26 passed, open: bench, coverage, mutants, gatesim;
+       frozen passes with 0 base-layer changes; setup +0.386 ns, hold
+       +0.086 ns, power 128.9 mW, IR 0.073 %
+   * - 70
+     - whole sign-off of sirtaki_rpn_b4 at 92a4f31, with the skew
+       stage, its levels check reading run 63
+     - SIGNOFF OPEN, 25 passed, open: bench, coverage, mutants, gatesim
+       and levels; antenna, DRC, LVS and the die-area goal pass; setup
+       +0.299 ns, hold +0.094 ns, power 194.9 mW, IR 0.400 %, clock slew
+       115.3 ps at the typical corner against 150 ps
 
 The layouts were rebuilt once more after the partition's ECO step was set
 back to its released clock sink search (commit fcaee4f): the base, ECO,
 metal-only and top DEF files came out byte-equal to those signed off, and
 the partition's equal to run 55's.
 
-The sign-off lines of the five configurations are given below, as
-printed.
+The sign-off lines of the five configurations' last runs (59, 63, 68,
+69 and 70) are given below, as printed.
 
 .. code-block:: text
 
    SIGNOFF OPEN sirtaki_rpn (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF OPEN rpn_fft (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF OPEN sirtaki_rpn_eco (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
-   SIGNOFF FAIL sirtaki_rpn_b4 (not signed off): 24 passed; failed: antenna; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, rebuilt, faults, record
    SIGNOFF OPEN sirtaki_rpn_eco_m1 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN sirtaki_rpn_b4 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, rebuilt, faults, record
 
 4 Own checks
 ============
@@ -248,20 +298,23 @@ figures below are those of the scripts' own reports.
      - base, ECO and metal-only 0 misses, clk skew 0.276 ns slow and
        0.169 ns fast against the design's own 0.3 ns
    * - derivative clock check
-     - register skew over both levels 0.378 ns slow, 0.318 ns typical
-       (misses against the design's own 0.3 ns) and 0.274 ns fast: ten
-       words of readout FIFO slot 4 arrive up to 0.26 ns after the mean
+     - register skew over both levels 0.274 ns slow, 0.184 ns typical and
+       0.137 ns fast against the design's own 0.3 ns, after the skew
+       stage (0.378 ns and 0.318 ns at slow and typical before it, when
+       ten words of readout FIFO slot 4 arrived up to 0.26 ns after the
+       mean)
    * - corner timing of the released revisions (kit views, corner wires)
      - base setup +0.147 ns slow, hold +0.084 ns fast; ECO and metal-only
-       setup -0.078 ns at slow (TNS -0.506 ns, 9 ends), hold +0.084 ns;
-       the nominal file given as the slow corner is refused each time
+       setup +0.115 ns slow, hold +0.084 ns fast after the ECO stage's
+       repair on corner wires (-0.078 ns, TNS -0.506 ns on 9 ends,
+       before it); the nominal file given as the slow corner is refused
+       each time
    * - flat timing of both derivative levels
-     - setup +0.024 ns (func slow), hold +0.080 ns (func fast), boundary
-       +0.767 and +0.211 ns
+     - setup +0.024 ns (func slow), hold +0.075 ns (func fast), boundary
+       +0.765 and +0.211 ns
    * - hand-off views and their bad inputs
-     - base 143 of 143; ECO and metal-only 141 of 143 (their slow
-       model's minimum period is 8.078 ns, the corner-timing miss);
-       rpn_fft 120 of 120; top 147 of 147; every bad input fails
+     - base, ECO and metal-only 143 of 143; rpn_fft 120 of 120; top 147
+       of 147; every bad input fails
    * - metal-only stage
      - m1-plan equal to the committed table, m1-stage-test PASS,
        m1-changed-paths least hold +0.214 ns (fast, u_regs._1139_)
@@ -273,19 +326,13 @@ figures below are those of the scripts' own reports.
   expects DELAY = 0x00000000 in reset (section 1). Coverage and mutants
   are judged only on the probe copy of run 61, and gate-level simulation
   of reset_core only through the other bench runs.
-- The ECO and metal-only revisions miss corner timing on the kit's own
-  cell views by 0.078 ns at the slow corner (9 E8 update ends of lane B).
-- The ECO and metal-only revisions' views pass 141 of 143 checks; the
-  two misses are the slow model's minimum period of 8.078 ns.
-- The derivative's register skew over both levels is 0.378 ns at the
-  slow corner, against the design's own 0.3 ns.
-- The derivative's top fails sign-off's antenna check on net17965 into
-  the partition's rb_rd_data[108] (Metal2 ratio 293 against 200), whose
-  diode stands beside the pin; its routing is that of the route stage on
-  the held outline, and no repair is made.
-- ``make ci`` was not run by hand at the final commit, and ``make signoff``
-  not as one run: the layouts and sign-offs were made stage by stage, and
-  its b4_checks step would fail on the derivative's register skew.
+- The derivative's levels check stays open while the partition's
+  sign-off is open for the locked bench.
+- The derivative's register skew keeps 0.026 ns to the design's own
+  0.3 ns at the slow corner, where the partition's own spread is
+  0.274 ns.
+- ``make signoff`` was not run as one run: the layouts and sign-offs were
+  made stage by stage.
 - Sign-off's DRC runs without the kit's extra rules and the density check.
 - In the probe of run 61 one mutant of the repair survives the top-level
   bench: lane B's delay copy left without reset. The pulse report's unit

@@ -736,3 +736,39 @@ placed cell area with macros over the core.
      -
      - 0
      -
+   * - 67
+     - sirtaki_rpn_b4 sign-off with the antenna stage (e93d03f)
+     - sign-off, OPEN
+     - +0.299
+     - 0
+     - +0.094
+     -
+     - 0
+     -
+   * - 68
+     - sirtaki_rpn_eco sign-off, the ECO stage repairing on corner wires (ca24bc3)
+     - sign-off, OPEN
+     - +0.386
+     - 0
+     - +0.086
+     -
+     - 0
+     -
+   * - 69
+     - sirtaki_rpn_eco_m1 sign-off on the ECO layout of run 68
+     - sign-off, OPEN
+     - +0.386
+     - 0
+     - +0.086
+     -
+     - 0
+     -
+   * - 70
+     - sirtaki_rpn_b4 sign-off with the skew stage (92a4f31)
+     - sign-off, OPEN
+     - +0.299
+     - 0
+     - +0.094
+     -
+     - 0
+     -

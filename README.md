@@ -48,10 +48,10 @@ interface description (sections 4.1 and 9.1) gives 0x40004000, the value
 that the repaired design returns. Its reset_core run fails, and with it
 every check that needs all bench runs to pass: bench, coverage, mutants
 and gate-level simulation. tb/pending lists these four with that reason,
-so the sign-offs of the three revisions and the partition end OPEN with
-every other check passed. The derivative's top also fails one antenna
-check (section "Derivative sirtaki_rpn_b4"), so its verdict is FAIL. The pulse
-report's unit bench (tests/report) checks the DELAY value in its place.
+so the sign-offs of all five configurations end OPEN with every other
+check passed; the derivative's top also has its levels check open, since
+the partition's run is. The pulse report's unit bench (tests/report)
+checks the DELAY value in its place.
 The lock has to be corrected before release 2.1 can be signed off.
 
 The table gives release 2.1's figures (runs/release_2_1.rst). Each
@@ -60,15 +60,15 @@ the final commit.
 
 | Figure | sirtaki_rpn | sirtaki_rpn_eco | sirtaki_rpn_eco_m1 | rpn_fft | sirtaki_rpn_b4 |
 |---|---|---|---|---|---|
-| Sign-off run | 59 | 64 | 66 | 63 | 65 |
-| Verdict | OPEN, 25 passed, 4 open | OPEN, 26 passed, 4 open | OPEN, 26 passed, 4 open | OPEN, 25 passed, 4 open | FAIL, 24 passed, antenna failed, 5 open |
-| Setup, slow corner | +0.386 ns | +0.196 ns | +0.196 ns | +0.130 ns | +0.299 ns |
+| Sign-off run | 59 | 68 | 69 | 63 | 70 |
+| Verdict | OPEN, 25 passed, 4 open | OPEN, 26 passed, 4 open | OPEN, 26 passed, 4 open | OPEN, 25 passed, 4 open | OPEN, 25 passed, 5 open |
+| Setup, slow corner | +0.386 ns | +0.386 ns | +0.386 ns | +0.130 ns | +0.299 ns |
 | Hold, fast corner | +0.086 ns | +0.086 ns | +0.086 ns | +0.091 ns | +0.094 ns |
 | Power, typical | 128.7 mW | 128.9 mW | 128.9 mW | 92.7 mW | 194.9 mW with the partition |
 | Static IR drop | 0.073 % | 0.073 % | 0.073 % | 0.077 % | 0.400 % |
-| Corner timing on the kit's views (own check) | +0.147 ns setup, +0.084 ns hold | -0.078 ns setup (miss), +0.084 ns hold | -0.078 ns setup (miss), +0.084 ns hold | | flat, both levels: +0.024 ns setup, +0.080 ns hold |
-| Hand-off views (own check) | 143 of 143 | 141 of 143 (the slow model's minimum period, 8.078 ns) | 141 of 143 (same) | 120 of 120 | 147 of 147 |
-| Other own checks | all pass | all pass | all pass | all pass | register skew over both levels 0.378 ns slow against 0.3 ns (miss); the rest pass |
+| Corner timing on the kit's views (own check) | +0.147 ns setup, +0.084 ns hold | +0.115 ns setup, +0.084 ns hold | +0.115 ns setup, +0.084 ns hold | | flat, both levels: +0.024 ns setup, +0.075 ns hold |
+| Hand-off views (own check) | 143 of 143 | 143 of 143 | 143 of 143 | 120 of 120 | 147 of 147 |
+| Other own checks | all pass | all pass | all pass | all pass | all pass; register skew over both levels 0.274 ns slow against the design's own 0.3 ns |
 
 Open in release 2.1, each with its reason:
 
@@ -76,17 +76,8 @@ Open in release 2.1, each with its reason:
   mutants were measured on a probe copy whose bench expects 0x40004000
   (run 61): lines 96.9 % and branches 92.4 %, mutants 93.3 % of all and
   90.0 % of control, against 90 %, 85 % and 70 %.
-- The ECO and metal-only revisions' corner timing on the kit's own cell
-  views (revision 0.1.4) at 1.12 times the extracted capacitance reads
-  -0.078 ns (TNS -0.506 ns on 9 ends) at the slow corner on lane B's E8
-  update paths, where sign-off, on the platform's copies (revision
-  0.1.3), passes them. Their slow Liberty view carries the same miss as a
-  minimum period of 8.078 ns. The ECO stage repairs on the nominal
-  extraction, and no repair on the corner's wires is made.
-- The derivative's top fails sign-off's antenna check on one net into the
-  partition (Metal2 ratio 293 against 200), and its register skew over
-  both levels is 0.378 ns at the slow corner against the design's own
-  0.3 ns (section "Derivative sirtaki_rpn_b4").
+- The derivative's levels check is open while the partition's sign-off
+  is (section "Derivative sirtaki_rpn_b4").
 - Sign-off's DRC runs without the kit's extra rules and the density check
   in every configuration (`[decks] extra_rules = false` over 10,000
   cells).
@@ -120,19 +111,19 @@ table.
 ## Targets
 
 The table compares the specification's targets with release 2.1: the
-base's sign-off (run 59), the ECO revision's (run 64) and the metal-only
-revision's (run 66). Figures are from the whole sign-off run unless the
+base's sign-off (run 59), the ECO revision's (run 68) and the metal-only
+revision's (run 69). Figures are from the whole sign-off run unless the
 row names an own check or a probe.
 
 | Target | Specification | Base `sirtaki_rpn` | ECO `sirtaki_rpn_eco` | Metal-only `sirtaki_rpn_eco_m1` |
 |---|---|---|---|---|
 | Power, sustained workload, typical | <= 140 mW | 128.7 mW (175.6 mW in 1.0) | 128.9 mW | 128.9 mW |
-| Core clock, slow corner | 8.0 ns, setup slack >= 0 | +0.386 ns (func), +1.362 ns (scan_shift) | +0.196 ns (func), +1.355 ns (scan_shift) | +0.196 ns (func), +1.355 ns (scan_shift) |
+| Core clock, slow corner | 8.0 ns, setup slack >= 0 | +0.386 ns (func), +1.362 ns (scan_shift) | +0.386 ns (func), +1.352 ns (scan_shift) | +0.386 ns (func), +1.352 ns (scan_shift) |
 | Hold, every corner and mode | >= 0 | +0.086 ns (fast) | +0.086 ns | +0.086 ns |
-| Corner timing on the kit's own views (own check) | slack >= 0 | setup +0.147 ns slow, hold +0.084 ns fast | setup -0.078 ns slow (miss), hold +0.084 ns | setup -0.078 ns slow (miss), hold +0.084 ns |
+| Corner timing on the kit's own views (own check) | slack >= 0 | setup +0.147 ns slow, hold +0.084 ns fast | setup +0.115 ns slow, hold +0.084 ns | setup +0.115 ns slow, hold +0.084 ns |
 | Record period, B = 1 | <= 12,364 cycles | 11,345 cycles (bench workload) | 11,345 cycles | 11,345 cycles |
 | Read data through the rewired gates (own report, stage extraction) | slack >= 0 at every corner and mode | not applicable | not applicable | least hold +0.214 ns fast (u_regs._1139_), all positive |
-| Hand-off views (own check) | every check | 143 of 143 | 141 of 143 (slow model minimum period 8.078 ns) | 141 of 143 (same) |
+| Hand-off views (own check) | every check | 143 of 143 | 143 of 143 | 143 of 143 |
 | Static IR drop | <= 3% per rail | 0.073% | 0.073% | 0.073% |
 | DRC, LVS, antenna, routing | clean | clean, 0 router violations | clean, 0 router violations | clean, 0 router violations |
 | Synthesized cells | about 110,000 | 133,619 | 133,192 (patched copy) | 133,702 (patched copy) |
@@ -180,19 +171,20 @@ and register map at BUTTERFLIES = 4, with all 24 SRAMs and a minimum
 decimation of 2. The spectrum engine is hardened as the partition
 `rpn_fft`, and the top places it against its east edge (doc/spec_derivative.rst
 and its review, design review section 7). Release 2.1 lays the top out
-anew on the repaired RTL, with a stage after its ECO rounds that times the
-functional constraints, where a reset bound ends at the gate that the held
-test_mode blocks (runs/release_2_1.rst, section 2). The partition's RTL is
+anew on the repaired RTL, with three stages after its ECO rounds: one
+times the functional constraints, where a reset bound ends at the gate
+that the held test_mode blocks, one removes the repeaters of fanout one on
+late clock arms, and one reads the partition's inputs at their pins'
+layer for the antenna rule, as sign-off does (runs/release_2_1.rst,
+section 2). The partition's RTL is
 unchanged, and its layout rebuilds byte for byte as released in 2.0.
 
 Both levels were signed off with their die-area goals from the locked
 limits, which both pass: `rpn_fft` SIGNOFF OPEN with 25 checks passed
 (run 63), for the locked bench alone (section "Status"), and
-`sirtaki_rpn_b4` SIGNOFF FAIL with 24 passed (run 65). The top's antenna
-check fails on one net into the partition, net17965 to rb_rd_data[108],
-with a Metal2 ratio of 293 against 200 although its diode stands beside
-the pin. Its levels check is OPEN because the partition's run is, and
-bench, coverage, mutants and gatesim are open as in every configuration.
+`sirtaki_rpn_b4` SIGNOFF OPEN with 25 passed (run 70). Its levels check
+is OPEN because the partition's run is, and bench, coverage, mutants and
+gatesim are open as in every configuration.
 The flow writes each level's extraction at the slow, typical and fast
 corners' capacitance (1.12, 1 and 0.88 times the rules' own, as sign-off
 takes them), repairs the partition once more on those wires, and times
@@ -201,38 +193,36 @@ runs' figures unless a row names another.
 
 | Figure | Target | rpn_fft | sirtaki_rpn_b4 |
 |---|---|---|---|
-| Sign-off (runs 63 and 65) | SIGNOFF PASS | SIGNOFF OPEN, 25 passed, 4 open | FAIL, 24 passed, antenna failed, 5 open |
+| Sign-off (runs 63 and 70) | SIGNOFF PASS | SIGNOFF OPEN, 25 passed, 4 open | SIGNOFF OPEN, 25 passed, 5 open |
 | Die area, goal in the locked limits | 2,805,000 to 2,815,000 and 7,146,000 to 7,156,000 um2 | 2,810,732 um2 (1,749.6 x 1,606.5 um) | 7,151,040 um2 (2,591.5 x 2,759.4 um) |
 | Setup, slow corner, and TNS | >= 0 | +0.130 ns, 0 | +0.299 ns, 0 |
 | Hold, fast corner | >= 0 | +0.091 ns | +0.094 ns |
-| Flat timing of both routed levels on corner parasitics (own check), worst of both modes | >= 0 at every corner and mode | | setup +0.024 ns (slow), hold +0.080 ns (fast); boundary +0.767 ns and +0.211 ns |
+| Flat timing of both routed levels on corner parasitics (own check), worst of both modes | >= 0 at every corner and mode | | setup +0.024 ns (slow), hold +0.075 ns (fast); boundary +0.765 ns and +0.211 ns |
 | Router violations, DRC, LVS | clean | 0, clean, clean | 0, clean, clean |
 | Static IR drop | 1.5 % each level, 3 % in sum | 0.077 % | 0.400 % |
 | Power, workload at decimation 2, typical | recorded | 92.7 mW | 194.9 mW with the partition |
-| Register skew over both levels (own check) | design's own 0.3 ns | | 0.378 ns slow and 0.318 ns typical (misses), 0.274 ns fast |
+| Register skew over both levels (own check) | design's own 0.3 ns | | 0.274 ns slow, 0.184 ns typical, 0.137 ns fast |
 | Record period, workload at decimation 2 | <= 3,916 cycles | | 3,153 cycles, 4 butterfly units |
 | Coverage and mutants | 90 %; 85 % and 70 % | open, locked bench | open, locked bench |
 | Hand-off views (own check) | every check | 120 of 120 | 147 of 147 |
 | Synthesized cells | ceilings 100,000 and 230,000 | 46,855 | 116,212 |
 
-The own scripts on both levels pass but one: floorplan (0 misses), scan
-flush of all 16 chains, TM2.bR on both GDS files, equivalence of both
+The own scripts on both levels pass: floorplan (0 misses), register skew,
+scan flush of all 16 chains, TM2.bR on both GDS files, equivalence of both
 routed levels, flat timing, the four-state reset, the loop trace (28,032
 rows, latency 8 cycles) and the view checks with their bad inputs failing
-as they must. The clock check misses the design's own 0.3 ns of register
-skew: with the outline held at the freeze, ten words of one readout FIFO
-slot sit on a gated branch that arrives up to 0.26 ns after the mean at
-the slow corner, and the rest of both levels spreads about 0.22 ns.
+as they must. The skew stage drives the far arms of one readout FIFO
+slot's gated branch from the branch's root buffer, so that the top's
+latest register arrives 0.10 ns after the mean at the slow corner.
 
 ![Routed top sirtaki_rpn_b4 with the partition merged, release 2.1](runs/b4_top_routed.png)
 
 Still open for the derivative:
 
-- The top's antenna miss above (run 65). The route stage's diodes at the
-  partition's edge did not protect that net on the new floorplan, and no
-  repair is made.
-- Register skew over both levels, 0.378 ns at the slow corner against the
-  design's own 0.3 ns (above). No repair of the late branch is made.
+- The levels check, open while the partition's sign-off is open for the
+  locked bench.
+- The skew stage's margin is slender at the slow corner: 0.274 ns against
+  0.3 ns, set by the partition's own spread of 0.274 ns.
 - Sign-off times the cells with the platform's copies of the kit's views
   (revision 0.1.3), the flow and the flat check with the kit's own
   (revision 0.1.4, with input capacitance ranges). The levels are closed
