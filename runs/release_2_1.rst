@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =================================================================
-Runs 54 to 70: repair of three function faults, release 2.1
+Runs 54 to 71: repair of three function faults, release 2.1
 =================================================================
 
 1 Faults and repairs
@@ -254,6 +254,12 @@ at the commits that the table names. Each sign-off ran with ``--record``.
        and levels; antenna, DRC, LVS and the die-area goal pass; setup
        +0.299 ns, hold +0.094 ns, power 194.9 mW, IR 0.400 %, clock slew
        115.3 ps at the typical corner against 150 ps
+   * - 71
+     - ``make ci`` in a fresh clone at 92a4f31, with an empty build
+       folder and an empty HOME
+     - 41 of 41 parts passed in 2,506 s; the base, ECO, metal-only,
+       partition and top DEF files and the top's netlist came out
+       byte-equal to those of runs 59, 63, 68, 69 and 70
 
 The layouts were rebuilt once more after the partition's ECO step was set
 back to its released clock sink search (commit fcaee4f): the base, ECO,

@@ -772,3 +772,12 @@ placed cell area with macros over the core.
      -
      - 0
      -
+   * - 71
+     - make ci in a fresh clone at 92a4f31, 41 of 41 parts in 2,506 s
+     - CI, passed
+     -
+     -
+     -
+     -
+     -
+     -

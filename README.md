@@ -234,12 +234,13 @@ Still open for the derivative:
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It was not run by
-hand at release 2.1's final commit, since the sign-offs took the machine;
-its parts were run one by one on the layouts (runs/release_2_1.rst). With the
-derivative's three lanes it passed all 41 parts in 2,064 s (34 minutes)
-from a fresh clone with an empty build folder and an empty HOME on the
-machine's 15 cores at commit 50667d2 (run 44). With two of them it passed 40 parts in
+The test command is `make ci`, which `.ci/run` calls. It passed all 41
+parts in 2,506 s (42 minutes) from a fresh clone with an empty build
+folder and an empty HOME on the machine's 15 cores at commit 92a4f31
+(run 71), whose layouts came out byte-equal to those that runs 59, 63,
+68, 69 and 70 sign off; later commits change the README and run records
+only. With the derivative's three lanes it passed all 41 parts in 2,064 s
+(34 minutes) at commit 50667d2 (run 44). With two of them it passed 40 parts in
 2,091 s (35 minutes) at commit 07757c4 (run 38). Before them it passed all
 26 parts in 1,352 s (23 minutes) at commit 54ab7b8 (run 27),
 against 1,462 s at commit de7c072 (run 21) and 1,809 s at commit e50938b
