@@ -230,11 +230,15 @@ pass on the RTL itself.
        the spectrum change.
      - ``test=case,case=drift,full_scale,unmarked_run``, result beats
        against the model
-   * - rpn_pulse_report.sv line 54, state_delay_b never reset
-     - During rst_n the copy takes lane B's reset delay of 0x4000 instead of
-       0, and DELAY reads 0x40000000.
-     - ``test=reset_core``, core fields read inside a rst_n of 96 cycles
-       held in traffic, DELAY expected 0
+   * - rpn_pulse_report.sv line 59, state_delay_b never reset
+     - At the assertion of rst_n the copy keeps lane B's delay from before
+       the reset until the next clk edge loads the lane's reset delay of
+       0x4000, so DELAY reads the old lane B half there. The bench test
+       ``reset_core`` reads DELAY later in the reset, where the mutant
+       reads 0x40004000 as the design does.
+     - tests/report, the pulse report's unit bench, which compares both
+       copies in every clk cycle, in and out of reset, with the delay
+       registers one cycle earlier (93 mismatches on the mutant, run 61)
    * - rpn_phase_record.sv line 76, active kept at 1 when RUN ends the
        record of path A
      - The framing goes on from the abandoned word as soon as RUN is set
@@ -256,10 +260,10 @@ With these checks the mutant check catches 28 of the 30 mutants drawn over
 all modules and 18 of the 20 in control logic. The four left are those of
 section 3.2.
 
-The interface description (section 9.1) gives DELAY the reset value
-0x40004000, which is what it reads from the first cycle after rst_n ends,
-but it does not say what DELAY reads while rst_n holds the core. The bench
-expects 0, the cleared copies in the pulse report.
+The interface description gives DELAY the reset value 0x40004000 (section
+9.1), and the lanes' delay registers take 0x4000 while rst_n holds the core
+(section 4.1). DELAY reads that value in and out of reset, and the bench
+test ``reset_core`` reads it inside a rst_n of 96 cycles held in traffic.
 
 3.2 Weaknesses
 --------------

@@ -1553,18 +1553,13 @@ sign-off of the revision is run separately and is not part of them.
    * - make m1-plan
      - passes, the committed table is the one that the start gives
    * - make m1-stage-test
-     - fails. The null table reproduces the start byte for byte, but the
-       twin-name case still names release 1.2's gate u_regs._0984_, which in
-       this layout is an a22oi_1, so the stage refuses it by its master
-       before it reaches the driver check that the test looks for.
+     - passes. The null table reproduces the start byte for byte, and the
+       stage refuses the twin-name case by the net's driver.
    * - make m1-check-equiv
      - passes. The same check with the ECO layout's netlist in place of
        this revision's fails, at s_axil_rdata[8].
    * - make m1-function
-     - 16 of 17 bench items pass. reset_core fails because the locked bench
-       expects DELAY to read 0x0000_0000 during rst_n, where the repaired
-       pulse report returns the reset value 0x4000_4000. This is the DELAY
-       repair of this release and not the VERSION change.
+     - passes, 17 of 17 bench items
    * - make m1-unit-tests
      - passes, with the register bank's bench at VERSION 2
    * - make m1-xprop

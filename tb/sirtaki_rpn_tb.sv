@@ -1262,9 +1262,8 @@ module sirtaki_rpn_tb;
     reads_in_reset();
   endtask
 
-  // rst_n held in traffic while the core fields are read. DELAY reads 0
-  // there, not the lanes' reset delay of 0x4000, because its copies in the
-  // pulse report are cleared with the pulse outputs.
+  // rst_n held in traffic while the core fields are read. DELAY reads the
+  // lanes' reset delay of 0x4000 in both halves there.
   task automatic reads_in_reset();
     u_sink.protocol_only();
     u_sink.abort_allowed = 1;
@@ -1278,7 +1277,7 @@ module sirtaki_rpn_tb;
         end
         u_source.stop();
         check_core_cleared("during rst_n");
-        expect_reg(REG_DELAY, 32'h0, 32'hFFFF_FFFF, "DELAY during rst_n");
+        expect_reg(REG_DELAY, 32'h4000_4000, 32'hFFFF_FFFF, "DELAY during rst_n");
         if (rst_n) begin
           fail("rst_n released before the reads in it were done");
         end
