@@ -230,7 +230,7 @@ pass on the RTL itself.
        the spectrum change.
      - ``test=case,case=drift,full_scale,unmarked_run``, result beats
        against the model
-   * - rpn_pulse_report.sv line 59, state_delay_b never reset
+   * - rpn_pulse_report.sv line 56, state_delay_b never reset
      - At the assertion of rst_n the copy keeps lane B's delay from before
        the reset until the next clk edge loads the lane's reset delay of
        0x4000, so DELAY reads the old lane B half there. The bench test
