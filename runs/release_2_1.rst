@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =================================================================
-Runs 54 to 71: repair of three function faults, release 2.1
+Runs 54 to 72: repair of three function faults, release 2.1
 =================================================================
 
 1 Faults and repairs
@@ -52,14 +52,17 @@ The long-gap correction was bounded and has no wrap: the slope fits its
 for every gap that the specification allows. The record words of every
 committed case are unchanged by the repair.
 
-The locked top-level bench expects DELAY = 0x00000000 while rst_n holds
-the core in reset, against the 0x40004000 that the interface description
-gives. Its reset_core run therefore fails on the repaired design, and
-with it every check that needs all bench runs to pass: bench, coverage,
-mutants and gate-level simulation, in each sirtaki_rpn configuration and
-in rpn_fft, whose bench is the top's at B = 4. tb/pending lists them with
-that reason, and no configuration can reach SIGNOFF PASS until the locked
-bench is corrected. The pulse report's unit bench checks the value.
+Through run 71 the locked top-level bench expected DELAY = 0x00000000
+while rst_n held the core in reset, against the 0x40004000 that the
+interface description gives. Its reset_core run therefore failed on the
+repaired design, and with it every check that needs all bench runs to
+pass: bench, coverage, mutants and gate-level simulation, in each
+sirtaki_rpn configuration and in rpn_fft, whose bench is the top's at
+B = 4. tb/pending listed them with that reason, so runs 58 to 70 ended
+SIGNOFF OPEN. The lock was then corrected to expect 0x40004000 in both
+halves; the project took the bench over unchanged and removed the eight
+rows (commit d395d86), and run 72 signed off every configuration with
+nothing pending (section 3).
 
 2 Layout changes
 ================
@@ -260,28 +263,86 @@ at the commits that the table names. Each sign-off ran with ``--record``.
      - 41 of 41 parts passed in 2,506 s; the base, ECO, metal-only,
        partition and top DEF files and the top's netlist came out
        byte-equal to those of runs 59, 63, 68, 69 and 70
+   * - 72
+     - ``make signoff`` in a fresh clone at commit 1f2766f with an empty
+       build folder, after the lock's correction of the bench: the five
+       layouts, the whole sign-off with ``--record`` on each, every own
+       script on each layout, the derivative's hand-off views and their
+       checks
+     - all five SIGNOFF PASS (29, 30, 30, 29 and 30 checks) with
+       nothing pending; all eleven steps returned 0; every layout and
+       netlist byte-equal to those of runs 59, 63, 68, 69 and 70;
+       10,491 s (2 h 55 min)
 
 The layouts were rebuilt once more after the partition's ECO step was set
 back to its released clock sink search (commit fcaee4f): the base, ECO,
 metal-only and top DEF files came out byte-equal to those signed off, and
 the partition's equal to run 55's.
 
-The sign-off lines of the five configurations' last runs (59, 63, 68,
-69 and 70) are given below, as printed.
+Runs 58 to 70 ended SIGNOFF OPEN with bench, coverage, mutants and
+gatesim open for the locked bench's former DELAY value (section 1), and
+the derivative top with levels open as well. The sign-off lines of run
+72, in the order that ``make signoff`` runs them, are given below, as
+printed.
 
 .. code-block:: text
 
-   SIGNOFF OPEN sirtaki_rpn (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
-   SIGNOFF OPEN rpn_fft (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults, record
-   SIGNOFF OPEN sirtaki_rpn_eco (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
-   SIGNOFF OPEN sirtaki_rpn_eco_m1 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults, record
-   SIGNOFF OPEN sirtaki_rpn_b4 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS sirtaki_rpn: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS sirtaki_rpn_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS sirtaki_rpn_eco_m1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS rpn_fft: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS sirtaki_rpn_b4: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+In run 72 the bench passed 17 of 17 items in each sirtaki_rpn
+configuration and 15 of 15 in rpn_fft, gate-level simulation 24 of 24 in
+each, and the top's levels check read the partition's PASS. Coverage and
+mutants:
+
+.. list-table:: Coverage and mutants, run 72
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - sirtaki_rpn
+     - 96.9 %
+     - 92.4 %
+     - 93.3 %
+     - 90.0 %
+   * - sirtaki_rpn_eco, sirtaki_rpn_eco_m1
+     - 97.0 %
+     - 92.9 %
+     - 93.3 %
+     - 90.0 %
+   * - rpn_fft
+     - 100 %
+     - 100 %
+     - 93.3 %
+     - 80.0 %
+   * - sirtaki_rpn_b4
+     - 96.9 %
+     - 92.0 %
+     - 90.0 %
+     - 90.0 %
+
+Every figure of the five reports that runs/signoff.csv records came out
+equal to the file as committed, so run 72 left it unchanged. The base,
+ECO, metal-only, partition and top DEF files and netlists are byte-equal
+to those that runs 59, 63, 68, 69 and 70 signed off.
 
 4 Own checks
 ============
 
 Every own script was run on the layouts that the sign-offs judge. The
-figures below are those of the scripts' own reports.
+figures below are those of the scripts' own reports. Run 72's ``make
+signoff`` ran the scripts of its steps again on the same layouts, byte for
+byte, and they gave the same figures. The base's unit tests, the released
+revisions' hand-off views, ``make m1-plan`` and ``make m1-changed-paths``
+are not steps of ``make signoff``: those rows come from the earlier runs
+of section 3 alone.
 
 .. list-table:: Own checks of the release 2.1 layouts
    :header-rows: 1
@@ -328,22 +389,15 @@ figures below are those of the scripts' own reports.
 5 Unchecked and open
 ====================
 
-- No configuration is SIGNOFF PASS: the locked bench's reset_core run
-  expects DELAY = 0x00000000 in reset (section 1). Coverage and mutants
-  are judged only on the probe copy of run 61, and gate-level simulation
-  of reset_core only through the other bench runs.
-- The derivative's levels check stays open while the partition's
-  sign-off is open for the locked bench.
 - The derivative's register skew keeps 0.026 ns to the design's own
   0.3 ns at the slow corner, where the partition's own spread is
   0.274 ns.
-- ``make signoff`` was not run as one run: the layouts and sign-offs were
-  made stage by stage.
 - Sign-off's DRC runs without the kit's extra rules and the density check.
-- In the probe of run 61 one mutant of the repair survives the top-level
-  bench: lane B's delay copy left without reset. The pulse report's unit
-  bench catches it (93 mismatches), which the sign-off's mutants do not
-  count.
+- One mutant of the repair survives the top-level bench, in the probe of
+  run 61 and in the mutant draws of the four sirtaki_rpn configurations in run 72: lane
+  B's delay copy left without reset (rpn_pulse_report.sv line 56). The
+  pulse report's unit bench catches it (93 mismatches), which the
+  sign-off's mutants do not count.
 - The standing weaknesses of release 2.0 are unchanged: mutant
   survivors, clock-gate enables under scan capture, glitch power, and the
   two Liberty revisions of sign-off and the flow.

@@ -781,3 +781,16 @@ placed cell area with macros over the core.
      -
      -
      -
+   * - 72
+     - make signoff from a fresh clone at 1f2766f, empty build folder,
+       with the lock's corrected bench: all five configurations SIGNOFF
+       PASS (29, 30, 30, 29 and 30 checks) with nothing pending, every
+       own script passing, layouts byte-equal to runs 59, 63, 68, 69 and
+       70; 10,491 s (release_2_1.rst)
+     - sign-off, PASS, all five
+     - +0.386
+     - 0
+     - +0.086
+     -
+     - 0
+     -

@@ -42,26 +42,25 @@ laid out anew in the three revisions and the derivative's top; the
 partition `rpn_fft`, whose RTL is unchanged, rebuilds byte for byte as
 released in 2.0.
 
-**No configuration is SIGNOFF PASS.** The locked testbench expects DELAY
-to read 0x00000000 while rst_n holds the core in reset, where the
-interface description (sections 4.1 and 9.1) gives 0x40004000, the value
-that the repaired design returns. Its reset_core run fails, and with it
-every check that needs all bench runs to pass: bench, coverage, mutants
-and gate-level simulation. tb/pending lists these four with that reason,
-so the sign-offs of all five configurations end OPEN with every other
-check passed; the derivative's top also has its levels check open, since
-the partition's run is. The pulse report's unit bench (tests/report)
-checks the DELAY value in its place.
-The lock has to be corrected before release 2.1 can be signed off.
+**Every configuration is SIGNOFF PASS.** One `make signoff` from a fresh
+clone at commit 1f2766f with an empty build folder (run 72) rebuilt the
+five layouts, ran the whole sign-off with `--record` on each and every own
+script on each layout, and passed all eleven of its steps in 10,491 s (2 h 55 min). Nothing
+stands in tb/pending. The testbench is the locked one, which reads DELAY =
+0x40004000 while rst_n holds the core, as the interface description gives
+(sections 4.1 and 9.1). The layouts and netlists are byte-equal to those
+that the flow built at the commits of runs 59, 63, 68, 69 and 70
+(runs/release_2_1.rst, section 3).
 
-The table gives release 2.1's figures (runs/release_2_1.rst). Each
-sign-off ran whole with `--record` on the layout that the flow builds at
-the final commit.
+The table gives release 2.1's figures from run 72.
 
 | Figure | sirtaki_rpn | sirtaki_rpn_eco | sirtaki_rpn_eco_m1 | rpn_fft | sirtaki_rpn_b4 |
 |---|---|---|---|---|---|
-| Sign-off run | 59 | 68 | 69 | 63 | 70 |
-| Verdict | OPEN, 25 passed, 4 open | OPEN, 26 passed, 4 open | OPEN, 26 passed, 4 open | OPEN, 25 passed, 4 open | OPEN, 25 passed, 5 open |
+| Sign-off run | 72 | 72 | 72 | 72 | 72 |
+| Verdict | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 29 checks | PASS, 30 checks |
+| Coverage, lines and branches | 96.9 %, 92.4 % | 97.0 %, 92.9 % | 97.0 %, 92.9 % | 100 %, 100 % | 96.9 %, 92.0 % |
+| Mutants caught, all and control | 93.3 %, 90.0 % | 93.3 %, 90.0 % | 93.3 %, 90.0 % | 93.3 %, 80.0 % | 90.0 %, 90.0 % |
+| Gate-level simulation | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
 | Setup, slow corner | +0.386 ns | +0.386 ns | +0.386 ns | +0.130 ns | +0.299 ns |
 | Hold, fast corner | +0.086 ns | +0.086 ns | +0.086 ns | +0.091 ns | +0.094 ns |
 | Power, typical | 128.7 mW | 128.9 mW | 128.9 mW | 92.7 mW | 194.9 mW with the partition |
@@ -72,23 +71,19 @@ the final commit.
 
 Open in release 2.1, each with its reason:
 
-- The four open sign-off checks of each configuration, above. Coverage and
-  mutants were measured on a probe copy whose bench expects 0x40004000
-  (run 61): lines 96.9 % and branches 92.4 %, mutants 93.3 % of all and
-  90.0 % of control, against 90 %, 85 % and 70 %.
-- The derivative's levels check is open while the partition's sign-off
-  is (section "Derivative sirtaki_rpn_b4").
 - Sign-off's DRC runs without the kit's extra rules and the density check
   in every configuration (`[decks] extra_rules = false` over 10,000
   cells).
 - Mutant survivors stand as recorded in release 2.0: the base's (design
   review, sections 3.1 and 3.2) and the partition's clock-enable terms,
   one redundant enable term and one crossbar comparator that no schedule
-  reaches (the derivative's function record). In the probe of run 61 one
-  mutant of the repair survives the top-level bench: the delay copy of
-  lane B left without reset. The pulse report's unit bench catches it
-  (93 mismatches), but the sign-off's mutants count the top-level bench
-  alone.
+  reaches (the derivative's function record). In run 72 one mutant of the
+  repair survives the top-level bench in the four sirtaki_rpn configurations: the delay
+  copy of lane B left without reset (rpn_pulse_report.sv line 56), which
+  differs from the design only until the first clk edge of a reset. The
+  pulse report's unit bench catches it (93 mismatches, run 61), but the
+  sign-off's mutants count the top-level bench alone (design review,
+  section 3.1).
 - The enables of the clock gates are not observed by scan capture, since
   test_mode holds every gate open, the partition's included
   (specification, section 7.3).
@@ -111,9 +106,9 @@ table.
 ## Targets
 
 The table compares the specification's targets with release 2.1: the
-base's sign-off (run 59), the ECO revision's (run 68) and the metal-only
-revision's (run 69). Figures are from the whole sign-off run unless the
-row names an own check or a probe.
+sign-offs of the base, ECO and metal-only revisions and the own checks in
+`make signoff` (run 72). Figures are from the whole sign-off run unless
+the row names an own check.
 
 | Target | Specification | Base `sirtaki_rpn` | ECO `sirtaki_rpn_eco` | Metal-only `sirtaki_rpn_eco_m1` |
 |---|---|---|---|---|
@@ -131,8 +126,8 @@ row names an own check or a probe.
 | Starting utilization | 62% | 62.0% (flow/check_start.tcl) | same layout | same layout |
 | Outline | rectangle, fixed at freeze | die 2,433.6 x 2,562.8 um | same | same |
 | ECO cells added and moved | <= 300 | not applicable | 132 of 300 (stage log), 142 ECO cells in sign-off's count | 0 added, removed, resized or moved against the ECO layout |
-| Coverage, lines and branches | >= 90% | open in sign-off; 96.9%, 92.4% on the probe copy (run 61) | open | open |
-| Mutants | 85% and 70% caught | open in sign-off; 93.3%, 90.0% on the probe copy (run 61) | open | open |
+| Coverage, lines and branches | >= 90% | 96.9%, 92.4% | 97.0%, 92.9% | 97.0%, 92.9% |
+| Mutants | 85% and 70% caught | 93.3%, 90.0% | 93.3%, 90.0% | 93.3%, 90.0% |
 | Alignment loop latency | <= 10 cycles | 8 cycles (loop trace) | 8 cycles (loop trace) | 8 cycles (loop trace) |
 | clk register skew (own check) | design's own 0.3 ns | 0.276 ns slow, 0.169 ns fast | 0.276 ns, 0.169 ns | 0.276 ns, 0.169 ns |
 
@@ -179,12 +174,10 @@ layer for the antenna rule, as sign-off does (runs/release_2_1.rst,
 section 2). The partition's RTL is
 unchanged, and its layout rebuilds byte for byte as released in 2.0.
 
-Both levels were signed off with their die-area goals from the locked
-limits, which both pass: `rpn_fft` SIGNOFF OPEN with 25 checks passed
-(run 63), for the locked bench alone (section "Status"), and
-`sirtaki_rpn_b4` SIGNOFF OPEN with 25 passed (run 70). Its levels check
-is OPEN because the partition's run is, and bench, coverage, mutants and
-gatesim are open as in every configuration.
+Both levels were signed off in run 72 with their die-area goals from the
+locked limits, which both pass: `rpn_fft` SIGNOFF PASS with 29 checks and
+`sirtaki_rpn_b4` SIGNOFF PASS with 30, its levels check reading the
+partition's run.
 The flow writes each level's extraction at the slow, typical and fast
 corners' capacitance (1.12, 1 and 0.88 times the rules' own, as sign-off
 takes them), repairs the partition once more on those wires, and times
@@ -193,7 +186,7 @@ runs' figures unless a row names another.
 
 | Figure | Target | rpn_fft | sirtaki_rpn_b4 |
 |---|---|---|---|
-| Sign-off (runs 63 and 70) | SIGNOFF PASS | SIGNOFF OPEN, 25 passed, 4 open | SIGNOFF OPEN, 25 passed, 5 open |
+| Sign-off (run 72) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | Die area, goal in the locked limits | 2,805,000 to 2,815,000 and 7,146,000 to 7,156,000 um2 | 2,810,732 um2 (1,749.6 x 1,606.5 um) | 7,151,040 um2 (2,591.5 x 2,759.4 um) |
 | Setup, slow corner, and TNS | >= 0 | +0.130 ns, 0 | +0.299 ns, 0 |
 | Hold, fast corner | >= 0 | +0.091 ns | +0.094 ns |
@@ -203,7 +196,7 @@ runs' figures unless a row names another.
 | Power, workload at decimation 2, typical | recorded | 92.7 mW | 194.9 mW with the partition |
 | Register skew over both levels (own check) | design's own 0.3 ns | | 0.274 ns slow, 0.184 ns typical, 0.137 ns fast |
 | Record period, workload at decimation 2 | <= 3,916 cycles | | 3,153 cycles, 4 butterfly units |
-| Coverage and mutants | 90 %; 85 % and 70 % | open, locked bench | open, locked bench |
+| Coverage, lines and branches; mutants, all and control | 90 %; 85 % and 70 % | 100 %, 100 %; 93.3 %, 80.0 % | 96.9 %, 92.0 %; 90.0 %, 90.0 % |
 | Hand-off views (own check) | every check | 120 of 120 | 147 of 147 |
 | Synthesized cells | ceilings 100,000 and 230,000 | 46,855 | 116,212 |
 
@@ -219,8 +212,6 @@ latest register arrives 0.10 ns after the mean at the slow corner.
 
 Still open for the derivative:
 
-- The levels check, open while the partition's sign-off is open for the
-  locked bench.
 - The skew stage's margin is slender at the slow corner: 0.274 ns against
   0.3 ns, set by the partition's own spread of 0.274 ns.
 - Sign-off times the cells with the platform's copies of the kit's views
@@ -238,8 +229,9 @@ The test command is `make ci`, which `.ci/run` calls. It passed all 41
 parts in 2,506 s (42 minutes) from a fresh clone with an empty build
 folder and an empty HOME on the machine's 15 cores at commit 92a4f31
 (run 71), whose layouts came out byte-equal to those that runs 59, 63,
-68, 69 and 70 sign off; later commits change the README and run records
-only. With the derivative's three lanes it passed all 41 parts in 2,064 s
+68, 69 and 70 sign off. The later commits take over the locked bench,
+empty tb/pending and change documents and run records; CI has not run on
+them yet, and run 72 ran their checks in `make signoff`. With the derivative's three lanes it passed all 41 parts in 2,064 s
 (34 minutes) at commit 50667d2 (run 44). With two of them it passed 40 parts in
 2,091 s (35 minutes) at commit 07757c4 (run 38). Before them it passed all
 26 parts in 1,352 s (23 minutes) at commit 54ab7b8 (run 27),
@@ -263,9 +255,8 @@ routed layout checks; a route with router violations stops the flow.
 derivative's two levels from a clean checkout to GDS, runs the whole
 sign-off command on each and the project's own scripts on each layout,
 corner timing of the three revisions included, and fails if any of them
-fails; run 53 passed all its twelve steps in 12,988 s (3 h 36 min) at
-commit 55dc1c4. Release 2.1's layouts and sign-offs were made stage by
-stage (runs 56 to 66), not by one `make signoff`.
+fails; run 72 passed all eleven of its steps in 10,491 s (2 h 55 min) at commit
+1f2766f, and run 53 in 12,988 s (3 h 36 min) at commit 55dc1c4.
 `make views` and `make check-views`, with `BUILD` and `REVISION`, write and
 check the hand-off views of a revision and the derivative's (integration
 notes, sections 7, 10 and 11), and `make corner-timing` times a
