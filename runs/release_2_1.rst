@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =================================================================
-Runs 54 to 72: repair of three function faults, release 2.1
+Runs 54 to 73: repair of three function faults, release 2.1
 =================================================================
 
 1 Faults and repairs
@@ -273,6 +273,11 @@ at the commits that the table names. Each sign-off ran with ``--record``.
        nothing pending; all eleven steps returned 0; every layout and
        netlist byte-equal to those of runs 59, 63, 68, 69 and 70;
        10,491 s (2 h 55 min)
+   * - 73
+     - ``make ci`` in a fresh clone at a349615, with an empty build
+       folder and an empty HOME
+     - 41 of 41 parts passed in 1,755 s; every DEF file and netlist
+       byte-equal to run 72's
 
 The layouts were rebuilt once more after the partition's ECO step was set
 back to its released clock sink search (commit fcaee4f): the base, ECO,

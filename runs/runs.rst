@@ -794,3 +794,13 @@ placed cell area with macros over the core.
      -
      - 0
      -
+   * - 73
+     - make ci in a fresh clone at a349615, empty build folder and HOME,
+       41 of 41 parts in 1,755 s, layouts byte-equal to run 72's
+     - CI, passed
+     -
+     -
+     -
+     -
+     -
+     -

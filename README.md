@@ -226,12 +226,13 @@ Still open for the derivative:
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It passed all 41
-parts in 2,506 s (42 minutes) from a fresh clone with an empty build
-folder and an empty HOME on the machine's 15 cores at commit 92a4f31
-(run 71), whose layouts came out byte-equal to those that runs 59, 63,
-68, 69 and 70 sign off. The later commits take over the locked bench,
-empty tb/pending and change documents and run records; CI has not run on
-them yet, and run 72 ran their checks in `make signoff`. With the derivative's three lanes it passed all 41 parts in 2,064 s
+parts in 1,755 s (29 minutes) from a fresh clone with an empty build
+folder and an empty HOME on the machine's 15 cores at commit a349615
+(run 73), whose layouts came out byte-equal to those that run 72 signs
+off; the later commit changes the README and run records only. At
+commit 92a4f31, before the bench was taken over, it passed all 41 parts
+in 2,506 s (run 71).
+With the derivative's three lanes it passed all 41 parts in 2,064 s
 (34 minutes) at commit 50667d2 (run 44). With two of them it passed 40 parts in
 2,091 s (35 minutes) at commit 07757c4 (run 38). Before them it passed all
 26 parts in 1,352 s (23 minutes) at commit 54ab7b8 (run 27),
